@@ -1,0 +1,557 @@
+Ballito-HJU specification
+=========================
+
+Ballito-HJU is the full outer hash join unit of the data-warehouse accelerator.
+It takes rows from the filter engine on four input lanes at the west edge, joins them in a hash table that is spread over eight banks, and passes the joined rows to the aggregation engine on four result lanes at the east edge.
+The unit is built in ASAP7 for a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The design has two levels.
+The top, ``hju_top``, holds the hash, the request and return crossbars, the lane phase control, the reset distribution and its own ring node.
+It instantiates the bank partition ``hju_bank`` eight times as ``u_bank0`` to ``u_bank7`` with no parameter override.
+The bank is hardened once and placed eight times.
+
+Everything that you can see at the ports and over the register ring is specified in *Ballito-HJU interface*.
+This document describes how the unit is built to give that behaviour, and how it is placed, clocked, powered and tested.
+Sizes marked as estimates hold until the first synthesis and placement replace them.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+   * - top
+     - lane buffers
+     - four entries for each input lane, ``inN_ready`` from a register that also counts the rows in the hash stages
+   * - top
+     - hash
+     - two pipeline stages, one for each constant multiplication
+   * - top
+     - hashed-row windows
+     - two entries for each lane behind the second hash stage
+   * - top
+     - arbiter and request crossbar
+     - at most one row to each bank per cycle, rotating lane priority, one output register for each bank
+   * - top
+     - request credits
+     - one counter for each bank's request queue
+   * - top
+     - landing buffers
+     - four entries for each bank, at the east end of the spine
+   * - top
+     - return crossbar
+     - up to four landing buffers to the four output registers each cycle, rotating priority
+   * - top
+     - skid buffers
+     - two entries for each result lane
+   * - top
+     - phase control
+     - lane phases, the join gate, marker alignment, done-token collection and the end results
+   * - top
+     - ring node
+     - ``top_ring``, with the seed registers and the top status
+   * - bank
+     - request queue
+     - ``QUEUE_DEPTH`` entries of 146 bits (default 8, range 4 to 12), bypassed when empty
+   * - bank
+     - issue
+     - one request per cycle, builds only on the build toggle
+   * - bank
+     - bucket store
+     - four ``fakeram_256x128`` behind ``sram_bucket``
+   * - bank
+     - match store
+     - one two-port ``fakeregfile_64x64`` behind ``sram_match``
+   * - bank
+     - ECC
+     - two (64,57) decoders for bucket reads, one (64,57) encoder for builds, a (39,32) decoder and encoder for match words
+   * - bank
+     - result queue
+     - ten entries of 160 bits, drained with landing credits
+   * - bank
+     - ring node
+     - ``bank_ring``, with the error-injection registers, the command register and the bank status
+
+A row that is taken at the west port on edge 0 gives its first result at the east port after edge 11 when nothing else competes for the path.
+Every bank answers at this latency, so the return side keeps no per-bank latency state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Stage
+   * - 0
+     - top, west end
+     - row taken into the lane buffer
+   * - 1
+     - top, west end
+     - first hash stage
+   * - 2
+     - top, west end
+     - second hash stage
+   * - 3
+     - top, west end
+     - arbitration, crossbar output register
+   * - 4
+     - bank
+     - bank input register, after one cycle of flight along the spine
+   * - 5
+     - bank
+     - issue register on the SRAM address (an empty queue is bypassed)
+   * - 6
+     - bank
+     - SRAM read
+   * - 7
+     - bank
+     - read data register
+   * - 8
+     - bank
+     - ECC decode and key compare
+   * - 9
+     - bank
+     - bank output register
+   * - 10
+     - top, east end
+     - landing register, after one cycle of flight along the spine
+   * - 11
+     - top, east end
+     - return crossbar and output register at the port
+
+The bound is 15 cycles, which leaves four cycles for stages that timing closure may need.
+Each such stage costs buffer space, because the credit loops grow with it.
+A stage added between the issue decision and the result queue needs two more result-queue entries, and a stage added to the return flight needs one more landing entry.
+Without them the sustained rate falls below 3.5 rows per cycle.
+The testbench measures every bank's latency and prints the largest as ``FIGURE latency_cycles``.
+
+Hash and crossbars
+------------------
+
+The hash is the murmur3 32-bit finalizer of the key XOR the seed, as given in *Ballito-HJU interface*, Operation.
+Its two constant multiplications sit in separate pipeline stages.
+Hash bits [2:0] select the bank and bits [12:3] the bucket.
+
+Each lane feeds a two-entry window of hashed rows, which keeps filling while its oldest row waits for a bank.
+The arbiter looks at both rows of every window and grants each bank at most one row per cycle, with rotating lane priority.
+A younger row may pass an older row of its own lane only when they go to different banks, so the rows of one lane keep their order at each bank.
+The top keeps one credit counter for each bank's request queue.
+Every counter is zero after reset and counts up on the bank's ``req_credit`` pulses, which start only when the bank has initialized its table.
+The loop from one grant to the next grant on the same returned credit is five cycles.
+
+On the return side every bank sends a result only while it holds a landing credit.
+The landing loop is four cycles, so four landing entries let one bank send a result in every cycle.
+This matters for a hot key, whose probes all go to one bank and must issue on consecutive cycles.
+Each output lane has a two-entry skid buffer, so ``outN_ready`` enters only a register.
+
+The buffer sizes come from the plan's cycle model of this allocation on uniform keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Rows per cycle
+   * - queue depth 8, look-ahead window, credit loop up to 8 cycles
+     - 3.75
+   * - queue depth 8, one row per lane per cycle without the look-ahead
+     - 3.27
+   * - queue depth 4, look-ahead window
+     - 3.47
+   * - landing depth 3, end to end
+     - 3.75
+   * - landing depth 2, end to end
+     - 3.57
+   * - three more bank stages with the planned buffers
+     - 3.40
+
+These are model figures.
+The sustained figure that counts is the testbench's ``FIGURE probe_rows_per_kcycle`` from its workload run, which must reach 3,500.
+
+Phase control
+-------------
+
+Each lane keeps its own phase (gate, build, build hold, probe, probe hold), and the phase rules are given in *Ballito-HJU interface*, Phases and lanes.
+Every lane starts at the join gate after a core reset.
+The gate opens only when all four lanes stand on a join start (payload[24] set on the first build-phase item) with the same join number in payload[39:32], and the seed has been applied.
+A core reset between the lanes' end-of-build markers therefore cannot pair the rest of one join on some lanes with the start of the next join on the others.
+
+A marker ends the phase on its own lane, and the lane is held ahead of the hash until the same marker stands on all four lanes.
+One copy of the marker then goes to every bank.
+After end-of-build all lanes stay held until the end-of-build result has left the unit.
+Probes offered early therefore cannot overtake end-of-build, and end-of-build does not wait behind a stream of probe results when the output lanes are back-pressured.
+After end-of-probe the lanes stay held until end-of-join has left, so rows of the next join wait unhashed in the lane buffers.
+
+Each bank puts a done token (result kind 4 or 5 on ``res_data``) into its result queue behind the last result of the phase.
+The top collects all eight tokens, never forwards one, and sends its own end result once it has all eight and its output registers and skid buffers are empty.
+
+The seed is applied at the gate.
+The core takes each seed offer from the ring side as soon as it arrives, keeps it, and copies it into the applied seed just before the gate opens.
+While an offer is under way the gate stays closed, so a seed written while the unit is idle governs the next join.
+After a core reset the gate also stays closed until the seed that the core fetches from the ring side has been applied.
+
+Bank
+----
+
+Memories and layout
+~~~~~~~~~~~~~~~~~~~
+
+A bucket is one 128-bit word that holds two 64-bit entries.
+Each entry is a (64,57) SEC-DED code word over valid, key[31:0] and build row index[23:0].
+Bucket bits [1:0] select one of the four 256x128 SRAMs and bits [9:2] the address, so the scan reads four buckets in parallel.
+
+Match word ``w`` holds the match bits of entries ``32w`` to ``32w + 31`` as a (39,32) code word in bits [38:0], where the entry number is the bucket times two plus the slot.
+Bits [63:39] are written as zero.
+
+The platform's simulation models do not fit the design.
+The 256x128 model ORs each write into the old word, so a cleared bucket keeps its entries, and the 64x64 model has the ports of a single-port memory.
+The project therefore has its own models of both memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - ``fakeram_256x128``
+     - plain write, one-cycle read, a read in a write cycle returns the old word, output held while ``ce_in`` is low
+   * - ``fakeregfile_64x64``
+     - two ports, one-cycle read, write under ``wmask_in``, and a read of the address written on the same edge returns the old word with bits 0 and 1 inverted
+
+The inverted bits make a read on the write edge decode as a double error, so an off-by-one in the forwarding window shows as uncorrectable results in simulation.
+
+Builds
+~~~~~~
+
+A build reads its bucket, inserts the row into a free entry and writes the whole word back.
+The write-back reaches the SRAM an odd number of edges after the read (edge 9 or 11 for a read on edge 6).
+A free-running toggle in the bank alternates between 0 and 1 on every cycle, and a build may issue, from the queue or through the bypass, only when the toggle is 0.
+Any two builds are therefore an even number of cycles apart, and a write-back never lands on the edge of a later build's read on the same single-port SRAM.
+The build rate is one row every other cycle in each bank.
+
+A read of a bucket that still has a build in flight takes the pending word from the build pipeline, so two builds into one bucket take different entries.
+A build into a full bucket leaves as an overflow result and sets the sticky overflow flag.
+The end-of-build marker waits at issue until the last build has been written, so no probe can read a stale bucket.
+
+Probes and match bits
+~~~~~~~~~~~~~~~~~~~~~
+
+A probe reads its bucket, decodes both entries and compares their keys with its own.
+Issue waits until the result queue has room for the worst case of every request in flight, which is two results for each probe.
+The result queue has ten entries because five requests can be between the issue decision and the queue write.
+
+Every match sets a match bit by a read-modify-write on the two-port memory (read, decode, merge, encode, write).
+The merge stage forwards the merged word of every write still in flight to a later update of the same word.
+The forwarding window includes the edge on which the write reaches the SRAM, because the memory's read on that edge is not defined.
+Back-to-back updates to one match word therefore issue on consecutive cycles, and none is lost.
+
+When a match word decodes as uncorrectable, the bank writes back a fixed word that also decodes as uncorrectable and forwards that status to later updates.
+The scan then returns every valid entry of that word as build only with the uncorrectable flag.
+The full list of ECC outcomes is in *Ballito-HJU interface*, ECC outcomes.
+
+Scan and initialization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan starts when the end-of-probe marker leaves the end of the bank pipeline, so every match-bit write has landed.
+The bank walks its 256 addresses, reading four buckets at a time, and returns every valid entry whose match bit is clear as a build-only result.
+It writes zero code words into each bucket word and match word behind it, so the table is empty for the next join.
+Once the last clear write has landed, the bank puts its done token behind its last result.
+
+After a core reset the bank writes zero code words into all 1,024 bucket words (the four SRAMs in parallel, 256 cycles) and all 64 match words.
+Only then does it send ``QUEUE_DEPTH`` ``req_credit`` pulses.
+
+Ring node
+~~~~~~~~~
+
+The bank ring node holds the error-injection and command registers in the ring domain and the status that the core sends on a snapshot.
+Each bank learns its ring number from the hop count of every frame, because the eight copies of one macro take no parameter.
+An armed injection inverts one or two bits of the next bucket or match word that the bank writes, so the testbench can plant single and double errors from the ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+   * - core
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous.
+Uncertainty is 30 ps for setup and 10 ps for hold on both, with 5% OCV derates on cells and nets.
+The SRAMs have only a typical timing view and take a 10% derate.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low at the top's pins.
+The top synchronizes each in its own domain with a ``sync_bit`` (two flops), and ``test_mode`` selects the raw pin in place of the synchronizer output.
+The synchronized resets are registered and sent to all eight banks with equal latency, and a bank may register them once more.
+Every flop uses a synchronous reset, since no ASAP7 scan flop has an asynchronous one, and only control state is reset.
+The minimum low time of each reset at the pin is four cycles of its own clock.
+What each reset does alone is specified in *Ballito-HJU interface*, Resets.
+
+Every crossing between the two domains uses a ``sync_bit`` for each control bit, so a reset of either side alone only withdraws a request and the handshake returns to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - seed offer
+     - ring to core
+     - four-phase request and acknowledge, data held by the ring side while the request is high, captured on the synchronized request
+   * - seed fetch after a core reset
+     - core to ring
+     - a level, synchronized in the ring domain, which starts a seed offer and drops once the core has taken an offer
+   * - status snapshot, top and bank
+     - ring to core and back
+     - four-phase, the core captures the status and the acknowledge qualifies the data in the ring domain
+   * - bank command (arm injection, clear counters)
+     - ring to core
+     - four-phase, as the seed offer
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to each domain
+     - two-flop synchronizer at the top, then registered distribution
+
+Partitions and floorplan
+------------------------
+
+Bank partition
+~~~~~~~~~~~~~~
+
+The bank has these ports.
+The top sends at most one request to a bank per cycle, and only while it holds a request credit for that bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 1
+     - in
+     - clocks and registered synchronous resets from the top
+   * - ``req_valid``, ``req_data``
+     - 1, 146
+     - in
+     - a request (format below)
+   * - ``req_credit``
+     - 1
+     - out
+     - registered one-cycle pulse for each freed request-queue entry
+   * - ``res_valid``, ``res_data``
+     - 1, 160
+     - out
+     - a result in the unit's result format, or a done token
+   * - ``res_credit``
+     - 1
+     - in
+     - one-cycle pulse from a top register for each freed landing entry, four after reset
+   * - ``ring_in``, ``ring_out``
+     - 8, 8
+     - in, out
+     - register ring
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - core scan chains
+   * - ``ring_scan_in``, ``ring_scan_out``
+     - 1, 1
+     - in, out
+     - ring scan chain
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``req_data`` bits
+     - Field
+   * - [31:0]
+     - key
+   * - [127:32]
+     - payload
+   * - [129:128]
+     - phase (2 end-of-build, 3 end-of-probe)
+   * - [135:130]
+     - tag
+   * - [145:136]
+     - bucket, hash bits [12:3]
+
+A marker has every field other than the phase at zero.
+The bank's port budgets follow from one cycle of flight between a top register and a bank register, and they are held against flat timing with extracted parasitics.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a rectangle of about 1.4:1, wider east-west.
+The banks stand in two rows of four on either side of a horizontal spine, which carries the top's logic and all bus wiring.
+Banks 0 to 3 form the north row and banks 4 to 7 the south row, each numbered from west to east.
+North banks are placed R0 and south banks MX, so every bank's pin edge faces the spine.
+
+The request crossbar is placed at the west end of the spine next to the input pins, and the return crossbar at the east end next to the output pins.
+A row therefore travels from the west edge to its bank and its result on to the east edge, and every bank's path is about one die width long.
+Plain channels between the banks of a row are at most 12 um wide.
+The clock, reset, ring and scan pins are on the south edge at the mouth of the middle channel, between banks 5 and 6.
+The top's clock trunk runs up that channel and along the spine on M6 and M7.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+Every signal pin of the bank is on its south edge.
+Request pins take the west half, result pins the east half, and the clock pin is at the middle of the edge.
+
+The four 256x128 SRAMs stand in a row along the bank's outer (north) edge as two mirrored pairs, MY and R0.
+The two SRAMs of a pair face each other across a pin channel that holds their address and data registers.
+On the pin edge of a 256x128 SRAM the read data pins lie in the lower 37 um, the write data pins above them, and the address, enable and clock pins in the top 6 um.
+With MY and R0 the read data pins therefore face the bank logic to the south, which keeps the read path short.
+The SRAM clock pins are at the outer end of the pin edge, which makes them the bank's farthest clock sinks, and the bank's clock tree is built with them in view.
+The 64x64 register file is placed beside the result logic.
+The SRAMs block M1 to M4 only, so M5 and M6 route over them.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Bank
+     - Top
+   * - signal routing
+     - M1 to M6
+     - M1 to M7
+   * - power
+     - rails, M5 and M6 straps, supply pins on M6
+     - rails, spine straps, M8 and M9 mesh fed at bump sites on M9 every 50 um for each rail
+
+The static IR-drop limit of 3% is shared between the levels, because the drops add.
+The top takes 2.0% and the bank 1.0%.
+
+Test
+----
+
+Every flop is a scan flop, and the unit has the modes ``func`` and ``shift``.
+Scan insertion in the flow adds the top's own flops in front of each bank chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Path
+     - Shift clock
+   * - core chain ``k`` (0 to 15)
+     - ``scan_in[k]``, a share of the top's core flops, chain ``k mod 2`` of bank ``k/2``, ``scan_out[k]``
+     - ``clk``, 100 MHz
+   * - ring chain
+     - ``ring_scan_in``, the top's ring flops, banks 0 to 7, ``ring_scan_out``
+     - ``ring_clk``, 100 MHz
+
+Every clock gate (``clock_gate``) takes ``scan_en`` on its test enable.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the SRAM chip enables low during shift.
+Chain lengths are known only after scan insertion.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - latency, row in to first result out
+     - 11 cycles planned, 15 at most, every bank
+   * - probe throughput
+     - 4 rows per cycle peak, 3.5 sustained on uniform keys with ``QUEUE_DEPTH`` 8
+   * - match-word updates
+     - back-to-back updates to one word issue on consecutive cycles
+   * - clock insertion, ``clk`` pin to any flop or SRAM
+     - 595 ps over both levels: 295 ps from the top pin to the bank clock pins, 300 ps from a bank clock pin to its sinks
+   * - skew
+     - 100 ps over both levels
+   * - static IR drop
+     - top 2.0%, bank 1.0%
+   * - threshold voltages
+     - LVT first (flops and the clock tree), SLVT on at most 25% of the cells of each level, RVT where slack allows
+   * - port drivers and loads
+     - ``BUFx4_ASAP7_75t_L`` on every port, 4 fF on west and south ports, 10 fF on east ports
+   * - port delays
+     - west lanes 400 ps, east lanes 500 ps, ring 4.5 ns
+   * - SRAM power (estimate)
+     - 3 mW for each 256x128, 1.5 mW for each 64x64
+   * - cells (estimate)
+     - bank 24,000, top about 25,000
+
+The top count is higher than the first estimate of 16,000, because the flops placed at the top alone come to about 8,700 (lane, landing and skid buffers, crossbar registers and hash stages), and the hash multipliers and crossbar selects add about 11,000 cells.
+The first synthesis settles both counts, with a count for each module.
+
+Sizes and margins
+-----------------
+
+The sizes below are derived from the bank outline and the wire counts.
+All of them are estimates until the first synthesis and placement.
+
+Bank outline
+~~~~~~~~~~~~
+
+The bank outline is 120 um east-west by 146 um north-south (17,520 um²).
+A 256x128 SRAM is 16.72 um by 84 um and the 64x64 register file 8.36 um by 28 um, so the five macros take 5,852 um², a third of the outline.
+At 53% starting utilization (standard-cell area plus macro area over the core area) this leaves about 3,430 um² for standard cells, or about 0.14 um² for each of 24,000 cells.
+The SRAM row takes 84 um of the 146 um height, which leaves 62 um for the logic between the SRAMs and the pin edge.
+
+The bank has 338 signal pins: 148 on the request side, 162 on the result side, and 28 for clocks, resets, ring and scan.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Size
+   * - width
+     - four banks of 120 um and three channels of 12 um (516 um), plus the edge margins
+     - 520 um
+   * - height
+     - two banks of 146 um and the spine of 70 um (362 um), plus the edge margins
+     - 371 um
+   * - aspect ratio
+     - 520 / 371
+     - 1.40
+
+Spine
+~~~~~
+
+The busiest point of the spine is at its east end, past the result pins of banks 3 and 7, where all eight result buses run side by side into the return crossbar.
+Each carries 162 wires (160 data, valid and credit), which makes 1,296 wires.
+The spine routes them east-west on M2, M4 and M6, whose pitches of 36 nm, 48 nm and 64 nm give 1,944, 1,458 and 1,093 tracks in 70 um.
+The buses take 29% of those 4,495 tracks, which leaves room for the top's own logic, the clock trunk and the power straps.
+At the west end the eight request buses of 148 wires make 1,184.
+
+Flight time
+~~~~~~~~~~~
+
+The longest flight is from the request crossbar at the west end to the request pins of the east column (banks 3 and 7), and the same length again from the result pins of the west column to the return crossbar.
+Either is about 450 um of repeated wire, which takes about 700 ps of the 1,000 ps cycle.
+The remaining 300 ps holds the clock-to-output and setup times, 30 ps of setup uncertainty and the skew between the two registers.
+This is why each flight has a whole cycle and why the registers at both ends sit next to the pins.
+
+Power
+~~~~~
+
+Each bank's five SRAMs take 13.5 mW by the estimates above, and the 40 SRAMs of the unit 108 mW.
+The standard-cell power comes from the workload run's activity once a netlist exists.
+With bump sites every 50 um for each rail, the 520 um by 371 um die has about 70 sites per rail.
