@@ -146,7 +146,7 @@ The landing loop is four cycles, so four landing entries let one bank send a res
 This matters for a hot key, whose probes all go to one bank and must issue on consecutive cycles.
 Each output lane has a two-entry skid buffer, so ``outN_ready`` enters only a register.
 
-The buffer sizes come from the plan's cycle model of this allocation on uniform keys.
+The buffer sizes were chosen with a cycle model of the allocation on uniform keys, before the RTL existed, which gave these rates.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ The buffer sizes come from the plan's cycle model of this allocation on uniform 
    * - three more bank stages with the planned buffers
      - 3.40
 
-These are model figures.
+These are model figures and not part of this repository.
 The sustained figure that counts is the testbench's ``FIGURE probe_rows_per_kcycle`` from its workload run, which must reach 3,500.
 
 Phase control
@@ -297,7 +297,8 @@ Every flop uses a synchronous reset, since no ASAP7 scan flop has an asynchronou
 The minimum low time of each reset at the pin is four cycles of its own clock.
 What each reset does alone is specified in *Ballito-HJU interface*, Resets.
 
-Every crossing between the two domains uses a ``sync_bit`` for each control bit, so a reset of either side alone only withdraws a request and the handshake returns to idle.
+Every crossing between the two domains is one of the handshakes below, with a ``sync_bit`` on each control bit.
+Because each is a four-phase handshake or a level, a reset of either side alone only withdraws a request, and the handshake returns to idle.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ The four 256x128 SRAMs stand in a row along the bank's outer (north) edge as two
 The two SRAMs of a pair face each other across a pin channel that holds their address and data registers.
 On the pin edge of a 256x128 SRAM the read data pins lie in the lower 37 um, the write data pins above them, and the address, enable and clock pins in the top 6 um.
 With MY and R0 the read data pins therefore face the bank logic to the south, which keeps the read path short.
-The SRAM clock pins are at the outer end of the pin edge, which makes them the bank's farthest clock sinks, and the bank's clock tree is built with them in view.
+The SRAM clock pins lie at the outer end of the pin edge, more than 140 um from the bank's clock pin, so they are the bank's farthest clock sinks and set the bank's share of the insertion budget.
 The 64x64 register file is placed beside the result logic.
 The SRAMs block M1 to M4 only, so M5 and M6 route over them.
 
@@ -523,10 +524,10 @@ Die
      - Derivation
      - Size
    * - width
-     - four banks of 120 um and three channels of 12 um (516 um), plus the edge margins
+     - four banks of 120 um and three channels of 12 um (516 um), plus 2 um at each end
      - 520 um
    * - height
-     - two banks of 146 um and the spine of 70 um (362 um), plus the edge margins
+     - two banks of 146 um and the spine of 70 um (362 um), plus 4.5 um at each end
      - 371 um
    * - aspect ratio
      - 520 / 371
@@ -535,11 +536,39 @@ Die
 Spine
 ~~~~~
 
-The busiest point of the spine is at its east end, past the result pins of banks 3 and 7, where all eight result buses run side by side into the return crossbar.
-Each carries 162 wires (160 data, valid and credit), which makes 1,296 wires.
-The spine routes them east-west on M2, M4 and M6, whose pitches of 36 nm, 48 nm and 64 nm give 1,944, 1,458 and 1,093 tracks in 70 um.
-The buses take 29% of those 4,495 tracks, which leaves room for the top's own logic, the clock trunk and the power straps.
-At the west end the eight request buses of 148 wires make 1,184.
+A request bus carries 148 wires (146 data, valid and credit) and a result bus 162 (160 data, valid and credit).
+Request buses run from the west end to their bank column and result buses from their column to the east end, so the count across the spine changes from column to column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut across the spine
+     - Request buses
+     - Result buses
+     - Wires
+   * - west of banks 0 and 4
+     - 8
+     - 0
+     - 1,184
+   * - between columns 0 and 1
+     - 6
+     - 2
+     - 1,212
+   * - between columns 1 and 2
+     - 4
+     - 4
+     - 1,240
+   * - between columns 2 and 3
+     - 2
+     - 6
+     - 1,268
+
+The spine height follows from the busiest cut.
+The spine routes the buses east-west on M2, M4 and M6, whose pitches of 36 nm, 48 nm and 64 nm give 64.2 tracks for each um of height.
+The 1,268 wires fill the tracks of about 20 um.
+The buses are held to under 30% of the tracks, so that the top's own logic, the repeaters, the clock trunk and the power straps keep the rest.
+This gives a spine of 70 um, whose 4,495 tracks the buses use to 28%.
+The clock, reset, ring and scan wires add a few dozen more.
 
 Flight time
 ~~~~~~~~~~~
