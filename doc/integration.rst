@@ -115,7 +115,7 @@ You can assert either reset alone, and *Ballito-HJU interface*, Resets, gives wh
 
 After ``rst_n`` rises each bank clears its table, which takes about 260 cycles, and no row reaches a bank until then.
 Rows that the filter engine offers in that time wait in the unit or at the lanes.
-In scan mode (``test_mode`` high) the synchronizers are bypassed and the reset pins act directly.
+In test mode (``test_mode`` high) the synchronizers are bypassed and the reset pins act directly.
 
 Host ring procedure
 -------------------
@@ -149,7 +149,8 @@ The target node sets bit 0 of the status byte when it has taken the frame, and a
      - 0x00
      - 0x00
 
-Send 0x00 between frames.
+Send 0x00 while you have no frame to send.
+Frames may also follow each other directly.
 To set the seed and read the status of the top, follow these steps.
 
 #. Write the four seed bytes to node 0, addresses 0x00 to 0x03, least significant byte first.
