@@ -58,7 +58,8 @@ module bank_ring (
   logic                    status_hold_clk;
   logic [STATUS_BITS-1:0]  status_copy;
   logic                    status_copy_clk;
-  logic [119:0]            status_bytes;
+  logic [7:0]              status_byte;
+  logic                    status_addressed;
 
   // Frame handling
   ring_frame #(
@@ -232,7 +233,9 @@ module bank_ring (
   end
 
   // Read the addressed register
-  assign status_bytes = {5'd0, status_copy};
+  assign status_byte = 8'({5'd0, status_copy} >> {address[3:0], 3'b000});
+
+  assign status_addressed = address[7:4] == 4'h1 && address[3:0] != 4'hF;
 
   always_comb begin
     read_data = 8'h00;
@@ -243,8 +246,8 @@ module bank_ring (
       8'h03: read_data = {7'd0, command_busy};
       8'h04: read_data = {7'd0, snapshot_busy};
       default: begin
-        if (address[7:4] == 4'h1 && address[3:0] != 4'hF)
-          read_data = status_bytes[address[3:0]*8 +: 8];
+        if (status_addressed)
+          read_data = status_byte;
       end
     endcase
   end

@@ -49,7 +49,9 @@ module top_ring (
   logic                   status_hold_clk;
   logic [STATUS_BITS-1:0] status_copy;
   logic                   status_copy_clk;
-  logic [63:0]            status_bytes;
+  logic [7:0]             seed_byte;
+  logic [7:0]             status_byte;
+  logic                   status_addressed;
 
   // Frame handling
   ring_frame #(
@@ -211,20 +213,20 @@ module top_ring (
   end
 
   // Read the addressed register
-  assign status_bytes = {6'd0, status_copy};
+  assign seed_byte = 8'(seed >> {address[1:0], 3'b000});
+  assign status_byte = 8'({6'd0, status_copy} >> {address[2:0], 3'b000});
+
+  assign status_addressed = address[7:3] == 5'b00010;
 
   always_comb begin
     read_data = 8'h00;
     case (address)
-      8'h00: read_data = seed[7:0];
-      8'h01: read_data = seed[15:8];
-      8'h02: read_data = seed[23:16];
-      8'h03: read_data = seed[31:24];
+      8'h00, 8'h01, 8'h02, 8'h03: read_data = seed_byte;
       8'h04: read_data = {7'd0, offer_pending};
       8'h05: read_data = {7'd0, snapshot_busy};
       default: begin
-        if (address[7:3] == 5'b00010)
-          read_data = status_bytes[address[2:0]*8 +: 8];
+        if (status_addressed)
+          read_data = status_byte;
       end
     endcase
   end
