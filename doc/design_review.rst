@@ -6,8 +6,9 @@ Each finding below comes with a concrete case that fails under the plan as it th
 Findings DR-1 to DR-12 are from the review of the plan, and SR-1 to SR-5 from a second review of the phase, seed and build rules.
 Every finding has been fixed in *Ballito-HJU specification* and *Ballito-HJU interface*.
 
-The Test column gives the purpose of the covering test, and the Run column gives the testbench run or flow run that carries it.
+The Test column gives the purpose of the covering test, and the Run column names the testbench run (by its plusargs) or the flow run that carries it.
 An empty Run cell means that the covering run does not exist yet.
+The table says which run covers each finding, not whether that run passes.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +28,15 @@ An empty Run cell means that the covering run does not exist yet.
        The top sends the end result only when it holds all eight tokens and its output stage is empty.
      - Random ``out_ready`` stalls on the lanes that carry the last scan results, and the last overflow from the farthest bank.
        No result of a phase may be taken after its end result.
-     -
+     - ``test=backpressure``
    * - DR-2
      - Probes P1 to P4 issue on consecutive edges and reserve two result entries each, which fills a result queue of eight, so P5 to the match word of P4 stalls a cycle.
        Three landing credits on a four-cycle loop also cap a bank at 0.75 results per cycle.
      - high
      - A result queue of ten entries (two for each of five requests in flight) and landing buffers of four.
      - A hot key with at least 32 probes to one match word, one per cycle, with ``out_ready`` high, checking consecutive issue and that no match bit is lost.
-       A bank assertion flags any issue stall while the queue has room for the reservation.
-     -
+       A bank assertion that flags any issue stall while the queue has room for the reservation is not written yet.
+     - ``test=hotkey``
    * - DR-3
      - Lane 0's oldest row waits in the second hash stage for bank 3's credit while the next row is still in the first stage and has no bank yet, so the lane offers nothing that can be granted.
        The cycle model gives 3.27 rows per cycle without a look-ahead.
@@ -43,7 +44,7 @@ An empty Run cell means that the covering run does not exist yet.
      - A two-entry window of hashed rows for each lane, which keeps filling while its oldest row waits.
        ``inN_ready`` counts the rows in the hash stages.
      - The sustained workload (``FIGURE probe_rows_per_kcycle`` at least 3,500), and a directed case with one blocked bank in which a lane's second row must be granted.
-     -
+     - ``test=workload``, ``test=latency``
    * - DR-4
      - The host writes a new seed during the probe phase, or during the scan while rows of the next join are already hashed.
        Probes then hash to other buckets than their builds and give false probe-only and build-only results.
@@ -51,7 +52,7 @@ An empty Run cell means that the covering run does not exist yet.
      - Ring writes go to a ring-side copy that the core applies only while all lanes are held between joins.
        The lanes are held ahead of the hash from end-of-probe until end-of-join has left.
      - A seed write during the probe phase, and one during the scan with next-join rows queued, checked against the model (old seed for the current join, new seed for the next).
-     -
+     - ``test=seed``
    * - DR-5
      - After an odd number of seed updates a ring reset alone returns the ring-side update toggle to 0, and the core sees a change and applies the default seed in mid-probe.
        After both resets together nothing sets the seed, and a row in the first cycle after reset has an unknown bank select.
@@ -59,8 +60,8 @@ An empty Run cell means that the covering run does not exist yet.
      - Every crossing uses a four-phase request and acknowledge, so a reset only withdraws a request.
        A core reset returns the applied seed to its default and fetches the ring-side seed once when it ends.
      - A ring reset alone in mid-probe after an odd number of updates, compared with the same join without it.
-       A four-state simulation with a row in the first cycle after both resets.
-     -
+       A four-state simulation with a row in the first cycle after both resets, which is not written yet.
+     - ``test=resets``
    * - DR-6
      - Lanes 0 and 1 have delivered end-of-probe and lanes 2 and 3 have not when a core reset alone clears the held markers.
        The filter engine carries on, so lanes 2 and 3 wait at end-of-probe, lanes 0 and 1 at the next end-of-build, and ``inN_ready`` stays low for good.
@@ -68,7 +69,7 @@ An empty Run cell means that the covering run does not exist yet.
      - Each lane tracks its own phase from reset and drops and counts items of any other phase.
        SR-2 moves the start of every lane to the join gate.
      - A core reset in mid-probe with the senders carrying on, then a complete join that must match the model.
-     -
+     - ``test=resets``
    * - DR-7
      - Match word 3 holds a double error on bits 0 and 1 (entry 96 matched, entry 97 not).
        A probe of another bucket in that word merges its bit into the damaged data and writes a clean code word, so the scan returns entry 96 as build only, loses entry 97 and flags nothing.
@@ -76,7 +77,7 @@ An empty Run cell means that the covering run does not exist yet.
      - On an uncorrectable decode the bank writes back a fixed word that decodes as uncorrectable and forwards that status.
        The scan returns every valid entry of such a word as build only with the uncorrectable flag.
      - A double error planted in a match word through the error-injection registers, a probe of another bucket of that word, then the scan, checking the flags.
-     -
+     - ``test=ecc``
    * - DR-8
      - The flops at the top come to about 8,700, and the hash multipliers and crossbar selects add about 11,000 cells before arbitration, phase control, the ring node, clock gates and repeaters, against 16,000 planned.
      - medium
@@ -87,8 +88,8 @@ An empty Run cell means that the covering run does not exist yet.
      - The platform's model of ``fakeram_256x128`` ORs each write into the old word, so a bucket cleared by the scan reads back unchanged and the next join finds the old entry.
      - high
      - The project has its own models of both memories, with a plain write and a stated read-during-write behaviour.
-     - Initialization, a join, the scan and a second join with different keys in one run, and the four-state simulation.
-     -
+     - Initialization, a join, the scan and a second join with different keys in one run, and the four-state simulation of DR-5.
+     - ``test=join``
    * - DR-10
      - A build reads its bucket on edge 6 and writes it back on edge 10.
        The build issued two cycles later reads on edge 8, and the one after it on edge 10, which meets the write on the single port when both buckets lie in one SRAM (one pair in four on uniform keys).
@@ -96,27 +97,27 @@ An empty Run cell means that the covering run does not exist yet.
      - The write-back reaches the SRAM an odd number of edges after the read (edge 9 or 11), so builds every other cycle never meet it.
        SR-1 extends this to builds at any spacing.
      - Builds every other cycle into one SRAM, three of them into one bucket, checked against the model.
-     -
+     - ``test=join``
    * - DR-11
      - With the planned buffers, three more stages between issue and the result queue gave 3.40 rows per cycle, and a landing loop of six cycles gave 3.47.
      - medium
      - Every stage added between issue and the result queue adds two result-queue entries, and every stage added to the landing loop adds one landing entry.
      - The sustained workload figure after every change of pipeline depth.
-     -
+     - ``test=workload``
    * - DR-12
      - In a run of five or more updates to one match word, the oldest write and a later read reach the same address on one edge, where the two-port memory's read is not defined.
      - low
      - The forwarding window includes the edge on which the write reaches the memory.
        The project's model returns the old word with bits 0 and 1 inverted for such a read, so an off-by-one shows as a double error.
      - The hot-key case of DR-2.
-     -
+     - ``test=hotkey``
    * - SR-1
      - A build issues three cycles after another, for example after a gap on the lane and through the queue bypass.
        The first build's write-back on edge 9 then meets the second build's read on the same single-port SRAM.
      - medium
      - Builds issue, from the queue or through the bypass, only when a free-running two-cycle toggle in the bank is 0, so any two builds are an even number of cycles apart.
      - Builds into one SRAM with gaps of 2 to 6 cycles, checked against the model.
-     -
+     - ``test=join``
    * - SR-2
      - A core reset comes between the lanes' end-of-build markers, after lanes 0 and 1 have delivered theirs.
        With every lane restarting at build, lanes 0 and 1 drop the probes and take the next join's build rows while lanes 2 and 3 take the rest of the old join's, so one build phase mixes two joins and gives wrong results without a flag.
@@ -124,21 +125,21 @@ An empty Run cell means that the covering run does not exist yet.
      - The first build-phase item of each lane carries the join start flag (payload[24]) and the join number (payload[39:32]).
        After a core reset every lane waits at the join gate, which opens only when all four lanes stand on a join start with the same join number.
      - A core reset between the lanes' end-of-build markers, then complete joins that must match the model.
-     -
+     - ``test=resets``
    * - SR-3
      - Rows waiting at the lanes when a core reset ends are hashed with the default seed while the fetched seed is still crossing from the ring domain.
        The first join after the reset then runs with a seed that the host did not program, so its bank spread and its overflow results differ from the model's.
      - medium
      - After a core reset the gate stays closed until the fetched seed has been applied.
      - A non-default seed, with rows waiting at the lanes when the reset ends.
-     -
+     - ``test=resets``
    * - SR-4
      - Probe rows offered right after end-of-build flow into the banks at once.
        Under sustained back-pressure the output stage never empties, so the end-of-build result waits without bound while probe results leave ahead of it.
      - medium
      - After end-of-build all lanes are held until the end-of-build result has left the unit.
      - Probes offered early, which must never overtake end-of-build, and end-of-build under sustained back-pressure.
-     -
+     - ``test=backpressure``
    * - SR-5
      - The host writes a seed and ``UPDATE`` while the unit is idle, and the join start reaches all four lanes while the offer is still crossing to the core.
        The gate opens with the old seed, and the host cannot tell which seed governed the join.
@@ -146,7 +147,7 @@ An empty Run cell means that the covering run does not exist yet.
      - The seed offered to the core is applied at the gate, and the gate stays closed while an offer is under way.
        ``UPDATE`` bit 0 reads 1 until the core has taken the offer.
      - A seed written while the unit is idle must govern the next join.
-     -
+     - ``test=seed``
 
 The review also recomputed these figures of the plan and found them consistent: the latency of 11 cycles, the request width of 146 bits and the result width of 160 bits, the ECC codes, the credit loops, the spine's wire count against the M2, M4 and M6 tracks in 70 um, the bank pins, the die of 520 um by 371 um at 1.40:1, the one-cycle flights of about 450 um, the SRAM read path and the IR-drop split.
 The clock insertion budget fits only with the top's clock trunk on M6 and M7, because the clock pins of the 256x128 SRAMs lie at the outer end of their pin edge.
