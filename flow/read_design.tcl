@@ -1,0 +1,37 @@
+# Read the kit, the macros and the design
+
+source flow/platform.tcl
+source flow/settings/$::env(LEVEL).tcl
+set level $::env(LEVEL)
+set build build/$level
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# Read Liberty at the slow corner, LVT first
+foreach flavour {LVT RVT SLVT} {
+  foreach lib [corner_libs SS $flavour] {
+    read_liberty $lib
+  }
+}
+foreach lib [concat $sram_libs $macro_libs] {
+  read_liberty $lib
+}
+
+# Read the netlist, or the database of the stage before
+if {[info exists ::env(START_DB)]} {
+  read_db $::env(START_DB)
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $build/synth.v
+  link_design $level
+}
+read_sdc constraints/$level.func.sdc
+
+# Keep fractional drives, scan flops and clock gates out of repair
+set_dont_use $dont_use_cells
+
+# Estimate wires on the middle layers
+source $platform_dir/setRC.tcl
