@@ -294,8 +294,7 @@ The SRAMs have only a typical timing view and take a 10% derate.
 The top synchronizes each in its own domain with a ``sync_bit`` (two flops), and ``test_mode`` selects the raw pin in place of the synchronizer output.
 The synchronized resets are registered and sent to all eight banks with equal latency, and a bank may register them once more.
 Every flop uses a synchronous reset, since no ASAP7 scan flop has an asynchronous one, and only control state is reset.
-The minimum low time of each reset at the pin is four cycles of its own clock.
-What each reset does alone is specified in *Ballito-HJU interface*, Resets.
+Each reset's minimum low time, and what each reset does alone, are specified in *Ballito-HJU interface*, Resets.
 
 Every crossing between the two domains is one of the handshakes below, with a ``sync_bit`` on each control bit.
 Because each is a four-phase handshake or a level, a reset of either side alone only withdraws a request, and the handshake returns to idle.
