@@ -26,7 +26,7 @@ You integrate the ``hju_top`` views, and the ``hju_bank`` views are needed only 
    * - netlist
      - Verilog netlist of the routed design, with the scan chains
    * - SPEF
-     - extracted parasitics for each corner
+     - extracted parasitics of the routed design
    * - SDC
      - the unit's constraints, one file for each mode (``func``, ``shift``)
 
