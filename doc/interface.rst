@@ -273,7 +273,7 @@ A lane starts at the join gate after every core reset.
      - Items taken
      - Left when
    * - gate
-     - none; items other than a join start are dropped
+     - items other than a join start are taken and dropped; a join start is held
      - all four lanes stand on a join start with the same join number, and the seed is applied (see Seed)
    * - build
      - build rows; the end-of-build marker is held at the head of the lane
@@ -291,7 +291,8 @@ A lane starts at the join gate after every core reset.
 An item whose phase code does not fit the phase of its lane is dropped and counted in the top status (dropped items).
 For example, a probe row on a lane in the build phase is dropped.
 At the gate every item that is not a join start is dropped, and a join start is held.
-When all four lanes hold a join start and their join numbers differ, each lane whose number is behind another lane's (by serial comparison modulo 256) drops its join start and goes on looking.
+When all four lanes hold a join start and their join numbers differ, each lane whose number is behind another lane's drops its join start and goes on looking.
+Lane ``a`` is behind lane ``b`` when (number of ``b`` minus number of ``a``) modulo 256 lies between 1 and 128, so two lanes 128 apart both drop their starts.
 Held items stay in the lane buffer and are not dropped.
 No row passes a marker on its lane.
 
@@ -373,6 +374,7 @@ A frame has six bytes:
      - send 0; the target node sets bit 0 when it has taken the frame
 
 Frames may follow each other with no idle byte between them.
+The target node sets the status bit for every address, mapped or not, and for writes to read-only registers, which change nothing.
 The banks are copies of one macro and have no fixed number, so each learns its number from the hop count of every frame.
 Unmapped addresses read as zero and ignore writes.
 A frame with another command byte passes unchanged.
@@ -397,7 +399,7 @@ Top registers (node 0)
      - ``UPDATE``
      - RW
      - 0
-     - write 1 to bit 0 to offer ``SEED`` to the core; bit 0 reads 1 until the core has taken the offer
+     - write 1 to bit 0 to offer ``SEED`` to the core; bit 0 reads 1 until the core has taken the offer and the handshake has returned to idle
    * - 0x05
      - ``SNAPSHOT``
      - RW
@@ -454,7 +456,7 @@ Bank registers (nodes 1 to 8)
      - ``COMMAND``
      - RW
      - 0
-     - write 1 to bit 0 to arm the injection, 1 to bit 1 to clear the counters and the sticky overflow flag; reads 1 in bit 0 until the core has taken the command
+     - write 1 to bit 0 to arm the injection, 1 to bit 1 to clear the counters and the sticky overflow flag; after any write with either bit set, bit 0 reads 1 until the core has taken the command
    * - 0x04
      - ``SNAPSHOT``
      - RW
@@ -501,6 +503,10 @@ Bank registers (nodes 1 to 8)
      - 0
      - bit 0: sticky overflow; bit 1: table initialized; bit 2: injection armed
 
+An offer takes the seed from a copy made when its transfer starts, so ``SEED`` writes never disturb an offer under way.
+An ``UPDATE`` or ``COMMAND`` write that arrives while its transfer is under way starts one more transfer after it, with the values of that moment.
+A snapshot or command requested while the core is in reset completes once the core reset has ended, so its bit 0 reads 1 until then.
+
 Counters are 16 bits, least significant byte first, and wrap.
 They and the sticky overflow flag are cleared by a core reset and by the clear command.
 All status registers show the values at the last snapshot.
@@ -510,6 +516,7 @@ Error injection
 
 An armed injection inverts one or two bits of the next word that the bank writes into the target memory, whatever the write is for (a build, a match-bit update, a scan clear or the initialization).
 It then disarms itself.
+A bit index beyond the target word (39 and above for a match word, 128 and above for a bucket word) inverts nothing.
 Bits 0 to 63 of a bucket word form entry 0 and bits 64 to 127 entry 1.
 An entry or match word with one inverted bit decodes as corrected, and one with two as uncorrectable.
 
@@ -564,7 +571,7 @@ Both resets are asynchronous at the pins, active low, and synchronized inside th
      - 4 cycles of ``ring_clk``
      - returns the ring registers to their reset values and loses frames in flight; the core keeps its applied and offered seed, and no update is raised
 
-While ``rst_n`` is low and for a few cycles after it rises, ``inN_ready`` and ``outN_valid`` are low, so no lane takes or gives a transfer.
+While ``rst_n`` is low, and for at most 8 cycles of ``clk`` after it rises, ``inN_ready`` and ``outN_valid`` are low, so no lane takes or gives a transfer.
 Rows that you offer then wait at the lane.
 While ``ring_rst_n`` is low, ``ring_out`` is 0x00 and ``ring_in`` is ignored.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
