@@ -13,6 +13,7 @@ module ring_frame #(
 );
 
   localparam logic [2:0] BYTE_COMMAND = 3'd0;
+  localparam logic [2:0] BYTE_NODE = 3'd1;
   localparam logic [2:0] BYTE_HOP = 3'd2;
   localparam logic [2:0] BYTE_ADDRESS = 3'd3;
   localparam logic [2:0] BYTE_DATA = 3'd4;
@@ -43,7 +44,7 @@ module ring_frame #(
       access <= ring_in[7:1] == 7'b1000000;
       write <= ring_in[0];
     end
-    if (position == 3'd1)
+    if (position == BYTE_NODE)
       node <= ring_in;
     if (position == BYTE_HOP)
       selected <= access && node == number;
