@@ -571,7 +571,8 @@ Both resets are asynchronous at the pins, active low, and synchronized inside th
      - 4 cycles of ``ring_clk``
      - returns the ring registers to their reset values and loses frames in flight; the core keeps its applied and offered seed, and no update is raised
 
-While ``rst_n`` is low, and for at most 8 cycles of ``clk`` after it rises, ``inN_ready`` and ``outN_valid`` are low, so no lane takes or gives a transfer.
+While ``rst_n`` is low, ``inN_ready`` and ``outN_valid`` are low, so no lane takes or gives a transfer.
+``inN_ready`` rises again within 8 cycles of ``clk`` after ``rst_n`` rises.
 Rows that you offer then wait at the lane.
 While ``ring_rst_n`` is low, ``ring_out`` is 0x00 and ``ring_in`` is ignored.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
