@@ -1,0 +1,120 @@
+// Landing buffer
+
+module top_landing (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         res_valid,
+  input  logic [159:0] res_data,
+  output logic         res_credit,
+  input  logic         pop,
+  output logic         head_valid,
+  output logic         head_token,
+  output logic [159:0] head_data
+);
+
+  logic         landing_valid;
+  logic [159:0] landing_data;
+  logic [159:0] queue_data [3];
+  logic [1:0]   queue_count;
+  logic [1:0]   read_index;
+  logic [1:0]   write_index;
+  logic         landing_stays;
+  logic         landing_enable;
+  logic         landing_clk;
+  logic         queue_push;
+  logic         queue_pop;
+  logic [2:0]   queue_load;
+  logic [2:0]   queue_clk;
+  logic [3:0]   start_count;
+  logic         start_credit;
+
+  // Capture the bank pins unless the landing register must keep its result
+  // The pins go straight to D and the hold is made by the clock gate, so no logic sits on the flight from the bank.
+  assign landing_stays = landing_valid && !(pop && (queue_count == 2'd0)) && ((queue_count - {1'b0, queue_pop}) == 2'd3);
+  assign landing_enable = !landing_stays || !rst_n;
+
+  clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (landing_enable),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
+    if (!rst_n) begin
+      landing_valid <= 1'b0;
+    end else begin
+      landing_valid <= res_valid;
+    end
+  end
+
+  always_ff @(posedge landing_clk) begin
+    landing_data <= res_data;
+  end
+
+  // Serve the oldest result, from the queue before the landing register
+  assign head_valid = (queue_count != 2'd0) || landing_valid;
+  assign head_data = (queue_count != 2'd0) ? queue_data[read_index] : landing_data;
+  assign head_token = head_valid && (head_data[154:152] == 3'd4 || head_data[154:152] == 3'd5);
+
+  // Queue a landed result that does not leave at once and finds room
+  assign queue_pop = pop && (queue_count != 2'd0);
+  assign queue_push = landing_valid && !(pop && (queue_count == 2'd0)) && !landing_stays;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      queue_load[i] = queue_push && (write_index == 2'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      read_index <= 2'd0;
+      write_index <= 2'd0;
+    end else begin
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      if (queue_push) begin
+        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+      end
+      if (queue_pop) begin
+        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic [159:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      data <= landing_data;
+    end
+
+    assign queue_data[i] = data;
+  end
+
+  // Grant the four landing credits after reset, then one per freed entry
+  // The first pulse waits four cycles, so a bank that holds its reset one cycle longer still counts it.
+  assign start_credit = (start_count >= 4'd4) && (start_count < 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_count <= 4'd0;
+      res_credit <= 1'b0;
+    end else begin
+      if (start_count != 4'd8) begin
+        start_count <= start_count + 4'd1;
+      end
+      res_credit <= pop || start_credit;
+    end
+  end
+
+endmodule

@@ -1,0 +1,88 @@
+// Result lane output stage
+
+module top_output (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         push,
+  input  logic [159:0] push_data,
+  output logic         free,
+  output logic         empty,
+  output logic         out_valid,
+  output logic [159:0] out_data,
+  input  logic         out_ready
+);
+
+  logic [159:0] skid_data [2];
+  logic [1:0]   skid_count;
+  logic         move;
+  logic         skid_pop;
+  logic         skid_push;
+  logic         output_load;
+  logic [1:0]   skid_load;
+  logic         output_clk;
+  logic [1:0]   skid_clk;
+
+  // Accept a result only while the skid buffer can take it if the port stalls
+  // The test uses registered counts alone, so out_ready reaches the crossbar through no path.
+  assign free = (skid_count != 2'd2);
+  assign empty = !out_valid && (skid_count == 2'd0);
+
+  // Refill the output register from the skid buffer first
+  assign move = !out_valid || out_ready;
+  assign skid_pop = move && (skid_count != 2'd0);
+  assign skid_push = push && !(move && (skid_count == 2'd0));
+  assign output_load = move && ((skid_count != 2'd0) || push);
+
+  always_comb begin
+    skid_load[0] = (skid_pop && ((skid_count == 2'd2) || skid_push)) || (!skid_pop && skid_push && (skid_count == 2'd0));
+    skid_load[1] = skid_push && (((skid_count == 2'd1) && !skid_pop) || ((skid_count == 2'd2) && skid_pop));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      if (move) begin
+        out_valid <= (skid_count != 2'd0) || push;
+      end
+      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_data <= (skid_count != 2'd0) ? skid_data[0] : push_data;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_skid
+    logic [159:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[s])
+    );
+
+    if (s == 0) begin : g_head
+      always_ff @(posedge skid_clk[s]) begin
+        data <= (skid_count == 2'd2) ? skid_data[1] : push_data;
+      end
+    end else begin : g_tail
+      always_ff @(posedge skid_clk[s]) begin
+        data <= push_data;
+      end
+    end
+
+    assign skid_data[s] = data;
+  end
+
+endmodule
