@@ -663,12 +663,16 @@ module hju_bank #(
   );
 
   // Result queue
+  logic [1:0] release_count;
+
+  assign release_count = decode_valid ? decode_reserve : 2'd0;
+
   bank_result_queue u_result_queue (
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
     .reserve       (issue_reserve_next),
-    .release_count (decode_valid ? decode_reserve : 2'd0),
+    .release_count (release_count),
     .result_count  (result_count),
     .result_first  (result_first),
     .result_second (result_second),
@@ -681,24 +685,34 @@ module hju_bank #(
 
   // Match store
   logic [31:0] update_bits;
+  logic match_lookup;
+  logic match_update;
+  logic match_scan;
+  logic match_clear;
+  logic [5:0] match_clear_word;
   logic match_decode_corrected;
   logic match_decode_uncorrectable;
 
   assign update_bits = (32'(decode_match[0]) << {decode_bucket[3:0], 1'b0})
                      | (32'(decode_match[1]) << {decode_bucket[3:0], 1'b1});
+  assign match_lookup = read_valid & ((read_kind == KIND_PROBE) | (read_kind == KIND_SCAN_MATCH));
+  assign match_update = decode_probe & (decode_match != 2'b00);
+  assign match_scan = decode_valid & (decode_kind == KIND_SCAN_MATCH);
+  assign match_clear = (init_active & (init_count[7:6] == 2'd0)) | (take_scan & slot_clear_match);
+  assign match_clear_word = init_active ? init_count[5:0] : slot_clear_address[7:2];
 
   bank_match_store u_match_store (
     .clk                  (clk),
     .reset_n              (reset_n),
     .scan_en              (scan_en),
-    .lookup_valid         (read_valid & ((read_kind == KIND_PROBE) | (read_kind == KIND_SCAN_MATCH))),
+    .lookup_valid         (match_lookup),
     .lookup_word          (read_bucket[9:4]),
-    .update_valid         (decode_probe & (decode_match != 2'b00)),
-    .update_scan          (decode_valid & (decode_kind == KIND_SCAN_MATCH)),
+    .update_valid         (match_update),
+    .update_scan          (match_scan),
     .update_word          (decode_bucket[9:4]),
     .update_bits          (update_bits),
-    .clear_valid          ((init_active & !init_count[7] & !init_count[6]) | (take_scan & slot_clear_match)),
-    .clear_word           (init_active ? init_count[5:0] : slot_clear_address[7:2]),
+    .clear_valid          (match_clear),
+    .clear_word           (match_clear_word),
     .inject_enable        (inject_match_enable),
     .inject_mask          (match_mask),
     .inject_taken         (match_inject_taken),
@@ -724,8 +738,18 @@ module hju_bank #(
 
   // Status counters
   logic entry_decode;
+  logic [1:0] matched_count;
+  logic [1:0] unmatched_count;
+  logic [1:0] corrected_count;
+  logic [1:0] uncorrectable_count;
 
   assign entry_decode = decode_build | decode_probe | decode_scan;
+  assign matched_count = decode_probe ? 2'(decode_match[0]) + 2'(decode_match[1]) : 2'd0;
+  assign unmatched_count = decode_scan ? result_count : 2'd0;
+  assign corrected_count = (entry_decode ? 2'(decode_corrected[0]) + 2'(decode_corrected[1]) : 2'd0)
+                         + 2'(match_decode_corrected);
+  assign uncorrectable_count = (entry_decode ? 2'(decode_uncorrectable[0]) + 2'(decode_uncorrectable[1]) : 2'd0)
+                             + 2'(match_decode_uncorrectable);
 
   bank_status u_status (
     .clk                 (clk),
@@ -734,12 +758,10 @@ module hju_bank #(
     .add_build           (decode_build),
     .add_overflow        (decode_build & overflow),
     .add_probe           (decode_probe),
-    .add_matched         (decode_probe ? result_count - 2'(decode_match == 2'b00) : 2'd0),
-    .add_unmatched       (decode_scan ? result_count : 2'd0),
-    .add_corrected       ((entry_decode ? 2'(decode_corrected[0]) + 2'(decode_corrected[1]) : 2'd0)
-                          + 2'(match_decode_corrected)),
-    .add_uncorrectable   ((entry_decode ? 2'(decode_uncorrectable[0]) + 2'(decode_uncorrectable[1]) : 2'd0)
-                          + 2'(match_decode_uncorrectable)),
+    .add_matched         (matched_count),
+    .add_unmatched       (unmatched_count),
+    .add_corrected       (corrected_count),
+    .add_uncorrectable   (uncorrectable_count),
     .count_builds        (count_builds),
     .count_overflows     (count_overflows),
     .count_probes        (count_probes),
