@@ -565,7 +565,7 @@ Both resets are asynchronous at the pins, active low, and synchronized inside th
      - Minimum low time
      - What it does alone
    * - ``rst_n``
-     - 4 cycles of ``clk``
+     - 40 ns, and at least 4 cycles of ``clk``
      - clears the lanes, pipelines, queues, credits, status counters and flags; returns the applied seed to zero; clears the table (about 260 cycles after the reset ends); fetches the ring-side seed once; ring registers and frames are not touched
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``
@@ -578,3 +578,9 @@ While ``ring_rst_n`` is low, ``ring_out`` is 0x00 and ``ring_in`` is ignored.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
 A core reset in mid-join loses that join: the lanes go to the gate and drop items until every lane reaches the join start of one later join.
 A seed offer that the core has taken before a core reset is fetched again when the reset ends.
+
+The minimum low time of ``rst_n`` spans four cycles of ``ring_clk``.
+A shorter core reset can end while a snapshot acknowledge from before the reset is still on its way to the ring side, and the ring side could then copy a status word that is changing.
+A command or offer under way across a core reset can be taken once more after the reset ends, so an injection armed just before a core reset can be armed again after it.
+The ring nodes leave reset within 3 cycles of ``ring_clk`` after ``ring_rst_n`` rises, so send the first frame 4 cycles or more after that edge.
+A ring reset while the core waits for its fetch after a core reset gives the core the reset value of ``SEED``, which is zero.
