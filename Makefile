@@ -8,10 +8,11 @@ stage := flow/stage.sh
 openroad := openroad -exit -no_init -threads $(THREADS)
 
 # Sources of each level, packages first
-packages := $(wildcard rtl/*_types.sv)
-bank_rtl := $(packages) $(filter-out $(packages),$(sort $(wildcard rtl/hju_bank.sv rtl/bank_*.sv rtl/ring_*.sv \
-  rtl/sram_*.sv rtl/ecc_*.sv rtl/clock_gate.sv rtl/sync_bit.sv)))
-top_rtl := $(packages) $(filter-out $(packages),$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+packages := $(wildcard $(RTL_DIR)/*_types.sv)
+bank_rtl := $(packages) $(filter-out $(packages),$(sort $(wildcard $(RTL_DIR)/hju_bank.sv $(RTL_DIR)/bank_*.sv \
+  $(RTL_DIR)/ring_*.sv $(RTL_DIR)/sram_*.sv $(RTL_DIR)/ecc_*.sv $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv)))
+top_rtl := $(packages) $(filter-out $(packages),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 synth_inputs := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/count_cells.py
 stage_inputs := flow/platform.tcl flow/read_design.tcl
@@ -25,30 +26,30 @@ top: top-place top-check-floorplan
 
 # hju_bank synthesis
 bank-synth:
-	$(stage) hju_bank 1_synth build/hju_bank/synth.v $(synth_inputs) flow/settings/hju_bank.tcl $(bank_rtl) -- \
+	$(stage) hju_bank 1_synth build/hju_bank/synth.v $(synth_inputs) flow/settings/hju_bank.tcl#Synthesis $(bank_rtl) -- \
 	  env LEVEL=hju_bank RTL_FILES="$(bank_rtl)" yosys -c flow/synth.tcl
 
 # hju_bank cell count by module, from a hierarchical synthesis
 bank-count:
-	$(stage) hju_bank 1_count build/hju_bank/reports/cells_by_module.txt $(synth_inputs) flow/settings/hju_bank.tcl \
+	$(stage) hju_bank 1_count build/hju_bank/reports/cells_by_module.txt $(synth_inputs) flow/settings/hju_bank.tcl#Synthesis \
 	  $(bank_rtl) -- env LEVEL=hju_bank HIERARCHY=1 RTL_FILES="$(bank_rtl)" yosys -c flow/synth.tcl
 	cat build/hju_bank/reports/cells_by_module.txt
 
 # hju_bank floorplan, scan flops and taps
 bank-floorplan: bank-synth
 	$(stage) hju_bank 2_1_floorplan build/hju_bank/2_1_floorplan.odb build/hju_bank/1_synth.key $(stage_inputs) \
-	  flow/floorplan.tcl flow/scan_replace.tcl flow/settings/hju_bank.tcl flow/hju_bank.floorplan.tcl \
+	  flow/floorplan.tcl flow/scan_replace.tcl flow/settings/hju_bank.tcl#Floorplan flow/hju_bank.pins flow/hju_bank.floorplan.tcl \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/floorplan.tcl
 
 # hju_bank power grid
 bank-pdn: bank-floorplan
 	$(stage) hju_bank 2_2_pdn build/hju_bank/2_2_pdn.odb build/hju_bank/2_1_floorplan.key $(stage_inputs) \
-	  flow/pdn.tcl flow/settings/hju_bank.tcl flow/hju_bank.pdn.tcl -- env LEVEL=hju_bank $(openroad) flow/pdn.tcl
+	  flow/pdn.tcl flow/settings/hju_bank.tcl#Power flow/hju_bank.pdn.tcl -- env LEVEL=hju_bank $(openroad) flow/pdn.tcl
 
 # hju_bank global placement, scan stitching and timing
 bank-place: bank-pdn
 	$(stage) hju_bank 3_place build/hju_bank/3_place.odb build/hju_bank/2_2_pdn.key $(stage_inputs) \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/settings/hju_bank.tcl \
+	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/settings/hju_bank.tcl#Placement \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/place.tcl
 
 # hju_bank placed design against the floorplan and scan targets
@@ -57,12 +58,12 @@ bank-check-floorplan:
 
 # hju_top synthesis, the bank a black box
 top-synth:
-	$(stage) hju_top 1_synth build/hju_top/synth.v $(synth_inputs) flow/settings/hju_top.tcl $(top_rtl) -- \
+	$(stage) hju_top 1_synth build/hju_top/synth.v $(synth_inputs) flow/settings/hju_top.tcl#Synthesis $(top_rtl) -- \
 	  env LEVEL=hju_top RTL_FILES="$(top_rtl)" yosys -c flow/synth.tcl
 
 # hju_top cell count by module
 top-count:
-	$(stage) hju_top 1_count build/hju_top/reports/cells_by_module.txt $(synth_inputs) flow/settings/hju_top.tcl \
+	$(stage) hju_top 1_count build/hju_top/reports/cells_by_module.txt $(synth_inputs) flow/settings/hju_top.tcl#Synthesis \
 	  $(top_rtl) -- env LEVEL=hju_top HIERARCHY=1 RTL_FILES="$(top_rtl)" yosys -c flow/synth.tcl
 	cat build/hju_top/reports/cells_by_module.txt
 

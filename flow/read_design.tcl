@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
 # Read Liberty at the slow corner, LVT first
+source $platform_dir/liberty_suppressions.tcl
 foreach flavour {LVT RVT SLVT} {
   foreach lib [corner_libs SS $flavour] {
     read_liberty $lib
@@ -18,8 +19,8 @@ foreach lib [concat $sram_libs $macro_libs] {
 }
 
 # Read the netlist, or the database of the stage before
-if {[info exists ::env(START_DB)]} {
-  read_db $::env(START_DB)
+if {[info exists start_db]} {
+  read_db $build/$start_db
 } else {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $sram_lefs $macro_lefs] {

@@ -2,7 +2,8 @@
 # Flow stage runner
 # Usage: flow/stage.sh LEVEL STAGE OUTPUT INPUT... -- COMMAND...
 # The stage runs again only when the content of an input, the command or OUTPUT's absence says so. An input may
-# be an earlier stage's key file, so a change ripples down by content and not by file date.
+# be an earlier stage's key file, so a change ripples down by content and not by file date. An input written
+# FILE#Section stands for the section of a settings file that begins with the comment "# Section".
 set -euo pipefail
 
 level=$1
@@ -26,14 +27,29 @@ mkdir -p "$build/logs"
 key_file=$build/$stage.key
 log=$build/logs/$stage.log
 
+# Print an input, or the section of a settings file that it names
+content() {
+  local file=${1%%#*}
+  if [ "$file" = "$1" ]; then
+    cat "$file"
+    return
+  fi
+  local section=${1#*#}
+  awk -v header="# $section" 'index($0, header) == 1 { on = 1; found = 1; print; next }
+    on && /^# / && previous == "" { on = 0 }
+    on { print }
+    { previous = $0 }
+    END { exit !found }' "$file"
+}
+
 # Hash the inputs' contents and the command
 for input in "${inputs[@]}"; do
-  if [ ! -f "$input" ]; then
+  if [ ! -f "${input%%#*}" ] || ! content "$input" > /dev/null; then
     echo "stage: $level $stage: missing input $input" >&2
     exit 2
   fi
 done
-key=$( { printf '%s\n' "$stage" "$*"; for input in "${inputs[@]}"; do printf '%s ' "$input"; sha256sum < "$input"; done; } | sha256sum | cut -d' ' -f1)
+key=$( { printf '%s\n' "$stage" "$*"; for input in "${inputs[@]}"; do printf '%s ' "$input"; content "$input" | sha256sum; done; } | sha256sum | cut -d' ' -f1)
 
 # Skip a stage whose key and output are unchanged
 if [ -f "$key_file" ] && [ -e "$output" ] && [ "$(cat "$key_file")" = "$key" ]; then

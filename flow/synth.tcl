@@ -78,7 +78,7 @@ opt_clean -purge
 # Tie constants and buffer feed-throughs
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-splitnets -ports
+splitnets
 insbuf -buf {*}$buffer_cell
 opt_clean -purge
 

@@ -6,15 +6,23 @@ set abc_delay 700
 set abc_load 3.898
 
 # Floorplan
+set macro_lefs {}
+set macro_libs {}
 set core_utilization 0.53
-set aspect_ratio 1.22
-set macro_halo 2.0
+set core_width 116.64
+set core_margin 1.08
 set pin_channel_width 10.0
+set channel_density 50
+set macro_halo 1.0
+set pin_layer M5
+set tap_distance 25
 
 # Power grid
-set strap_pitch 12.0
+set strap_pitch 5.4
 
 # Placement
 set place_density 0.65
+set cell_padding 1
 set min_route_layer M2
+set min_clock_layer M4
 set max_route_layer M6

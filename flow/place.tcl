@@ -1,0 +1,32 @@
+# Global placement
+
+set start_db 2_2_pdn.odb
+source flow/read_design.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# Place the cells, timing driven
+global_placement -density $place_density -timing_driven -pad_left $cell_padding -pad_right $cell_padding
+
+# Drop the partial blockages of the pin channels, which only guide global placement
+# The legalizer takes every blockage as hard and would clear the channels of the address and data registers.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+# Buffer long and high-fanout nets, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {1000 400}
+check_placement -verbose
+
+# Time the placed design with ideal clocks
+estimate_parasitics -placement
+set stage_name place
+source flow/report_paths.tcl
+
+write_db $build/3_place.odb
