@@ -17,7 +17,7 @@ top_rtl := $(packages) $(filter-out $(packages),$(sort $(wildcard $(RTL_DIR)/*.s
 synth_inputs := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/count_cells.py
 stage_inputs := flow/platform.tcl flow/read_design.tcl
 
-.PHONY: all bank top bank-synth bank-count bank-floorplan bank-pdn bank-place bank-check-floorplan \
+.PHONY: all bank top bank-synth bank-count bank-floorplan bank-pdn bank-place bank-check-floorplan bank-check-floorplan-fault \
   top-synth top-count top-floorplan top-pdn top-place top-check-floorplan clean-bank clean-top
 
 all: bank top
@@ -49,12 +49,24 @@ bank-pdn: bank-floorplan
 # hju_bank global placement, scan stitching and timing
 bank-place: bank-pdn
 	$(stage) hju_bank 3_place build/hju_bank/3_place.odb build/hju_bank/2_2_pdn.key $(stage_inputs) \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/settings/hju_bank.tcl#Placement \
+	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/place.tcl
 
 # hju_bank placed design against the floorplan and scan targets
 bank-check-floorplan:
 	env LEVEL=hju_bank DATABASE=build/hju_bank/3_place.odb $(openroad) scripts/check_floorplan.tcl
+
+# The same check on a faulty copy of the placed bank, which it must fail
+bank-check-floorplan-fault:
+	env DATABASE=build/hju_bank/3_place.odb FAULT_DATABASE=build/hju_bank/check_fault.odb $(openroad) \
+	  scripts/check_floorplan_fault.tcl
+	if env LEVEL=hju_bank DATABASE=build/hju_bank/check_fault.odb $(openroad) scripts/check_floorplan.tcl \
+	  > build/hju_bank/logs/check_fault.log 2>&1; then cat build/hju_bank/logs/check_fault.log; \
+	  echo "check: the faulty floorplan passed"; exit 1; fi
+	grep "^check:" build/hju_bank/logs/check_fault.log
+	grep -q "bucket SRAM orientation: FAIL" build/hju_bank/logs/check_fault.log
+	grep -q "scan coverage: FAIL" build/hju_bank/logs/check_fault.log
+	@echo "check: the faulty floorplan failed as it must"
 
 # hju_top synthesis, the bank a black box
 top-synth:

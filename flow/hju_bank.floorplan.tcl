@@ -28,6 +28,13 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
 
+set file [open $build/reports/floorplan.txt w]
+puts $file "cell_area_um2 [format %.1f $cell_area]"
+puts $file "macro_area_um2 [format %.1f $macro_area]"
+puts $file "core_area_um2 [format %.1f [expr {$core_width * $core_height}]]"
+puts $file "starting_utilization [format %.4f [expr {($cell_area + $macro_area) / $core_width / $core_height}]]"
+close $file
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

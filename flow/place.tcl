@@ -30,3 +30,12 @@ set stage_name place
 source flow/report_paths.tcl
 
 write_db $build/3_place.odb
+
+# Estimate congestion by global routing, kept out of the checkpoint
+global_route -verbose -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
+report_wire_length -net * -global_route -summary
+
+# Draw the placed layout
+write_def $build/3_place.def
+exec $::env(PYTHON_EXE) flow/save_image.py $build/3_place.def $build/reports/place.png 600 720 \
+  $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$macro_lefs

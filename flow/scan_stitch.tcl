@@ -48,9 +48,6 @@ foreach inst [$block getInsts] {
 }
 
 # Order flops in columns, each column walked in the opposite direction of the one before
-# The columns follow the given direction from the first, so a chain starts next to its pins in the middle of the
-# south edge and walks away from them.
-set column_width [expr {round(8.0 * $dbu)}]
 proc serpentine {flops direction} {
   global column_width
   set columns {}
@@ -77,6 +74,18 @@ proc serpentine {flops direction} {
   return $ordered
 }
 
+# Walk out through the north half of the flops and back through the south half
+# A chain then starts and ends near its pins in the middle of the south edge.
+set column_width [expr {round(8.0 * $dbu)}]
+proc chain_order {flops outward} {
+  set by_y [lsort -integer -index 0 [lmap inst $flops {list [lindex [$inst getLocation] 1] $inst}]]
+  set half [expr {[llength $by_y] / 2}]
+  set south [lmap entry [lrange $by_y 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set north [lmap entry [lrange $by_y $half end] {lindex $entry 1}]
+  set back [expr {$outward eq "west" ? "east" : "west"}]
+  return [concat [serpentine $north $outward] [serpentine $south $back]]
+}
+
 # End no chain on a synchronizer's first stage
 proc safe_tail {chain} {
   set last [expr {[llength $chain] - 1}]
@@ -95,9 +104,9 @@ set half [expr {[llength $by_x] / 2}]
 set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
 set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
 set chains [list \
-  [list core0 scan_in\[0\] scan_out\[0\] [safe_tail [serpentine $west west]]] \
-  [list core1 scan_in\[1\] scan_out\[1\] [safe_tail [serpentine $east east]]] \
-  [list ring ring_scan_in ring_scan_out [safe_tail [serpentine $ring_flops east]]]]
+  [list core0 scan_in\[0\] scan_out\[0\] [safe_tail [chain_order $west west]]] \
+  [list core1 scan_in\[1\] scan_out\[1\] [safe_tail [chain_order $east east]]] \
+  [list ring ring_scan_in ring_scan_out [safe_tail [chain_order $ring_flops east]]]]
 
 # Give a port a net of its own with the port's name
 # A scan output starts tied low, on a net that other tied pins share, so it always gets a new net.

@@ -1,0 +1,282 @@
+# Floorplan and scan check
+
+source flow/platform.tcl
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+set build build/$level
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+# Targets of each level
+switch $level {
+  hju_bank {
+    set required_utilization 0.53
+    set max_placed_utilization 0.70
+    set required_top_layer M6
+    set required_supply_layer M6
+    set routing_layers {M3 M4 M5 M6}
+    set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {ring_scan_in ring_scan_out}}
+
+    # Requests on the west half, results on the east half, clock, ring and scan in the middle
+    proc pin_rule {name} {
+      switch -glob -- $name {
+        req_* { return {south 0.0 0.5} }
+        res_* { return {south 0.5 1.0} }
+        clk { return {south 0.47 0.53} }
+        default { return {south 0.4 0.6} }
+      }
+    }
+
+    # Bucket SRAMs in one row at the north edge as MY and R0 pairs, the match store facing inward
+    proc check_macros {} {
+      global block core dbu
+      set buckets {}
+      set match_stores {}
+      foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+          fakeram_256x128 { lappend buckets [list [[$inst getBBox] xMin] $inst] }
+          fakeregfile_64x64 { lappend match_stores $inst }
+        }
+      }
+      set buckets [lmap pair [lsort -integer -index 0 $buckets] {lindex $pair 1}]
+      set orientations [lmap inst $buckets {$inst getOrient}]
+      set tops [lsort -unique [lmap inst $buckets {[$inst getBBox] yMax}]]
+      set gap [expr {[$core yMax] - [lindex $tops 0]}]
+      result "bucket SRAM row" [expr {[llength $buckets] == 4 && [llength $tops] == 1 && $gap <= round(0.54 * $dbu)}] \
+        "[llength $buckets] SRAMs, [llength $tops] top edges, [microns $gap] um below the core top"
+      set channels {}
+      foreach {west east} $buckets {
+        lappend channels [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+      }
+      result "bucket SRAM orientation" [expr {$orientations eq {MY R0 MY R0} && [llength $channels] == 2 && [lindex [lsort -real $channels] 0] > 0}] \
+        "$orientations west to east, pin channels $channels um"
+      set inward 0
+      foreach inst $match_stores {
+        set box [$inst getBBox]
+        set east_side [expr {[$box xMin] + [$box xMax] > [$core xMin] + [$core xMax]}]
+        if {($east_side && [$inst getOrient] eq "R0") || (!$east_side && [$inst getOrient] eq "MY")} {
+          set inward 1
+        }
+      }
+      result "match store orientation" [expr {[llength $match_stores] == 1 && $inward}] \
+        "[llength $match_stores] match store, pins facing the core: $inward"
+    }
+  }
+  default {
+    error "check: no targets for $level"
+  }
+}
+
+# Print one result and count a failure
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "check: $name: ok ($detail)"
+  } else {
+    puts "check: $name: FAIL ($detail)"
+    incr failures
+  }
+}
+proc microns {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# Starting utilization as the floorplan recorded it, and the placed one
+set recorded {}
+set file [open $build/reports/floorplan.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] == 2} {
+    dict set recorded {*}$line
+  }
+}
+close $file
+set start [dict get $recorded starting_utilization]
+result "starting utilization" [expr {abs($start - $core_utilization) <= 0.005 && $core_utilization == $required_utilization}] \
+  "[format %.1f [expr {100 * $start}]]% against [format %.0f [expr {100 * $required_utilization}]]%"
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+result "placed utilization" [expr {$placed < $max_placed_utilization}] \
+  "[format %.1f [expr {100 * $placed}]]% with scan flops, taps and buffers, limit [format %.0f [expr {100 * $max_placed_utilization}]]%"
+
+# Every instance placed, no cell in a macro or its halo
+set unplaced 0
+set intruders {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo &&
+        [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo &&
+        ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+result "placement" [expr {$unplaced == 0}] "$unplaced instances unplaced"
+result "macro keep-outs" [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within [format %.1f $macro_halo] um of a macro [lrange $intruders 0 2]"
+
+# Signal pins on their edges
+proc pin_box {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc pin_edge {bterm} {
+  global die
+  lassign [pin_box $bterm] x0 y0 x1 y1
+  if {$y0 == [$die yMin]} { return south }
+  if {$y1 == [$die yMax]} { return north }
+  if {$x0 == [$die xMin]} { return west }
+  if {$x1 == [$die xMax]} { return east }
+  return inside
+}
+set misplaced {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  incr pins
+  set name [$bterm getName]
+  set expected [pin_rule $name]
+  lassign [pin_box $bterm] x0 y0 x1 y1
+  set where [pin_edge $bterm]
+  set fraction [expr {double($x0 + $x1) / 2 / [$die dx]}]
+  if {$where ne "south"} {
+    set fraction [expr {double($y0 + $y1) / 2 / [$die dy]}]
+  }
+  lassign $expected edge from to
+  if {$where ne $edge || $fraction < $from || $fraction > $to} {
+    lappend misplaced "$name on $where at [format %.2f $fraction]"
+  }
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {[lsearch $routing_layers $layer] < 0} {
+    lappend misplaced "$name on layer $layer"
+  }
+}
+result "pin sides" [expr {[llength $misplaced] == 0}] "$pins pins, [llength $misplaced] off their edge or span [lrange $misplaced 0 2]"
+
+# Macro rows and orientations of the level
+check_macros
+
+# Scan: every flop a scan flop, chains traced from the scan inputs
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name]} {
+    dict set flops [$inst getName] $inst
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    lappend plain [$inst getName]
+  }
+}
+result "scan flops" [expr {[llength $plain] == 0 && [dict size $flops] > 0}] \
+  "[dict size $flops] scan flops, [llength $plain] plain [lrange $plain 0 2]"
+set visited {}
+foreach chain $scan_chains {
+  lassign $chain scan_in scan_out clock
+  set net [[$block findBTerm $scan_in] getNet]
+  set length 0
+  set last ""
+  set problem ""
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        if {$next ne ""} {
+          set problem "[$net getName] feeds two scan inputs"
+        }
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || $problem ne ""} break
+    if {[dict exists $visited [$next getName]]} {
+      set problem "[$next getName] is in two chains"
+      break
+    }
+    dict set visited [$next getName] 1
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]] && [[lindex [$output getBTerms] 0] getName] eq $scan_out} {
+        set reaches 1
+      }
+    }
+  }
+  if {!$reaches && $problem eq ""} {
+    set problem "the chain does not reach $scan_out"
+  }
+  if {$last ne "" && [regexp {(^|\.)first(\$|\\|$)} [$last getName]]} {
+    set problem "it ends on the synchronizer stage [$last getName]"
+  }
+  result "scan chain $scan_in" [expr {$problem eq "" && $length > 0}] "$length flops to $scan_out $problem"
+}
+result "scan coverage" [expr {[dict size $visited] == [dict size $flops]}] \
+  "[dict size $visited] of [dict size $flops] scan flops on a chain"
+
+# Routing layers of the settings and of any wire in the database
+set top_index [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]
+result "routing layer setting" [expr {$max_route_layer eq $required_top_layer}] "signal routing up to $max_route_layer"
+set high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach layer_box [$wire getGeometry] {
+    set layer [$layer_box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_index} {
+      incr high
+    }
+  }
+}
+result "routed layers" [expr {$high == 0}] "$high signal wire shapes above $max_route_layer"
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set supply_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+result "supply pins" [expr {[dict keys $supply_layers] eq [list $required_supply_layer]}] \
+  "supply pins on [join [dict keys $supply_layers] {, }]"
+
+if {$failures} {
+  puts "check: $failures checks FAILED"
+  exit 1
+}
+puts "check: all passed"

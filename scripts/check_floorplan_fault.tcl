@@ -1,0 +1,25 @@
+# Faulty floorplan for the floorplan check
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# Turn the first bucket SRAM so its pins face away from the channel
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    puts "fault: [$inst getName] turned to R0"
+    break
+  }
+}
+
+# Open the SI pin of one scan flop, which cuts its chain
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    puts "fault: [$inst getName] SI opened"
+    break
+  }
+}
+
+write_db $::env(FAULT_DATABASE)
