@@ -87,16 +87,36 @@ module bank_result_queue (
     end
   end
 
-  // Keep the free entries net of the reservations of every request in flight
+  // Keep the free entries net of the reservations of every request in flight. The issue
+  // reservation arrives late, so every outcome is prepared and the reservation selects one.
+  logic [3:0] room_base;
+
+  assign room_base = room + 4'(release_count) - 4'(enqueue_count) + 4'(send & from_queue);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       room <= 4'(DEPTH);
+      room_one <= 1'b1;
+      room_two <= 1'b1;
     end else begin
-      room <= room - 4'(reserve) + 4'(release_count) - 4'(enqueue_count) + 4'(send & from_queue);
+      case (reserve)
+        2'd0: begin
+          room <= room_base;
+          room_one <= room_base >= 4'd1;
+          room_two <= room_base >= 4'd2;
+        end
+        2'd1: begin
+          room <= room_base - 4'd1;
+          room_one <= room_base >= 4'd2;
+          room_two <= room_base >= 4'd3;
+        end
+        default: begin
+          room <= room_base - 4'd2;
+          room_one <= room_base >= 4'd3;
+          room_two <= room_base >= 4'd4;
+        end
+      endcase
     end
   end
-
-  assign room_one = room >= 4'd1;
-  assign room_two = room >= 4'd2;
 
 endmodule
