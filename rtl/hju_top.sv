@@ -59,6 +59,7 @@ module hju_top (
   logic [2:0]   slot_bank [4][2];
   logic [145:0] slot_request [4][2];
   logic [1:0]   grant [4];
+  logic [3:0]   accept;
   logic [3:0]   room;
   logic [3:0]   lane_empty;
 
@@ -154,6 +155,7 @@ module hju_top (
     top_lane u_lane (
       .clk        (clk),
       .rst_n      (top_rst_n),
+      .pin_rst_n  (rst_n),
       .scan_en    (scan_en),
       .in_valid   (in_valid[l]),
       .in_data    (in_data[l]),
@@ -169,6 +171,7 @@ module hju_top (
       .scan_en       (scan_en),
       .seed          (applied_seed),
       .issue         (issue[l]),
+      .accept        (accept[l]),
       .row           (head_data[l]),
       .hashed_valid  (hashed_valid[l]),
       .hashed_row    (hashed_row[l]),
@@ -188,6 +191,7 @@ module hju_top (
       .slot_valid    (slot_valid[l]),
       .slot_bank     (slot_bank[l]),
       .slot_request  (slot_request[l]),
+      .accept        (accept[l]),
       .room          (room[l]),
       .empty         (lane_empty[l])
     );
@@ -292,6 +296,7 @@ module hju_top (
     top_output u_output (
       .clk       (clk),
       .rst_n     (top_rst_n),
+      .pin_rst_n (rst_n),
       .scan_en   (scan_en),
       .push      (push[l]),
       .push_data (push_data[l]),

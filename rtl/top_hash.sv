@@ -6,6 +6,7 @@ module top_hash (
   input  logic         scan_en,
   input  logic [31:0]  seed,
   input  logic         issue,
+  input  logic         accept,
   input  logic [135:0] row,
   output logic         hashed_valid,
   output logic [135:0] hashed_row,
@@ -38,11 +39,12 @@ module top_hash (
     .product (first_product)
   );
 
+  // Hold the row in this stage while the window is full
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hashed_valid <= 1'b0;
     end else begin
-      hashed_valid <= issue;
+      hashed_valid <= issue || (hashed_valid && !accept);
     end
   end
 

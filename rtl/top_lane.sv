@@ -3,6 +3,7 @@
 module top_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [135:0] in_data,
@@ -51,11 +52,19 @@ module top_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 4'b0000;
-      in_ready <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         entry_valid[i] <= count_next > 3'(i);
       end
+    end
+  end
+
+  // Drop in_ready on the first edge at which the reset pin is low
+  // The synchronized reset arrives three edges later, and the lane must take no row in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pin_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= count_next < 3'd4;
     end
   end

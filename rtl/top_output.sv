@@ -3,6 +3,7 @@
 module top_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
   input  logic         push,
   input  logic [159:0] push_data,
@@ -41,13 +42,19 @@ module top_output (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       skid_count <= 2'd0;
     end else begin
-      if (move) begin
-        out_valid <= (skid_count != 2'd0) || push;
-      end
       skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    end
+  end
+
+  // Drop out_valid on the first edge at which the reset pin is low
+  // The synchronized reset arrives three edges later, and the lane must give no result in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pin_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (move) begin
+      out_valid <= (skid_count != 2'd0) || push;
     end
   end
 

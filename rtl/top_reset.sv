@@ -16,6 +16,7 @@ module top_reset (
   logic ring_synced;
   logic core_source;
   logic ring_source;
+  logic ring_register;
 
   // Synchronize each reset pin in its own domain
   sync_bit u_core_sync (
@@ -43,8 +44,12 @@ module top_reset (
   end
 
   always_ff @(posedge ring_clk) begin
-    top_ring_rst_n <= ring_source;
+    ring_register <= ring_source;
     bank_ring_rst_n <= {8{ring_source}};
   end
+
+  // Reset the top ring node from the first edge at which the pin is low
+  // The synchronized copy stays low for two more edges after the pin rises, so only it times the release.
+  assign top_ring_rst_n = ring_register && ring_rst_n;
 
 endmodule

@@ -12,6 +12,7 @@ module top_window (
   output logic [1:0]   slot_valid,
   output logic [2:0]   slot_bank [2],
   output logic [145:0] slot_request [2],
+  output logic         accept,
   output logic         room,
   output logic         empty
 );
@@ -21,6 +22,7 @@ module top_window (
   logic [1:0]   remain_count;
   logic [1:0]   load;
   logic         older_from_younger;
+  logic         entering;
   logic [1:0]   slot_clk;
 
   assign hashed_request = {hashed_bucket, hashed_row};
@@ -30,19 +32,21 @@ module top_window (
   assign remain_count = {1'b0, remain[0]} + {1'b0, remain[1]};
   assign older_from_younger = !remain[0] && remain[1];
 
-  // Admit a new row only while a slot stays free behind the one in the hash stage
-  assign room = (remain_count + {1'b0, hashed_valid}) < 2'd2;
+  // Take the hashed row while a slot stays free, else the hash stage holds it
+  assign accept = (remain_count != 2'd2);
+  assign entering = hashed_valid && accept;
+  assign room = !hashed_valid || accept;
   assign empty = !slot_valid[0] && !hashed_valid;
 
-  assign load[0] = !remain[0] && (remain[1] || hashed_valid);
-  assign load[1] = hashed_valid && (remain_count == 2'd1);
+  assign load[0] = !remain[0] && (remain[1] || entering);
+  assign load[1] = entering && (remain_count == 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 2'b00;
     end else begin
-      slot_valid[0] <= remain[0] || remain[1] || hashed_valid;
-      slot_valid[1] <= (remain[0] && remain[1]) || ((remain_count == 2'd1) && hashed_valid);
+      slot_valid[0] <= remain[0] || remain[1] || entering;
+      slot_valid[1] <= (remain[0] && remain[1]) || ((remain_count == 2'd1) && entering);
     end
   end
 
