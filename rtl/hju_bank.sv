@@ -337,15 +337,14 @@ module hju_bank #(
   logic [9:0] build_bucket;
   logic [127:0] build_word;
   logic [127:0] build_previous_word;
-  logic [127:0] clear_word;
-
-  assign clear_word = inject_bucket_enable ? bucket_mask : 128'd0;
+  logic sram_inject;
+  logic [127:0] sram_data [4];
 
   always_comb begin
     next_sram_enable = 4'b0000;
     next_sram_write = 1'b0;
     next_sram_address = next_bucket[9:2];
-    next_sram_write_data = clear_word;
+    next_sram_write_data = 128'd0;
     if (init_active) begin
       next_sram_enable = 4'b1111;
       next_sram_write = 1'b1;
@@ -380,6 +379,21 @@ module hju_bank #(
     sram_address <= next_sram_address;
   end
 
+  // Invert the injected bits in SRAM 0 alone when all four are cleared together, so
+  // exactly one word, the lowest bucket of the address, carries the error
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_inject <= 1'b0;
+    end else begin
+      sram_inject <= inject_bucket_enable & (init_active | (take_scan & slot_clear_bucket));
+    end
+  end
+
+  assign sram_data[0] = sram_write_data ^ (sram_inject ? bucket_mask : 128'd0);
+  assign sram_data[1] = sram_write_data;
+  assign sram_data[2] = sram_write_data;
+  assign sram_data[3] = sram_write_data;
+
   bank_gated_register #(.WIDTH(128)) u_sram_write_data (
     .clk     (clk),
     .scan_en (scan_en),
@@ -395,7 +409,7 @@ module hju_bank #(
       .chip_enable  (sram_enable[k]),
       .write_enable (sram_write),
       .address      (sram_address),
-      .write_data   (sram_write_data),
+      .write_data   (sram_data[k]),
       .read_data    (sram_read_data[k])
     );
   end
