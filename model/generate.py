@@ -187,7 +187,7 @@ class Case:
         self.dropped += len(items)
 
     def join(self, builds, probes, busy=0.8, marker_gaps=None, in_join_junk=0, seed=None, lost=False,
-             build_gaps=None, probe_gaps=None):
+             build_gaps=None, probe_gaps=None, seed_free=False):
         """Add one join.
 
         builds: per lane, a list of (key, row, tag); probes: per lane, a list of (key, tag).
@@ -225,6 +225,13 @@ class Case:
         results = unit.run_join([[value for _, value in entries] for entries in lane_items], seed)
         if not lost:
             self.dropped += unit.dropped - dropped_before
+
+        # Check that the outcome holds for any seed where the seed is not known
+        if seed_free:
+            for other in (0, self.rng.getrandbits(32), self.ring_seed):
+                others = Unit().run_join([[value for _, value in entries] for entries in lane_items], other)
+                if sorted(others) != sorted(results):
+                    raise AmbiguousCase("the results of join %d depend on the seed" % sequence)
         for value in results:
             if result_kind(value) not in (KIND_END_BUILD, KIND_END_JOIN):
                 self.expect.append((sequence, value))
@@ -544,6 +551,11 @@ def case_seed():
     case.op("wait_join", 0, 0, first)
     case.check_top(applied_seed=first_seed, dropped=case.dropped, joins=1, state=3)
 
+    # Drop two pairs of join starts that are 128 apart, so each pair is behind the other
+    for lane in range(4):
+        number = (case.number - 1 if lane < 2 else case.number + 127) & 0xFF
+        case.add_gate_items(lane, [case.end_build_item(start=True, number=number)])
+
     # Write a seed during the scan, with rows of the next join waiting
     rows = random_rows(case, 160)
     probes = probes_of(case, rows, 0.7, 60)
@@ -668,6 +680,29 @@ def case_ecc():
     case.op("wait_join", 0, 0, sequence)
     case.check_bank(7, skip=("corrected", "uncorrectable"))
 
+    # Arm bit indexes beyond the target words: they invert nothing
+    case.note("bit indexes beyond the target word invert nothing")
+    case.arm(2, False, 130, 200, True)
+    rows, probes = empty(), empty()
+    bucket = case.rng.randrange(1024)
+    rows[1] = [(case.fresh_key(2, bucket), 0x21, 1), (case.fresh_key(2, bucket), 0x22, 1)]
+    probes[1] = [(rows[1][0][0], 1)]
+    background(rows, probes, (2,))
+    sequence = case.join(rows, probes)
+    case.release_join(sequence)
+    case.op("wait_join", 0, 0, sequence)
+    case.check_bank(2)
+    case.arm(2, True, 39, 100, True)
+    rows, probes = empty(), empty()
+    word = case.rng.randrange(64)
+    rows[1] = [(case.fresh_key(2, 16 * word + index), 0x23 + index, 1) for index in (2, 7)]
+    probes[1] = [(rows[1][0][0], 1)]
+    background(rows, probes, (2,))
+    sequence = case.join(rows, probes)
+    case.release_join(sequence)
+    case.op("wait_join", 0, 0, sequence)
+    case.check_bank(2)
+
     # Run a clean join: no error survives the scan
     case.note("clean join after the errors, then a clear command")
     rows = random_rows(case, 200)
@@ -698,10 +733,10 @@ def case_resets():
     seed = 0x600DF00D
     case.offer_seed(seed)
 
-    def plain(count=150, lost=False, busy=0.8):
+    def plain(count=150, lost=False, busy=0.8, extra=40, seed_free=False):
         rows = random_rows(case, count)
-        probes = probes_of(case, rows, 0.6, 40)
-        return case.join(rows, probes, lost=lost, busy=busy)
+        probes = probes_of(case, rows, 0.6, extra)
+        return case.join(rows, probes, lost=lost, busy=busy, seed_free=seed_free)
 
     # Reset the core in mid-build; rows of the next join wait at reset release
     case.note("core reset in mid-build, rows waiting at reset release")
@@ -719,12 +754,12 @@ def case_resets():
 
     # Reset the core in mid-probe with the senders carrying on
     case.note("core reset in mid-probe")
-    lost = plain(lost=True)
+    lost = plain(lost=True, extra=300)
     case.unit.core_reset()
     following = plain()
     case.release_join(following)
     case.op("wait_eob", 0, 0, lost)
-    case.op("wait_cycles", 0, 0, 30)
+    case.op("wait_cycles", 0, 0, 10)
     case.op("core_reset", 0, 0, 4)
     case.op("wait_join", 0, 0, following)
 
@@ -796,13 +831,14 @@ def case_resets():
     lost = plain(lost=True)
     case.join_seed = 0
     case.unit.core_reset()
-    following = plain()
+    following = plain(seed_free=True)
     case.release_join(following)
     case.op("wait_lane", 2, 0, case.lane_start(2, lost) + 30)
     case.op("both_reset", 0, 4, 4)
     case.ring_check(TOP, UPDATE_ADDRESS, 0)
     case.op("wait_join", 0, 0, following)
-    case.check_top(applied_seed=0, joins=1, state=3)
+    case.check_top(joins=1, state=3)
+    case.op("seed_either", 0, 0, second_seed)
     case.check_bank(7)
     return case
 
@@ -823,7 +859,7 @@ def case_sweep(name, seed, kinds, delays):
             for delay in delays:
                 # Start a short join so the reset meets a random state
                 rows, probes = small_join(case)
-                sequence = case.join(rows, probes, lost=True, busy=0.6)
+                sequence = case.join(rows, probes, lost=True, busy=0.6, seed_free=True)
                 case.release_join(sequence)
                 case.op("wait_cycles", 0, 0, case.rng.randrange(0, 120))
                 new_seed = case.rng.getrandbits(32)
@@ -832,17 +868,20 @@ def case_sweep(name, seed, kinds, delays):
                     case.op("reset_plan", kind_code, 0, delay)
                     case.ring_write(TOP, UPDATE_ADDRESS, 1)
                     case.op("wait_reset")
+                    case.op("wait_cycles", 0, 0, 60)
                     case.ring_poll(TOP, UPDATE_ADDRESS)
                 elif transfer == "command":
                     bank = case.rng.randrange(8)
                     case.op("reset_plan", kind_code, 0, delay)
                     case.ring_write(bank + 1, COMMAND_ADDRESS, 2)
                     case.op("wait_reset")
+                    case.op("wait_cycles", 0, 0, 60)
                     case.ring_poll(bank + 1, COMMAND_ADDRESS)
                 else:
                     case.op("reset_plan", kind_code, 0, delay)
                     case.ring_write(TOP, TOP_SNAPSHOT_ADDRESS, 1)
                     case.op("wait_reset")
+                    case.op("wait_cycles", 0, 0, 60)
                     case.ring_poll(TOP, TOP_SNAPSHOT_ADDRESS)
                 case.op("wait_join", 0, 0, sequence)
 
@@ -850,13 +889,18 @@ def case_sweep(name, seed, kinds, delays):
                 marker = case.join(empty(), empty(), lost=True)
                 case.release_join(marker)
                 case.op("wait_join", 0, 0, marker)
+                # A ring reset alone may meet the offer before or after the core took it; with both
+                # resets the core may fetch the ring-side seed before the ring reset reaches it
                 if transfer == "offer":
-                    expected = {"core": new_seed, "ring": None, "both": 0}[kind]
+                    expected = {"core": new_seed, "ring": None, "both": None}[kind]
                 else:
-                    expected = {"core": applied, "ring": applied, "both": 0}[kind]
+                    expected = {"core": applied, "ring": applied, "both": None}[kind]
                 if expected is None:
                     case.snapshot(TOP)
-                    case.op("seed_either", sweep, applied, new_seed)
+                    if kind == "ring":
+                        case.op("seed_either", sweep, applied, new_seed)
+                    else:
+                        case.op("seed_either", 0, 0, new_seed if transfer == "offer" else applied)
                 else:
                     case.check_top(applied_seed=expected)
                 if kind != "core" or expected != applied:
@@ -899,8 +943,8 @@ def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                                    "..", "tests", "cases")
     cases = [case_join(), case_workload(), case_latency(), case_hotkey(), case_backpressure(), case_seed(),
-             case_ecc(), case_resets(), case_sweep("sweep_core", 19, ("core", "both"), range(10, 186, 11)),
-             case_sweep("sweep_ring", 20, ("ring",), range(10, 186, 11)), case_random(21)]
+             case_ecc(), case_resets(), case_sweep("sweep_core", 19, ("core", "both"), range(10, 186, 8)),
+             case_sweep("sweep_ring", 20, ("ring",), range(10, 186, 8)), case_random(21)]
     for case in cases:
         case.write(directory)
 

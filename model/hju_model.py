@@ -126,7 +126,8 @@ class Bank:
                              uncorrectable=0)
 
     def arm(self, target_match, bit0, bit1, two):
-        bits = [bit0, bit1] if two else [bit0]
+        width = 39 if target_match else 128
+        bits = [bit for bit in ([bit0, bit1] if two else [bit0]) if bit < width]
         self.armed = (target_match, bits)
 
     def slots(self, bucket):

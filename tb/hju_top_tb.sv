@@ -9,6 +9,7 @@ module hju_top_tb;
   localparam int MAX_JOINS = 1024;
   localparam int OP_LIMIT = 400000;
   localparam int READ_TRIES = 400;
+  localparam int READY_EDGES = 8;
 
   // Clocks and resets
   real period_ns;
@@ -100,13 +101,15 @@ module hju_top_tb;
 
   // Errors and the verdict
   int errors = 0;
+  bit verbose = 1'b0;
+  int max_errors = 20;
   string test_name;
   longint unsigned cycle = 0;
 
   task automatic fail(input string message);
     errors++;
     $display("[%0d] ERROR %s", cycle, message);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish;
@@ -226,6 +229,8 @@ module hju_top_tb;
     logic [2:0] kind;
     kind = value[154:152];
     results_taken++;
+    if (verbose)
+      $display("[%0d] result lane %0d: %s", cycle, lane, describe(value));
     if (current_join >= join_total) begin
       fail($sformatf("result on lane %0d with no join open: %s", lane, describe(value)));
       return;
@@ -294,6 +299,11 @@ module hju_top_tb;
   int long_stall [4] = '{default: 0};
   int quiet_cycles = 0;
   int reset_edges = 0;
+  int release_edges = 0;
+  int reset_inputs_taken = 0;
+  int reset_results_offered = 0;
+  int last_reset_edge = 0;
+  logic [3:0] ready_seen = '0;
   bit reset_seen = 1'b0;
 
   logic [31:0] watch_key;
@@ -302,6 +312,7 @@ module hju_top_tb;
 
   bit span_active = 1'b0;
   int span_count = 0;
+  int span_seen = 0;
   longint unsigned span_first;
   longint unsigned span_last;
 
@@ -316,16 +327,34 @@ module hju_top_tb;
     // Check the reset behaviour of the lanes
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges > 0) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (in_ready[lane] && offering[lane])
-            fail($sformatf("input lane %0d takes an item while rst_n is low", lane));
-          if (out_valid[lane])
-            fail($sformatf("result lane %0d offers a result while rst_n is low", lane));
+      for (int lane = 0; lane < 4; lane++) begin
+        if (in_ready[lane] && offering[lane]) begin
+          reset_inputs_taken++;
+          last_reset_edge = reset_edges;
+        end
+        if (out_valid[lane]) begin
+          reset_results_offered++;
+          last_reset_edge = reset_edges;
         end
       end
+      ready_seen = '0;
+      release_edges = 0;
     end else begin
+      if (reset_inputs_taken != 0 || reset_results_offered != 0)
+        fail($sformatf("while rst_n was low, the input lanes took %0d items and the result lanes offered %0d results, the last %0d edges into the reset",
+                       reset_inputs_taken, reset_results_offered, last_reset_edge));
+      reset_inputs_taken = 0;
+      reset_results_offered = 0;
       reset_edges = 0;
+
+      // Check that every input lane is ready again within 8 cycles of the reset release
+      if (reset_seen && release_edges <= READY_EDGES) begin
+        release_edges++;
+        ready_seen = ready_seen | in_ready;
+        if (release_edges == READY_EDGES && ready_seen != 4'hF)
+          fail($sformatf("input lanes %b not ready within %0d cycles after rst_n rises", ~ready_seen,
+                         READY_EDGES));
+      end
       if (reset_seen && ($isunknown(in_ready) || $isunknown(out_valid)))
         fail("unknown value on a lane control output after reset");
     end
@@ -342,8 +371,9 @@ module hju_top_tb;
       end
       if (out_valid[lane] && out_ready[lane]) begin
         if (span_active && out_data[lane][154:152] == 3'd0) begin
-          if (span_count == 0)
+          if (span_seen == 0)
             span_first = cycle;
+          span_seen++;
           span_last = cycle;
           span_count--;
           if (span_count == 0)
@@ -410,12 +440,13 @@ module hju_top_tb;
   logic [47:0] returned_frames [int];
   int frames_sent = 0;
   int frames_returned = 0;
-  int frames_lost_below = 0;
   realtime frame_start_time [int];
   logic [47:0] receive_frame;
   int receive_count = 0;
   int ring_queue_frame [$];
   int ring_reset_edges = 0;
+  int ring_reset_bytes = 0;
+  int last_ring_reset_edge = 0;
 
   always @(negedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -437,9 +468,15 @@ module hju_top_tb;
     if (!ring_rst_n) begin
       receive_count = 0;
       ring_reset_edges++;
-      if (ring_out != 8'h00)
-        fail($sformatf("ring_out is %02x while ring_rst_n is low", ring_out));
+      if (ring_out != 8'h00) begin
+        ring_reset_bytes++;
+        last_ring_reset_edge = ring_reset_edges;
+      end
     end else begin
+      if (ring_reset_bytes != 0)
+        fail($sformatf("ring_out was not 0x00 at %0d edges while ring_rst_n was low, the last %0d edges into the reset",
+                       ring_reset_bytes, last_ring_reset_edge));
+      ring_reset_bytes = 0;
       ring_reset_edges = 0;
       if (receive_count == 0) begin
         if (ring_out[7]) begin
@@ -457,21 +494,55 @@ module hju_top_tb;
     end
   end
 
+  // Frames that start near a ring reset may be lost
+  realtime ring_reset_start = -1.0e9;
+  realtime ring_reset_end = -1.0e9;
+
+  always @(posedge ring_rst_n)
+    ring_reset_end = $realtime;
+
+  function automatic bit loss_allowed(input int number);
+    if (!frame_start_time.exists(number))
+      return 1'b1;
+    if (frame_start_time[number] < ring_reset_start - 20.0 * ring_period_ns)
+      return 1'b0;
+    return ring_reset_end < ring_reset_start || frame_start_time[number] < ring_reset_end;
+  endfunction
+
   task automatic check_frame(input logic [47:0] frame);
     logic [47:0] sent;
-    if (frames_returned >= frames_sent) begin
-      fail($sformatf("ring returns a frame that was not sent: %012x", frame));
+    int found;
+    found = -1;
+    for (int number = frames_returned; number < frames_sent && number < frames_returned + 8; number++) begin
+      sent = sent_frames[number];
+      if (frame[7:0] == sent[7:0] && frame[15:8] == sent[15:8] && frame[31:24] == sent[31:24] &&
+          (sent[7:0] == 8'h80 || frame[39:32] == sent[39:32])) begin
+        found = number;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (loss_allowed(frames_returned))
+        $display("[%0d] note: ring returns a stray frame %012x after a ring reset", cycle, frame);
+      else
+        fail($sformatf("ring returns a frame that was not sent: %012x", frame));
       return;
     end
-    sent = sent_frames[frames_returned];
-    if (frame[7:0] != sent[7:0] || frame[15:8] != sent[15:8] || frame[31:24] != sent[31:24])
-      fail($sformatf("ring frame returns changed: sent %012x, got %012x", sent, frame));
+    for (int number = frames_returned; number < found; number++)
+      frame_lost(number);
+    sent = sent_frames[found];
     if (!frame[40])
-      fail($sformatf("ring frame not taken by node %0d: %012x", sent[15:8], frame));
-    if (sent[7:0] == 8'h81 && frame[39:32] != sent[39:32])
-      fail($sformatf("ring write frame returns other data: sent %012x, got %012x", sent, frame));
-    returned_frames[frames_returned] = frame;
-    frames_returned++;
+      fail($sformatf("ring frame not taken by node %0d: sent %012x, got %012x", sent[15:8], sent, frame));
+    returned_frames[found] = frame;
+    frames_returned = found + 1;
+  endtask
+
+  task automatic frame_lost(input int number);
+    if (loss_allowed(number))
+      $display("[%0d] note: ring frame %0d (%012x) lost at a ring reset", cycle, number, sent_frames[number]);
+    else
+      fail($sformatf("ring frame %0d (%012x) lost, started %0.1f ns after the last ring reset ended", number,
+                     sent_frames[number], frame_start_time[number] - ring_reset_end));
   endtask
 
   // Queue one frame and return its number
@@ -491,26 +562,21 @@ module hju_top_tb;
   task automatic wait_frame(input int number, output bit lost);
     longint unsigned start;
     start = cycle;
-    lost = 1'b0;
     while (frames_returned <= number) begin
       @(posedge clk);
-      if (number < frames_lost_below) begin
-        lost = 1'b1;
-        return;
-      end
-      if (cycle - start > 20000) begin
-        fail($sformatf("ring frame %0d never returned", number));
-        lost = 1'b1;
-        return;
+      if (cycle - start > 1000) begin
+        frame_lost(number);
+        frames_returned = number + 1;
       end
     end
-    if (number < frames_lost_below)
-      lost = 1'b1;
+    lost = !returned_frames.exists(number);
   endtask
 
   // Drop every frame in flight at a ring reset
   always @(negedge ring_rst_n) begin
-    frames_lost_below = frames_sent;
+    ring_reset_start = $realtime;
+    for (int number = frames_returned; number < frames_sent; number++)
+      frame_lost(number);
     frames_returned = frames_sent;
   end
 
@@ -547,6 +613,7 @@ module hju_top_tb;
       next = join_after_reset();
       if (next != current_join || results_taken != 0)
         $display("[%0d] core reset ends: join %0d abandoned, join %0d is next", cycle, current_join, next);
+
       open_join(next);
     end
   end
@@ -775,6 +842,7 @@ module hju_top_tb;
         end
         "span": begin
           span_count = int'(b);
+          span_seen = 0;
           span_active = 1'b1;
           while (span_active)
             @(posedge clk);
@@ -786,10 +854,12 @@ module hju_top_tb;
         "seed_either": begin
           logic [31:0] seed;
           read_applied_seed(seed);
+          $display("[%0d] applied seed %08x after the reset (%s)", cycle, seed,
+                   seed == c ? "new" : seed == b ? "old" : "other");
           if (seed == c) begin
             sweep_saw_new[a] = 1'b1;
           end else if (seed == b) begin
-            if (sweep_saw_new.exists(a))
+            if (a != 0 && sweep_saw_new.exists(a))
               fail($sformatf("applied seed %08x is the old one after a later reset gave the new one", seed));
           end else begin
             fail($sformatf("applied seed %08x is neither %08x nor %08x", seed, b, c));
@@ -809,6 +879,9 @@ module hju_top_tb;
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
     void'($urandom(seed_value));
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 20;
     $display("test %s, clk %0.3f ns, ring_clk %0.3f ns", test_name, period_ns, ring_period_ns);
     load_cases();
     open_join(0);
@@ -826,6 +899,7 @@ module hju_top_tb;
     #(period_ns * 3.3);
     reset_seen = 1'b1;
     rst_n = 1'b1;
+    #(ring_period_ns * 8);
 
     run_script();
 
