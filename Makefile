@@ -17,7 +17,7 @@ top_rtl := $(packages) $(filter-out $(packages),$(sort $(wildcard $(RTL_DIR)/*.s
 synth_inputs := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/count_cells.py
 stage_inputs := flow/platform.tcl flow/read_design.tcl
 
-.PHONY: all bank top bank-synth bank-count bank-floorplan bank-pdn bank-place bank-check-floorplan bank-check-floorplan-fault \
+.PHONY: all bank top bank-synth bank-count bank-floorplan bank-pdn bank-place bank-views bank-check-floorplan bank-check-floorplan-fault \
   top-synth top-count top-floorplan top-pdn top-place top-check-floorplan clean-bank clean-top
 
 all: bank top
@@ -38,7 +38,7 @@ bank-count:
 # hju_bank floorplan, scan flops and taps
 bank-floorplan: bank-synth
 	$(stage) hju_bank 2_1_floorplan build/hju_bank/2_1_floorplan.odb build/hju_bank/1_synth.key $(stage_inputs) \
-	  flow/floorplan.tcl flow/scan_replace.tcl flow/settings/hju_bank.tcl#Floorplan flow/hju_bank.pins flow/hju_bank.floorplan.tcl \
+	  flow/floorplan.tcl flow/scan_replace.tcl flow/settings/hju_bank.tcl#Floorplan flow/hju_bank.pins flow/pins.tcl flow/hju_bank.floorplan.tcl \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/floorplan.tcl
 
 # hju_bank power grid
@@ -51,6 +51,11 @@ bank-place: bank-pdn
 	$(stage) hju_bank 3_place build/hju_bank/3_place.odb build/hju_bank/2_2_pdn.key $(stage_inputs) \
 	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/place.tcl
+
+# hju_bank abstract and slow timing view, from the placed database until a routed one exists
+bank-views: bank-place
+	$(stage) hju_bank 3_views build/hju_bank/views/hju_bank.lef build/hju_bank/3_place.key $(stage_inputs) \
+	  flow/views.tcl -- env LEVEL=hju_bank VIEW_STAGE=3_place $(openroad) flow/views.tcl
 
 # hju_bank placed design against the floorplan and scan targets
 bank-check-floorplan:
@@ -72,6 +77,30 @@ bank-check-floorplan-fault:
 top-synth:
 	$(stage) hju_top 1_synth build/hju_top/synth.v $(synth_inputs) flow/settings/hju_top.tcl#Synthesis $(top_rtl) -- \
 	  env LEVEL=hju_top RTL_FILES="$(top_rtl)" yosys -c flow/synth.tcl
+
+# hju_top floorplan, on the bank's abstract
+top-floorplan: top-synth bank-views
+	$(stage) hju_top 2_1_floorplan build/hju_top/2_1_floorplan.odb build/hju_top/1_synth.key \
+	  build/hju_bank/3_views.key $(stage_inputs) flow/floorplan.tcl flow/scan_replace.tcl \
+	  flow/settings/hju_top.tcl#Floorplan flow/hju_top.west.pins flow/hju_top.east.pins flow/hju_top.south.pins \
+	  flow/pins.tcl flow/hju_top.floorplan.tcl constraints/hju_top.func.sdc -- \
+	  env LEVEL=hju_top $(openroad) flow/floorplan.tcl
+
+# hju_top power grid
+top-pdn: top-floorplan
+	$(stage) hju_top 2_2_pdn build/hju_top/2_2_pdn.odb build/hju_top/2_1_floorplan.key $(stage_inputs) \
+	  flow/pdn.tcl flow/settings/hju_top.tcl#Power flow/hju_top.pdn.tcl -- env LEVEL=hju_top $(openroad) flow/pdn.tcl
+
+# hju_top global placement and timing of its own logic
+top-place: top-pdn
+	$(stage) hju_top 3_place build/hju_top/3_place.odb build/hju_top/2_2_pdn.key $(stage_inputs) \
+	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py \
+	  flow/settings/hju_top.tcl#Placement constraints/hju_top.func.sdc -- \
+	  env LEVEL=hju_top $(openroad) flow/place.tcl
+
+# hju_top placed design against the floorplan and scan targets
+top-check-floorplan:
+	env LEVEL=hju_top DATABASE=build/hju_top/3_place.odb $(openroad) scripts/check_floorplan.tcl
 
 # hju_top cell count by module
 top-count:

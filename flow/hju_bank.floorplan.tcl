@@ -96,49 +96,5 @@ foreach channel_left $channels {
 }
 
 # Place the signal pins in the order of the pin file, on the south edge
-proc expand_pin {name} {
-  if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
-    set step [expr {$last >= $first ? 1 : -1}]
-    set bits {}
-    for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-      lappend bits "$bus\[$bit\]"
-    }
-    return $bits
-  }
-  return [list $name]
-}
-set regions {}
-set file [open flow/hju_bank.pins]
-foreach line [split [read $file] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  if {[lindex $line 0] eq "region"} {
-    lappend regions [list [lindex $line 1] [lindex $line 2] {}]
-    continue
-  }
-  set current [lindex $regions end]
-  lset regions end 2 [concat [lindex $current 2] [expand_pin $line]]
-}
-close $file
-set placed {}
-foreach region $regions {
-  lassign $region from to names
-  set pitch [expr {($to - $from) * $die_width / [llength $names]}]
-  set position [expr {$from * $die_width + $pitch / 2}]
-  foreach name $names {
-    if {[$block findBTerm $name] eq "NULL"} {
-      error "floorplan: pin $name of the pin file is not a port"
-    }
-    set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $name -layer $pin_layer -location [list $track 0] -pin_size {0.024 0.288} -force_to_die_boundary
-    lappend placed $name
-    set position [expr {$position + $pitch}]
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  if {[$bterm getName] ni $placed} {
-    error "floorplan: port [$bterm getName] is missing from the pin file"
-  }
-}
-puts "floorplan: [llength $placed] pins on the south edge"
+source flow/pins.tcl
+check_all_pins_placed [place_pin_file flow/hju_bank.pins south [list $pin_layer]]

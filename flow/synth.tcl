@@ -41,6 +41,21 @@ foreach module $synth_hardened {
 }
 read_slang -j $threads --top $level {*}$blackboxes {*}$::env(RTL_FILES)
 
+# Drop the parameters of hardened blocks, whose views have none
+foreach module $synth_hardened {
+  tee -q -o $build/lib/$module.cells.il dump t:$module
+  set file [open $build/lib/$module.cells.il]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 # Map the clock gate wrapper to the kit's gate
 techmap -map flow/clock_gate_map.v
 hierarchy -check -top $level
