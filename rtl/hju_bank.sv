@@ -596,8 +596,9 @@ module hju_bank #(
 
     assign matched_result[e] = {decode_tag, any_uncorrectable, any_corrected, RESULT_MATCHED,
                                 entry_fields[e][55:32], decode_key, decode_payload};
+    // An uncorrectable entry is returned whatever its match bit, so no match word flag applies to it
     assign scan_result[e] = {3'd0, decode_uncorrectable[e] | scan_uncorrectable,
-                             decode_corrected[e] | scan_corrected, RESULT_BUILD_ONLY,
+                             decode_corrected[e] | (scan_corrected & !decode_uncorrectable[e]), RESULT_BUILD_ONLY,
                              decode_uncorrectable[e] ? 56'd0 : entry_fields[e], 96'd0};
   end
 
