@@ -30,11 +30,17 @@ module bank_match_store (
 
   localparam logic [38:0] POISON = 39'h3;
 
+  // A decoded word: {uncorrectable, corrected, data}
   logic read_enable;
   logic [5:0] read_address;
   logic read_done;
   logic [38:0] read_data;
-  logic [38:0] read_register;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [38:0] read_corrected_word;
+  // verilator lint_on UNUSEDSIGNAL
+  logic read_corrected;
+  logic read_uncorrectable;
+  logic [33:0] read_decoded;
   logic merge_valid;
   logic merge_scan;
   logic [5:0] merge_word;
@@ -44,18 +50,24 @@ module bank_match_store (
   logic write_enable;
   logic [5:0] write_address;
   logic [38:0] write_data;
+  logic [33:0] write_decoded;
   logic history_valid;
-  logic [5:0] history_address [2];
-  logic [38:0] history_data [2];
-  logic [38:0] merge_base;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [38:0] merge_decoded;
-  // verilator lint_on UNUSEDSIGNAL
-  logic merge_corrected;
-  logic merge_uncorrectable;
+  logic [5:0] history_address;
+  logic [33:0] history_decoded [2];
+  logic [33:0] merge_base;
+  logic [31:0] merge_data;
   logic [38:0] merge_encoded;
   logic [38:0] merge_result;
-  logic [38:0] clear_data;
+  logic [38:0] applied_mask;
+  logic mask_single;
+  logic mask_double;
+  logic [38:0] poison_masked;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [38:0] poison_masked_word;
+  // verilator lint_on UNUSEDSIGNAL
+  logic poison_masked_corrected;
+  logic poison_masked_uncorrectable;
+  logic [33:0] next_decoded;
 
   // Register the read port
   always_ff @(posedge clk) begin
@@ -85,19 +97,27 @@ module bank_match_store (
     .write_data    (write_data)
   );
 
-  bank_gated_register #(.WIDTH(39)) u_read_register (
+  // Decode the word on its way out of the SRAM, where the read path has time to spare
+  ecc_decoder #(.DATA_WIDTH(32)) u_read_decoder (
+    .codeword       (read_data),
+    .corrected_word (read_corrected_word),
+    .corrected      (read_corrected),
+    .uncorrectable  (read_uncorrectable)
+  );
+
+  bank_gated_register #(.WIDTH(34)) u_read_register (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (read_done),
-    .d       (read_data),
-    .q       (read_register)
+    .d       ({read_uncorrectable, read_corrected, read_corrected_word[31:0]}),
+    .q       (read_decoded)
   );
 
   // Pick the newest write in flight to the same word; the window reaches back to the
   // write that lands on the edge of this word's read, whose read data is not defined
   assign forward_next[0] = merge_valid && merge_word == update_word;
   assign forward_next[1] = !forward_next[0] && write_enable && write_address == update_word;
-  assign forward_next[2] = !forward_next[0] && !forward_next[1] && history_valid && history_address[0] == update_word;
+  assign forward_next[2] = !forward_next[0] && !forward_next[1] && history_valid && history_address == update_word;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -117,36 +137,57 @@ module bank_match_store (
     end
   end
 
-  // Decode, merge and encode
+  // Merge and encode
   always_comb begin
     if (merge_forward[0]) begin
-      merge_base = write_data;
+      merge_base = write_decoded;
     end else if (merge_forward[1]) begin
-      merge_base = history_data[0];
+      merge_base = history_decoded[0];
     end else if (merge_forward[2]) begin
-      merge_base = history_data[1];
+      merge_base = history_decoded[1];
     end else begin
-      merge_base = read_register;
+      merge_base = read_decoded;
     end
   end
 
-  ecc_decoder #(.DATA_WIDTH(32)) u_decoder (
-    .codeword       (merge_base),
-    .corrected_word (merge_decoded),
-    .corrected      (merge_corrected),
-    .uncorrectable  (merge_uncorrectable)
-  );
+  assign merge_data = merge_base[31:0] | merge_bits;
 
   ecc_encoder #(.DATA_WIDTH(32)) u_encoder (
-    .data     (merge_decoded[31:0] | merge_bits),
+    .data     (merge_data),
     .codeword (merge_encoded)
   );
 
   // Keep a poisoned word poisoned, so its lost match state shows at the scan
-  assign merge_result = merge_uncorrectable ? POISON : merge_encoded;
-  assign clear_data = '0;
+  assign merge_result = merge_base[33] ? POISON : merge_encoded;
 
   assign inject_taken = inject_enable & (merge_valid | clear_valid);
+  assign applied_mask = inject_enable ? inject_mask : 39'd0;
+
+  // Work out how the written word will decode, so a forwarded write needs no decoder.
+  // A clean word with one or two inverted bits decodes as corrected or uncorrectable;
+  // the poisoned word with inverted bits is decoded ahead from the held mask.
+  assign mask_double = (applied_mask & (applied_mask - 39'd1)) != 39'd0;
+  assign mask_single = (applied_mask != 39'd0) & !mask_double;
+  assign poison_masked = POISON ^ inject_mask;
+
+  ecc_decoder #(.DATA_WIDTH(32)) u_poison_decoder (
+    .codeword       (poison_masked),
+    .corrected_word (poison_masked_word),
+    .corrected      (poison_masked_corrected),
+    .uncorrectable  (poison_masked_uncorrectable)
+  );
+
+  always_comb begin
+    if (merge_valid & merge_base[33]) begin
+      if (applied_mask != 39'd0) begin
+        next_decoded = {poison_masked_uncorrectable, poison_masked_corrected, poison_masked_word[31:0]};
+      end else begin
+        next_decoded = {1'b1, 1'b0, 32'd0};
+      end
+    end else begin
+      next_decoded = {mask_double, mask_single, merge_valid ? merge_data : 32'd0};
+    end
+  end
 
   // Register the write port
   always_ff @(posedge clk) begin
@@ -158,12 +199,10 @@ module bank_match_store (
   end
 
   always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      write_address <= merge_word;
-      write_data <= merge_result ^ (inject_enable ? inject_mask : 39'd0);
-    end else if (clear_valid) begin
-      write_address <= clear_word;
-      write_data <= clear_data ^ (inject_enable ? inject_mask : 39'd0);
+    if (merge_valid | clear_valid) begin
+      write_address <= merge_valid ? merge_word : clear_word;
+      write_data <= (merge_valid ? merge_result : 39'd0) ^ applied_mask;
+      write_decoded <= next_decoded;
     end
   end
 
@@ -177,22 +216,21 @@ module bank_match_store (
   end
 
   always_ff @(posedge clk) begin
-    history_address[0] <= write_address;
-    history_data[0] <= write_data;
-    history_address[1] <= history_address[0];
-    history_data[1] <= history_data[0];
+    history_address <= write_address;
+    history_decoded[0] <= write_decoded;
+    history_decoded[1] <= history_decoded[0];
   end
 
   // Hold the decoded word for the scan
   always_ff @(posedge clk) begin
     if (merge_scan) begin
-      scan_bits <= merge_decoded[31:0];
-      scan_corrected <= merge_corrected;
-      scan_uncorrectable <= merge_uncorrectable;
+      scan_bits <= merge_base[31:0];
+      scan_corrected <= merge_base[32];
+      scan_uncorrectable <= merge_base[33];
     end
   end
 
-  assign decode_corrected = (merge_valid | merge_scan) & merge_corrected;
-  assign decode_uncorrectable = (merge_valid | merge_scan) & merge_uncorrectable;
+  assign decode_corrected = (merge_valid | merge_scan) & merge_base[32];
+  assign decode_uncorrectable = (merge_valid | merge_scan) & merge_base[33];
 
 endmodule
