@@ -491,7 +491,7 @@ Bank registers (nodes 1 to 8)
      - ``CORRECTED``
      - R
      - 0
-     - decodes that corrected a single-bit error, in bucket and match words
+     - decodes that corrected a single-bit error, in bucket and match words, on every access including the scan
    * - 0x1C, 0x1D
      - ``UNCORRECTABLE``
      - R
@@ -516,6 +516,9 @@ Error injection
 
 An armed injection inverts one or two bits of the next word that the bank writes into the target memory, whatever the write is for (a build, a match-bit update, a scan clear or the initialization).
 It then disarms itself.
+The initialization and the scan clear write the four bucket SRAMs of one address at once, and an armed bucket injection then goes into the word of the lowest bucket of that address only (bucket bits [1:0] zero).
+A build that overflows still writes its bucket word back, with any corrections, so it takes an armed bucket injection too.
+If both bit indices name the same bit and the second bit is enabled, that bit is inverted once.
 A bit index beyond the target word (39 and above for a match word, 128 and above for a bucket word) inverts nothing.
 Bits 0 to 63 of a bucket word form entry 0 and bits 64 to 127 entry 1.
 An entry or match word with one inverted bit decodes as corrected, and one with two as uncorrectable.
@@ -548,7 +551,7 @@ The all-zero word is a valid empty entry and an empty match word.
    * - match word, corrected, on the scan
      - each valid entry of the word whose match bit is clear is returned as build only with the corrected flag
    * - match word, uncorrectable, on the scan
-     - each valid entry of the word is returned as build only with the uncorrectable flag, matched or not
+     - each valid entry of the word is returned as build only with the uncorrectable flag, matched or not, and with the corrected flag too if that entry was corrected
 
 Match word ``w`` holds the match bits of entries ``32w`` to ``32w + 31``, and the entry number is bucket times two plus entry.
 So one match word covers 16 buckets.
