@@ -15,13 +15,17 @@ module top_landing (
 
   logic         landing_valid;
   logic [159:0] landing_data;
-  logic [159:0] queue_data [3];
-  logic [1:0]   queue_count;
-  logic [1:0]   read_index;
-  logic [1:0]   write_index;
+  logic         landing_token;
   logic         landing_stays;
   logic         landing_enable;
   logic         landing_clk;
+  logic [159:0] queue_data [3];
+  logic [2:0]   queue_token;
+  logic [1:0]   queue_count;
+  logic         queue_full;
+  logic         queue_empty;
+  logic [1:0]   read_index;
+  logic [1:0]   write_index;
   logic         queue_push;
   logic         queue_pop;
   logic [2:0]   queue_load;
@@ -31,7 +35,8 @@ module top_landing (
 
   // Capture the bank pins unless the landing register must keep its result
   // The pins go straight to D and the hold is made by the clock gate, so no logic sits on the flight from the bank.
-  assign landing_stays = landing_valid && !(pop && (queue_count == 2'd0)) && ((queue_count - {1'b0, queue_pop}) == 2'd3);
+  assign queue_full = (queue_count == 2'd3);
+  assign landing_stays = landing_valid && queue_full && !pop;
   assign landing_enable = !landing_stays || !rst_n;
 
   clock_gate u_landing_gate (
@@ -53,20 +58,18 @@ module top_landing (
     landing_data <= res_data;
   end
 
+  // Mark done tokens, so the return crossbar sees them without decoding the data
+  assign landing_token = (landing_data[154:152] == 3'd4) || (landing_data[154:152] == 3'd5);
+
   // Serve the oldest result, from the queue before the landing register
-  assign head_valid = (queue_count != 2'd0) || landing_valid;
-  assign head_data = (queue_count != 2'd0) ? queue_data[read_index] : landing_data;
-  assign head_token = head_valid && (head_data[154:152] == 3'd4 || head_data[154:152] == 3'd5);
+  assign queue_empty = (queue_count == 2'd0);
+  assign head_valid = !queue_empty || landing_valid;
+  assign head_data = queue_empty ? landing_data : queue_data[read_index];
+  assign head_token = queue_empty ? landing_valid && landing_token : queue_token[read_index];
 
   // Queue a landed result that does not leave at once and finds room
-  assign queue_pop = pop && (queue_count != 2'd0);
-  assign queue_push = landing_valid && !(pop && (queue_count == 2'd0)) && !landing_stays;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      queue_load[i] = queue_push && (write_index == 2'(i));
-    end
-  end
+  assign queue_pop = pop && !queue_empty;
+  assign queue_push = landing_valid && !(pop && queue_empty) && !landing_stays;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,8 +87,13 @@ module top_landing (
     end
   end
 
+  // Write every landed result into the next entry, whether it is queued or not
+  // A result that leaves at once is written too but not counted, so the pop reaches only the pointers and the full case.
   for (genvar i = 0; i < 3; i++) begin : g_entry
     logic [159:0] data;
+    logic         token;
+
+    assign queue_load[i] = landing_valid && (write_index == 2'(i)) && (!queue_full || pop);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -96,9 +104,11 @@ module top_landing (
 
     always_ff @(posedge queue_clk[i]) begin
       data <= landing_data;
+      token <= landing_token;
     end
 
     assign queue_data[i] = data;
+    assign queue_token[i] = token;
   end
 
   // Grant the four landing credits after reset, then one per freed entry

@@ -16,6 +16,8 @@ module top_return_crossbar (
 );
 
   logic [2:0] priority_bank;
+  logic [2:0] next_priority;
+  logic [7:0] earlier [8];
   logic [7:0] result_valid;
   logic [2:0] bank_rank [8];
   logic [1:0] lane_rank [4];
@@ -26,13 +28,12 @@ module top_return_crossbar (
   assign token_taken = head_token;
 
   // Rank the waiting banks from the rotating priority bank
+  // The masks of earlier banks are registered for the next priority bank, so the ranking starts from flops.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_rank[b] = 3'd0;
       for (int i = 0; i < 8; i++) begin
-        if (result_valid[i] && (3'(i - int'(priority_bank)) < 3'(b - int'(priority_bank)))) begin
-          bank_rank[b] = bank_rank[b] + 3'd1;
-        end
+        bank_rank[b] = bank_rank[b] + {2'b00, result_valid[i] && earlier[b][i]};
       end
     end
   end
@@ -71,11 +72,22 @@ module top_return_crossbar (
     end
   end
 
+  // Rotate the priority by one bank every cycle
+  assign next_priority = priority_bank + 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_bank <= 3'd0;
+      for (int b = 0; b < 8; b++) begin
+        earlier[b] <= 8'(~(8'hff << b));
+      end
     end else begin
-      priority_bank <= priority_bank + 3'd1;
+      priority_bank <= next_priority;
+      for (int b = 0; b < 8; b++) begin
+        for (int i = 0; i < 8; i++) begin
+          earlier[b][i] <= 3'(i - int'(next_priority)) < 3'(b - int'(next_priority));
+        end
+      end
     end
   end
 
