@@ -574,10 +574,13 @@ Both resets are asynchronous at the pins, active low, and synchronized inside th
      - 4 cycles of ``ring_clk``
      - returns the ring registers to their reset values and loses frames in flight; the core keeps its applied and offered seed, and no update is raised
 
-While ``rst_n`` is low, ``inN_ready`` and ``outN_valid`` are low, so no lane takes or gives a transfer.
-``inN_ready`` rises again within 8 cycles of ``clk`` after ``rst_n`` rises.
-Rows that you offer then wait at the lane.
-While ``ring_rst_n`` is low, ``ring_out`` is 0x00 and ``ring_in`` is ignored.
+Each reset pin passes a two-flop synchronizer before it acts, so a reset takes effect a fixed number of edges after the pin changes.
+Count as edge 1 the first rising edge of ``clk`` at which ``rst_n`` is low.
+``inN_ready`` and ``outN_valid`` are low from edge 3 on, one edge before the core logic enters reset, and stay low until the reset has ended.
+An item taken, or a result given, at edge 1 or 2 meets logic that is not yet in reset, and is lost with the reset that follows.
+``inN_ready`` rises again within 8 cycles of ``clk`` after ``rst_n`` rises, and rows that you offer meanwhile wait at the lane.
+Likewise, counting edges of ``ring_clk`` from the first at which ``ring_rst_n`` is low, ``ring_out`` is 0x00 from edge 3 on, and ``ring_in`` is ignored from then until the ring reset has ended.
+In test mode (``test_mode`` high) the synchronizers are bypassed and both resets act on the first edge.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
 A core reset in mid-join loses that join: the lanes go to the gate and drop items until every lane reaches the join start of one later join.
 A seed offer that the core has taken before a core reset is fetched again when the reset ends.
