@@ -576,10 +576,10 @@ Both resets are asynchronous at the pins, active low, and synchronized inside th
 
 Each reset pin passes a two-flop synchronizer before it acts, so a reset takes effect a fixed number of edges after the pin changes.
 Count as edge 1 the first rising edge of ``clk`` at which ``rst_n`` is low.
-``inN_ready`` and ``outN_valid`` are low from edge 3 on, one edge before the core logic enters reset, and stay low until the reset has ended.
-An item taken, or a result given, at edge 1 or 2 meets logic that is not yet in reset, and is lost with the reset that follows.
+``inN_ready`` and ``outN_valid`` fall at edge 3, one edge before the core logic enters reset, so no transfer happens at edge 4 or later until the reset has ended.
+An item taken, or a result given, at edges 1 to 3 meets logic that is not yet in reset, and is lost with the reset that follows.
 ``inN_ready`` rises again within 8 cycles of ``clk`` after ``rst_n`` rises, and rows that you offer meanwhile wait at the lane.
-Likewise, counting edges of ``ring_clk`` from the first at which ``ring_rst_n`` is low, ``ring_out`` is 0x00 from edge 3 on, and ``ring_in`` is ignored from then until the ring reset has ended.
+Likewise, counting edges of ``ring_clk`` from the first at which ``ring_rst_n`` is low, ``ring_out`` falls to 0x00 at edge 3, and ``ring_in`` is ignored from then until the ring reset has ended.
 In test mode (``test_mode`` high) the synchronizers are bypassed and both resets act on the first edge.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
 A core reset in mid-join loses that join: the lanes go to the gate and drop items until every lane reaches the join start of one later join.
