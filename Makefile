@@ -49,7 +49,7 @@ bank-pdn: bank-floorplan
 # hju_bank global placement, scan stitching and timing
 bank-place: bank-pdn
 	$(stage) hju_bank 3_place build/hju_bank/3_place.odb build/hju_bank/2_2_pdn.key $(stage_inputs) \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement \
+	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement flow/settings/hju_bank.tcl#Scan \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/place.tcl
 
 # hju_bank abstract and slow timing view, from the placed database until a routed one exists
@@ -95,7 +95,7 @@ top-pdn: top-floorplan
 top-place: top-pdn
 	$(stage) hju_top 3_place build/hju_top/3_place.odb build/hju_top/2_2_pdn.key $(stage_inputs) \
 	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py \
-	  flow/settings/hju_top.tcl#Placement constraints/hju_top.func.sdc -- \
+	  flow/settings/hju_top.tcl#Placement flow/settings/hju_top.tcl#Scan constraints/hju_top.func.sdc -- \
 	  env LEVEL=hju_top $(openroad) flow/place.tcl
 
 # hju_top placed design against the floorplan and scan targets

@@ -24,7 +24,7 @@ set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}
 proc on_grid {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
-set pitch_x [on_grid [expr {$bank_width + $channel_width}] $site_width]
+set pitch_x [expr {floor(($bank_width + $channel_width) / $site_width + 1e-9) * $site_width}]
 set die_width [on_grid [expr {2 * $bank_margin + 3 * $pitch_x + $bank_width}] $site_width]
 set south_y [on_grid $bank_margin $row_height]
 set north_y [on_grid [expr {$south_y + $bank_height + $spine_height}] $row_height]

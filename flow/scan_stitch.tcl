@@ -34,16 +34,15 @@ proc clock_root {net} {
   return $root
 }
 
-# Sort the scan flops by clock
-set core_flops {}
-set ring_flops {}
+# Sort the scan flops by the clock port behind them
+set flops_of {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  switch -- $root {
-    clk { lappend core_flops $inst }
-    ring_clk { lappend ring_flops $inst }
-    default { error "scan: [$inst getName] is clocked from '$root', neither clk nor ring_clk" }
+  dict lappend flops_of [clock_root [[$inst findITerm CLK] getNet]] $inst
+}
+foreach root [dict keys $flops_of] {
+  if {[lsearch -index 1 $scan_chains $root] < 0} {
+    error "scan: [llength [dict get $flops_of $root]] flops are clocked from '$root', which no chain takes"
   }
 }
 
@@ -98,26 +97,46 @@ proc safe_tail {chain} {
   return $chain
 }
 
-# Split the core flops into a west and an east chain of equal length
-set by_x [lsort -integer -index 0 [lmap inst $core_flops {list [lindex [$inst getLocation] 0] $inst}]]
-set half [expr {[llength $by_x] / 2}]
-set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
-set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
-set chains [list \
-  [list core0 scan_in\[0\] scan_out\[0\] [safe_tail [chain_order $west west]]] \
-  [list core1 scan_in\[1\] scan_out\[1\] [safe_tail [chain_order $east east]]] \
-  [list ring ring_scan_in ring_scan_out [safe_tail [chain_order $ring_flops east]]]]
+# Location of a chain's end, a port or an instance pin
+proc end_x {sink} {
+  set block [ord::get_db_block]
+  lassign [split $sink :] kind name
+  if {$kind eq "port"} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "scan: no pin $name"
+  }
+  return [lindex [$iterm getAvgXY] 1]
+}
 
-# Give a port a net of its own with the port's name
+# Split the flops of each clock into slices by x, one a chain, in the order of the chains' ends
+# A slice is walked away from the die's middle and back, so a chain starts and ends near the middle.
+set chains {}
+foreach root [dict keys $flops_of] {
+  set members [lmap chain $scan_chains {expr {[lindex $chain 1] eq $root ? $chain : [continue]}}]
+  set members [lsort -integer -index 0 [lmap chain $members {list [end_x [lindex $chain 3]] $chain}]]
+  set by_x [lsort -integer -index 0 [lmap inst [dict get $flops_of $root] {list [lindex [$inst getLocation] 0] $inst}]]
+  set count [llength $members]
+  set total [llength $by_x]
+  for {set index 0} {$index < $count} {incr index} {
+    set slice [lrange $by_x [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set slice [lmap entry $slice {lindex $entry 1}]
+    set center [lindex [lindex $by_x [expr {(2 * $index + 1) * $total / (2 * $count)}]] 0]
+    set outward [expr {$center < $middle ? "west" : "east"}]
+    lassign [lindex $members $index 1] name clock source sink
+    lappend chains [list $name $source $sink [safe_tail [chain_order $slice $outward]]]
+  }
+}
+
+# Give an output port a net of its own with the port's name
 # A scan output starts tied low, on a net that other tied pins share, so it always gets a new net.
-proc port_net {port_name fresh} {
+proc port_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
-  set net [$bterm getNet]
-  if {!$fresh && $net ne "NULL" && [llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 0} {
-    return $net
-  }
-  if {$net ne "NULL"} {
+  if {[$bterm getNet] ne "NULL"} {
     $bterm disconnect
   }
   set existing [$block findNet $port_name]
@@ -140,17 +159,20 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Stitch each chain: scan input, every flop's SI from the QN before it, and a buffer at the scan output
+# Stitch each chain: scan input, every flop's SI from the QN before it, then the chain's end
+# A port end gets a buffer beside its pin. An instance pin end (a bank's scan input at the top) is moved from the
+# scan input's net to the chain's last flop, so the top's flops come in front of the bank's chain.
 set buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
 set declaration [open $build/scan_chains.tcl w]
 puts $declaration "# Scan chains of $level, written by flow/scan_stitch.tcl"
-puts $declaration "# Every SDFH stage inverts (QN), so a chain of N flops inverts the shifted bit N times."
-foreach chain $chains {
-  lassign $chain name scan_in scan_out flops
+puts $declaration "# Each entry: scan input, end, flop count, flops from the input. Every SDFH stage inverts (QN)."
+foreach chain [lsort -dictionary -index 0 $chains] {
+  lassign $chain name source sink flops
   if {![llength $flops]} {
     error "scan: chain $name has no flops"
   }
-  set previous [port_net $scan_in 0]
+  set source_net [[$block findBTerm $source] getNet]
+  set previous $source_net
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -159,15 +181,23 @@ foreach chain $chains {
     $si connect $previous
     set previous [output_net $inst QN]
   }
-  set out_net [port_net $scan_out 1]
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_scan_out_buffer"]
-  [$buffer findITerm [lindex $buffer_cell 1]] connect $previous
-  [$buffer findITerm [lindex $buffer_cell 2]] connect $out_net
-  set pin_box [[lindex [[$block findBTerm $scan_out] getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(1.08 * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  puts $declaration "set scan_chain($name) {$scan_in $scan_out [llength $flops] {[lmap inst $flops {$inst getName}]}}"
-  puts "scan: chain $name from $scan_in to $scan_out, [llength $flops] flops, last [[lindex $flops end] getName]"
+  lassign [split $sink :] kind sink_name
+  if {$kind eq "port"} {
+    set out_net [port_net $sink_name]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_scan_out_buffer"]
+    [$buffer findITerm [lindex $buffer_cell 1]] connect $previous
+    [$buffer findITerm [lindex $buffer_cell 2]] connect $out_net
+    set pin_box [[lindex [[$block findBTerm $sink_name] getBPins] 0] getBBox]
+    set y [expr {[$pin_box yMin] == [$die yMin] ? [$pin_box yMax] + round(1.08 * $dbu) : [$pin_box yMin] - round(1.08 * $dbu)}]
+    $buffer setLocation [$pin_box xMin] $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    set iterm [$block findITerm $sink_name]
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  puts $declaration "set scan_chain($name) {$source $sink_name [llength $flops] {[lmap inst $flops {$inst getName}]}}"
+  puts "scan: chain $name from $source to $sink_name, [llength $flops] flops, last [[lindex $flops end] getName]"
 }
 close $declaration
 

@@ -66,6 +66,68 @@ switch $level {
         "[llength $match_stores] match store, pins facing the core: $inward"
     }
   }
+  hju_top {
+    set required_utilization 0.0
+    set max_placed_utilization 0.90
+    set required_top_layer M7
+    set required_supply_layer M9
+    set routing_layers {M4 M5 M6 M7}
+    set scan_chains {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+      lappend scan_chains [list scan_in\[$chain\] u_bank[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]]
+    }
+    lappend scan_chains {ring_scan_in u_bank0/ring_scan_in}
+
+    # Input lanes west and result lanes east at the spine's height, the rest at the middle channel's mouth
+    proc pin_rule {name} {
+      switch -glob -- $name {
+        in* { return {west 0.40 0.60} }
+        out* { return {east 0.40 0.60} }
+        default { return {south 0.488 0.512} }
+      }
+    }
+
+    # Two rows of four banks, north R0 and south MX, channels of at most 12 um, die about 1.4:1
+    proc check_macros {} {
+      global block die dbu
+      set north {}
+      set south {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "hju_bank"} continue
+        regexp {(\d+)$} [$inst getName] -> index
+        if {$index < 4} {
+          lappend north [list $index $inst]
+        } else {
+          lappend south [list $index $inst]
+        }
+      }
+      set problems {}
+      set channels {}
+      foreach row [list $north $south] orientation {R0 MX} {
+        set row [lsort -integer -index 0 $row]
+        set previous ""
+        foreach pair $row {
+          set inst [lindex $pair 1]
+          if {[$inst getOrient] ne $orientation} {
+            lappend problems "[$inst getName] is [$inst getOrient]"
+          }
+          if {$previous ne ""} {
+            set channel [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]
+            lappend channels [microns $channel]
+            if {$channel <= 0 || $channel > round(12.0 * $dbu)} {
+              lappend problems "channel of [microns $channel] um before [$inst getName]"
+            }
+          }
+          set previous $inst
+        }
+      }
+      set spine [expr {[[[lindex [lsort -integer -index 0 $north] 0 1] getBBox] yMin] - [[[lindex [lsort -integer -index 0 $south] 0 1] getBBox] yMax]}]
+      set aspect [expr {double([$die dx]) / [$die dy]}]
+      result "bank rows" [expr {[llength $north] == 4 && [llength $south] == 4 && ![llength $problems]}] \
+        "channels [lsort -unique $channels] um, spine [microns $spine] um [lrange $problems 0 2]"
+      result "die aspect" [expr {abs($aspect - 1.4) <= 0.05}] "[format %.2f $aspect]:1"
+    }
+  }
   default {
     error "check: no targets for $level"
   }
@@ -95,9 +157,11 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-set start [dict get $recorded starting_utilization]
-result "starting utilization" [expr {abs($start - $core_utilization) <= 0.005 && $core_utilization == $required_utilization}] \
-  "[format %.1f [expr {100 * $start}]]% against [format %.0f [expr {100 * $required_utilization}]]%"
+if {$required_utilization > 0} {
+  set start [dict get $recorded starting_utilization]
+  result "starting utilization" [expr {abs($start - $core_utilization) <= 0.005 && $core_utilization == $required_utilization}] \
+    "[format %.1f [expr {100 * $start}]]% against [format %.0f [expr {100 * $required_utilization}]]%"
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -197,16 +261,40 @@ foreach inst [$block getInsts] {
 }
 result "scan flops" [expr {[llength $plain] == 0 && [dict size $flops] > 0}] \
   "[dict size $flops] scan flops, [llength $plain] plain [lrange $plain 0 2]"
+# Loads of a net, through the buffers and inverters that repair put on it
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[loads_through_buffers $output]
+      }
+      set bterms [expr {$output eq "NULL" ? {} : [$output getBTerms]}]
+      foreach bterm $bterms {
+        lappend loads "port:[$bterm getName]"
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set visited {}
 foreach chain $scan_chains {
-  lassign $chain scan_in scan_out clock
+  lassign $chain scan_in scan_out
   set net [[$block findBTerm $scan_in] getNet]
   set length 0
   set last ""
   set problem ""
   while {1} {
     set next ""
-    foreach iterm [$net getITerms] {
+    set loads [loads_through_buffers $net]
+    foreach iterm $loads {
+      if {[string match port:* $iterm]} continue
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
         if {$next ne ""} {
           set problem "[$net getName] feeds two scan inputs"
@@ -225,13 +313,11 @@ foreach chain $scan_chains {
     set net [[$next findITerm QN] getNet]
   }
   set reaches 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [llength [$output getBTerms]] && [[lindex [$output getBTerms] 0] getName] eq $scan_out} {
-        set reaches 1
-      }
+  foreach load $loads {
+    if {$load eq "port:$scan_out"} {
+      set reaches 1
+    } elseif {![string match port:* $load] && "[[$load getInst] getName]/[[$load getMTerm] getName]" eq $scan_out} {
+      set reaches 1
     }
   }
   if {!$reaches && $problem eq ""} {

@@ -26,3 +26,10 @@ set cell_padding 1
 set min_route_layer M2
 set min_clock_layer M4
 set max_route_layer M6
+
+# Scan chains: name, clock, scan input, end
+set scan_chains {
+  {core0 clk scan_in[0] port:scan_out[0]}
+  {core1 clk scan_in[1] port:scan_out[1]}
+  {ring ring_clk ring_scan_in port:ring_scan_out}
+}

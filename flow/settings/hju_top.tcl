@@ -27,3 +27,12 @@ set cell_padding 1
 set min_route_layer M2
 set min_clock_layer M4
 set max_route_layer M7
+
+# Scan chains: name, clock, scan input, end
+# Top core chain k runs through a share of the top's core flops and then into chain k mod 2 of bank k/2, and
+# the ring chain runs through the top's ring flops into bank 0.
+set scan_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_chains [list core$chain clk scan_in\[$chain\] pin:u_bank[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]]
+}
+lappend scan_chains {ring ring_clk ring_scan_in pin:u_bank0/ring_scan_in}

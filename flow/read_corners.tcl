@@ -1,0 +1,37 @@
+# Read the kit at two corners and a checkpoint
+
+source flow/platform.tcl
+source flow/settings/$::env(LEVEL).tcl
+source flow/settings/backend_$::env(LEVEL).tcl
+set level $::env(LEVEL)
+set build build/$level
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+# Read Liberty at the slow and the fast corner, LVT first
+# The SRAMs have only a typical view, which both corners take under the wider derate of the SDC.
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} kit_corner {SS FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach lib [corner_libs $kit_corner $flavour] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $sram_libs {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $lib]
+  }
+}
+
+# Read the checkpoint and the functional constraints
+read_db $build/$start_db
+read_sdc constraints/$level.func.sdc
+set_dont_use $dont_use_cells
+
+# Estimate wires on the middle layers, clock wires on M5
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers

@@ -1,0 +1,19 @@
+# hju_bank back-end settings
+
+# Clock tree
+set clock_wire_layer M5
+set clock_route_layers M4-M6
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sink_cluster_size 20
+set sink_cluster_diameter 40
+set hold_margin 12
+set setup_margin 0
+
+# Routing
+set global_route_adjustment 0.15
+set router_iterations 64
+
+# Finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set decap_cells {}
