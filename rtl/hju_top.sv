@@ -39,6 +39,7 @@ module hju_top (
   output logic         ring_scan_out
 );
 
+  logic         port_rst_n;
   logic         top_rst_n;
   logic         top_ring_rst_n;
   logic [7:0]   bank_rst_n;
@@ -118,6 +119,7 @@ module hju_top (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
+    .port_rst_n      (port_rst_n),
     .top_rst_n       (top_rst_n),
     .top_ring_rst_n  (top_ring_rst_n),
     .bank_rst_n      (bank_rst_n),
@@ -155,7 +157,7 @@ module hju_top (
     top_lane u_lane (
       .clk        (clk),
       .rst_n      (top_rst_n),
-      .pin_rst_n  (rst_n),
+      .port_rst_n (port_rst_n),
       .scan_en    (scan_en),
       .in_valid   (in_valid[l]),
       .in_data    (in_data[l]),
@@ -296,7 +298,7 @@ module hju_top (
     top_output u_output (
       .clk       (clk),
       .rst_n     (top_rst_n),
-      .pin_rst_n (rst_n),
+      .port_rst_n (port_rst_n),
       .scan_en   (scan_en),
       .push      (push[l]),
       .push_data (push_data[l]),

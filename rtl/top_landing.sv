@@ -24,7 +24,10 @@ module top_landing (
   logic [1:0]   queue_count;
   logic         queue_full;
   logic         queue_empty;
-  logic [1:0]   read_index;
+  logic [2:0]   read_select;
+  logic [2:0]   select_next;
+  logic [2:0]   head_select;
+  logic [1:0]   count_next;
   logic [1:0]   write_index;
   logic         queue_push;
   logic         queue_pop;
@@ -62,27 +65,37 @@ module top_landing (
   assign landing_token = (landing_data[154:152] == 3'd4) || (landing_data[154:152] == 3'd5);
 
   // Serve the oldest result, from the queue before the landing register
+  // A registered one-hot select, zero while the queue is empty, lets the head take a single AND-OR level.
   assign queue_empty = (queue_count == 2'd0);
   assign head_valid = !queue_empty || landing_valid;
-  assign head_data = queue_empty ? landing_data : queue_data[read_index];
-  assign head_token = queue_empty ? landing_valid && landing_token : queue_token[read_index];
+  always_comb begin
+    head_data = queue_empty ? landing_data : '0;
+    head_token = queue_empty && landing_valid && landing_token;
+    for (int i = 0; i < 3; i++) begin
+      head_data = head_data | (head_select[i] ? queue_data[i] : '0);
+      head_token = head_token | (head_select[i] && queue_token[i]);
+    end
+  end
 
   // Queue a landed result that does not leave at once and finds room
   assign queue_pop = pop && !queue_empty;
   assign queue_push = landing_valid && !(pop && queue_empty) && !landing_stays;
 
+  assign count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+  assign select_next = queue_pop ? {read_select[1:0], read_select[2]} : read_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
-      read_index <= 2'd0;
+      read_select <= 3'b001;
+      head_select <= 3'b000;
       write_index <= 2'd0;
     end else begin
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      queue_count <= count_next;
+      read_select <= select_next;
+      head_select <= (count_next != 2'd0) ? select_next : 3'b000;
       if (queue_push) begin
         write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
-      end
-      if (queue_pop) begin
-        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
       end
     end
   end

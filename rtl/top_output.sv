@@ -3,7 +3,7 @@
 module top_output (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         pin_rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         push,
   input  logic [159:0] push_data,
@@ -48,10 +48,9 @@ module top_output (
     end
   end
 
-  // Drop out_valid on the first edge at which the reset pin is low
-  // The synchronized reset arrives three edges later, and the lane must give no result in between.
+  // Drop out_valid one edge before the lane enters reset
   always_ff @(posedge clk) begin
-    if (!rst_n || !pin_rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid <= 1'b0;
     end else if (move) begin
       out_valid <= (skid_count != 2'd0) || push;

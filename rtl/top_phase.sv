@@ -44,6 +44,7 @@ module top_phase (
   logic       numbers_equal;
   logic       open_gate;
   logic [2:0] drop_count;
+  logic [2:0] drop_count_q;
 
   // Decode the item at the head of every lane
   for (genvar l = 0; l < 4; l++) begin : g_head
@@ -145,6 +146,7 @@ module top_phase (
   assign at_gate = (phase == Gate);
 
   // Count the dropped items, wrapping at 16 bits
+  // The count of each cycle is registered first, so the counter adds one cycle to the status and nothing to the head decode.
   always_comb begin
     drop_count = 3'd0;
     for (int l = 0; l < 4; l++) begin
@@ -154,9 +156,11 @@ module top_phase (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drop_count_q <= 3'd0;
       dropped <= 16'd0;
     end else begin
-      dropped <= dropped + {13'd0, drop_count};
+      drop_count_q <= drop_count;
+      dropped <= dropped + {13'd0, drop_count_q};
     end
   end
 

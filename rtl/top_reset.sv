@@ -6,17 +6,18 @@ module top_reset (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   input  logic       test_mode,
+  output logic       port_rst_n,
   output logic       top_rst_n,
   output logic       top_ring_rst_n,
   output logic [7:0] bank_rst_n,
   output logic [7:0] bank_ring_rst_n
 );
 
-  logic core_synced;
-  logic ring_synced;
-  logic core_source;
-  logic ring_source;
-  logic ring_register;
+  logic       core_synced;
+  logic       ring_synced;
+  logic       core_register;
+  logic [7:0] bank_register;
+  logic [7:0] bank_ring_register;
 
   // Synchronize each reset pin in its own domain
   sync_bit u_core_sync (
@@ -33,23 +34,24 @@ module top_reset (
     .q     (ring_synced)
   );
 
-  // Bypass the synchronizers in test mode
-  assign core_source = test_mode ? rst_n : core_synced;
-  assign ring_source = test_mode ? ring_rst_n : ring_synced;
+  // Clear the lane handshakes and the top ring node straight from the synchronizers
+  // They act one edge before the registered resets, so no lane transfer meets logic in reset.
+  assign port_rst_n = test_mode ? rst_n : core_synced;
+  assign top_ring_rst_n = test_mode ? ring_rst_n : ring_synced;
 
-  // Register one copy for the top and one for every bank, so all see the same latency
+  // Register one copy for the top core and one for every bank, so all see the same latency
   always_ff @(posedge clk) begin
-    top_rst_n <= core_source;
-    bank_rst_n <= {8{core_source}};
+    core_register <= core_synced;
+    bank_register <= {8{core_synced}};
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_register <= ring_source;
-    bank_ring_rst_n <= {8{ring_source}};
+    bank_ring_register <= {8{ring_synced}};
   end
 
-  // Reset the top ring node from the first edge at which the pin is low
-  // The synchronized copy stays low for two more edges after the pin rises, so only it times the release.
-  assign top_ring_rst_n = ring_register && ring_rst_n;
+  // Bypass synchronizers and registers in test mode, so both resets act on the first edge
+  assign top_rst_n = test_mode ? rst_n : core_register;
+  assign bank_rst_n = test_mode ? {8{rst_n}} : bank_register;
+  assign bank_ring_rst_n = test_mode ? {8{ring_rst_n}} : bank_ring_register;
 
 endmodule
