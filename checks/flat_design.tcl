@@ -41,7 +41,11 @@ lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib
 foreach lib $libs {
   require $lib
 }
-suppress_message STA 1212
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+} else {
+  suppress_msg 1212
+}
 foreach lib $libs {
   read_liberty $lib
 }

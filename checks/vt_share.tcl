@@ -1,7 +1,7 @@
 # Threshold voltage shares
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "hju_bank"}]
-set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "build/$level/3_place.odb"}]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "build/$level/final.odb"}]
 set slvt_limit 25.0
 
 proc fail {message} {
