@@ -52,10 +52,11 @@ bank-place: bank-pdn
 	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement flow/settings/hju_bank.tcl#Scan \
 	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(openroad) flow/place.tcl
 
-# hju_bank abstract and slow timing view, from the placed database until a routed one exists
+# hju_bank abstract and timing views at three corners, from the placed database until a routed one exists
 bank-views: bank-place
-	$(stage) hju_bank 3_views build/hju_bank/views/hju_bank.lef build/hju_bank/3_place.key $(stage_inputs) \
-	  flow/views.tcl -- env LEVEL=hju_bank VIEW_STAGE=3_place $(openroad) flow/views.tcl
+	$(stage) hju_bank 3_views build/hju_bank/views/hju_bank_fast.lib build/hju_bank/3_place.key $(stage_inputs) \
+	  flow/views.tcl -- sh -c 'for corner in SS TT FF; do \
+	  env LEVEL=hju_bank VIEW_STAGE=3_place CORNER=$$corner $(openroad) flow/views.tcl || exit 1; done'
 
 # hju_bank placed design against the floorplan and scan targets
 bank-check-floorplan:

@@ -37,5 +37,5 @@ report_wire_length -net * -global_route -summary
 
 # Draw the placed layout
 write_def $build/3_place.def
-exec $::env(PYTHON_EXE) flow/save_image.py $build/3_place.def $build/reports/place.png 600 720 \
+exec $::env(PYTHON_EXE) flow/save_image.py $build/3_place.def $build/reports/place.png {*}$image_size \
   $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$macro_lefs

@@ -7,10 +7,12 @@ set build build/$level
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
-# Read Liberty at the slow corner, LVT first
+# Read Liberty of one corner, the slow one unless named, LVT first
+# The SRAMs have only a typical view, which serves every corner.
 source $platform_dir/liberty_suppressions.tcl
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 foreach flavour {LVT RVT SLVT} {
-  foreach lib [corner_libs SS $flavour] {
+  foreach lib [corner_libs $corner $flavour] {
     read_liberty $lib
   }
 }

@@ -4,11 +4,15 @@ set start_db $::env(VIEW_STAGE).odb
 source flow/read_design.tcl
 file mkdir $build/views
 
-# Write the abstract with every used layer blocked
-write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+# Write the abstract with every used layer blocked, once
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+}
 
-# Write the slow view without the port drivers
-# The timing model would otherwise count the driving cell of the clock port into every arc.
+# Write this corner's view without the port drivers
+# The timing model would otherwise count the driving cell of the clock port into every arc. Each corner has a
+# session of its own, since a view written with several corners loaded takes the slow clock-to-output.
+set role [dict get {SS slow TT typical FF fast} $corner]
 set_drive 0 [all_inputs]
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow -cell_name $level $build/views/${level}_slow.lib
+write_timing_model -library_name ${level}_$role -cell_name $level $build/views/${level}_$role.lib

@@ -25,6 +25,7 @@ set place_density 0.65
 set cell_padding 1
 set min_route_layer M2
 set min_clock_layer M4
+set image_size {600 720}
 set max_route_layer M6
 
 # Scan chains: name, clock, scan input, end

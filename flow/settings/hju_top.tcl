@@ -26,6 +26,7 @@ set place_density 0.60
 set cell_padding 1
 set min_route_layer M2
 set min_clock_layer M4
+set image_size {720 520}
 set max_route_layer M7
 
 # Scan chains: name, clock, scan input, end
