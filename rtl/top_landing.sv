@@ -37,7 +37,7 @@ module top_landing (
   logic         start_credit;
 
   // Capture the bank pins unless the landing register must keep its result
-  // The pins go straight to D and the hold is made by the clock gate, so no logic sits on the flight from the bank.
+  // The pins go straight to D and the clock gate makes the hold, because no logic may sit on the flight from the bank.
   assign queue_full = (queue_count == 2'd3);
   assign landing_stays = landing_valid && queue_full && !pop;
   assign landing_enable = !landing_stays || !rst_n;
@@ -61,7 +61,7 @@ module top_landing (
     landing_data <= res_data;
   end
 
-  // Mark done tokens, so the return crossbar sees them without decoding the data
+  // Mark done tokens for the return crossbar
   assign landing_token = (landing_data[154:152] == 3'd4) || (landing_data[154:152] == 3'd5);
 
   // Serve the oldest result, from the queue before the landing register
@@ -101,7 +101,7 @@ module top_landing (
   end
 
   // Write every landed result into the next entry, whether it is queued or not
-  // A result that leaves at once is written too but not counted, so the pop reaches only the pointers and the full case.
+  // A result that leaves at once is written too but not counted. This keeps the late pop off the data enables.
   for (genvar i = 0; i < 3; i++) begin : g_entry
     logic [159:0] data;
     logic         token;
@@ -125,7 +125,7 @@ module top_landing (
   end
 
   // Grant the four landing credits after reset, then one per freed entry
-  // The first pulse waits four cycles, so a bank that holds its reset one cycle longer still counts it.
+  // The first pulse waits four cycles because a bank may hold its reset one cycle longer than the top.
   assign start_credit = (start_count >= 4'd4) && (start_count < 4'd8);
 
   always_ff @(posedge clk) begin

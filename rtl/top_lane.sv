@@ -69,7 +69,7 @@ module top_lane (
   end
 
   // Move the rows down one entry on a pop
-  // Entry 0 is always the head, so the hash starts from a flop and not from a read multiplexer.
+  // Entry 0 is always the head, and the hash starts from a flop rather than from a read multiplexer.
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic [135:0] data;
 

@@ -7,7 +7,7 @@ module top_multiply #(
   output logic [31:0] product
 );
 
-  // Recode the constant into signed digits, so fewer rows need adding
+  // Recode the constant into signed digits
   function automatic logic [63:0] recode(input logic [31:0] value);
     logic [32:0] rest;
     logic [31:0] plus;

@@ -25,7 +25,7 @@ module top_output (
   logic [1:0]   skid_clk;
 
   // Accept a result only while the skid buffer can take it if the port stalls
-  // The test uses registered counts alone, so out_ready reaches the crossbar through no path.
+  // The test uses registered counts alone, and out_ready has no path into the crossbar.
   assign free = (skid_count != 2'd2);
   assign empty = !out_valid && (skid_count == 2'd0);
 

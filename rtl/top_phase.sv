@@ -60,7 +60,7 @@ module top_phase (
   assign apply = open_gate;
 
   // Find the lanes whose join number is behind another lane's
-  // A difference of exactly 128 counts as behind on both sides, so such lanes drop their starts and never hold each other.
+  // A difference of exactly 128 counts as behind on both sides, and both lanes drop their starts.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       behind[l] = 1'b0;
@@ -146,7 +146,7 @@ module top_phase (
   assign at_gate = (phase == Gate);
 
   // Count the dropped items, wrapping at 16 bits
-  // The count of each cycle is registered first, so the counter adds one cycle to the status and nothing to the head decode.
+  // The count of each cycle is registered first to keep the adder off the head decode, which delays the status by one cycle.
   always_comb begin
     drop_count = 3'd0;
     for (int l = 0; l < 4; l++) begin

@@ -35,11 +35,11 @@ module top_reset (
   );
 
   // Clear the lane handshakes and the top ring node straight from the synchronizers
-  // They act one edge before the registered resets, so no lane transfer meets logic in reset.
+  // They act one edge before the registered resets, and no lane transfer meets logic in reset.
   assign port_rst_n = test_mode ? rst_n : core_synced;
   assign top_ring_rst_n = test_mode ? ring_rst_n : ring_synced;
 
-  // Register one copy for the top core and one for every bank, so all see the same latency
+  // Register one copy for the top core and one for every bank, all with equal latency
   always_ff @(posedge clk) begin
     core_register <= core_synced;
     bank_register <= {8{core_synced}};
@@ -49,7 +49,7 @@ module top_reset (
     bank_ring_register <= {8{ring_synced}};
   end
 
-  // Bypass synchronizers and registers in test mode, so both resets act on the first edge
+  // Bypass synchronizers and registers in test mode
   assign top_rst_n = test_mode ? rst_n : core_register;
   assign bank_rst_n = test_mode ? {8{rst_n}} : bank_register;
   assign bank_ring_rst_n = test_mode ? {8{ring_rst_n}} : bank_ring_register;

@@ -23,12 +23,12 @@ module top_return_crossbar (
   logic [1:0] lane_rank [4];
   logic [7:0] lane_select [4];
 
-  // Take done tokens out at once, they never reach a lane
+  // Take done tokens out at once
   assign result_valid = head_valid & ~head_token;
   assign token_taken = head_token;
 
   // Rank the waiting banks from the rotating priority bank
-  // The masks of earlier banks are registered for the next priority bank, so the ranking starts from flops.
+  // The masks of earlier banks are registered for the next priority bank, and the ranking starts from flops.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_rank[b] = 3'd0;
