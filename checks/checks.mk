@@ -1,0 +1,75 @@
+# Project checks beside sign-off
+
+checks_openroad := openroad -exit -no_init -threads 1
+checks_sta := sta -no_init -no_splash -exit -threads 1
+checks_build := build/checks
+
+.PHONY: checks xcheck vt-share outline clock-insertion flat-timing scan-shift checks-estimate checks-faults
+
+checks: xcheck vt-share outline clock-insertion flat-timing scan-shift
+
+# Unknown control outputs after reset, four-state RTL simulation
+xcheck:
+	checks/xcheck
+
+# Threshold voltage shares of each level's final database
+vt-share:
+	env LEVEL=hju_bank DESIGN=build/hju_bank/final.odb $(checks_openroad) checks/vt_share.tcl
+	env LEVEL=hju_top DESIGN=build/hju_top/final.odb $(checks_openroad) checks/vt_share.tcl
+
+# Top outline, bank channels and bank starting utilization from the floorplans
+outline:
+	$(checks_openroad) checks/outline.tcl
+
+# Insertion and skew of clk over both levels, one corner a session
+clock-insertion:
+	env CORNER=SS $(checks_sta) checks/clock_insertion.tcl
+	env CORNER=FF $(checks_sta) checks/clock_insertion.tcl
+
+# Setup and hold across the bank ports, one corner and mode a session
+flat-timing:
+	env CORNER=SS MODE=func $(checks_sta) checks/flat_timing.tcl
+	env CORNER=FF MODE=func $(checks_sta) checks/flat_timing.tcl
+	env CORNER=SS MODE=shift $(checks_sta) checks/flat_timing.tcl
+	env CORNER=FF MODE=shift $(checks_sta) checks/flat_timing.tcl
+
+# Scan shift through every chain of each level's final netlist
+scan-shift:
+	env LEVEL=hju_bank checks/scan_shift
+	env LEVEL=hju_top checks/scan_shift
+
+# Estimates on the placed bank, before the final netlists exist
+checks-estimate:
+	mkdir -p $(checks_build)/estimate
+	env LEVEL=hju_bank DESIGN=build/hju_bank/3_place.odb $(checks_openroad) checks/vt_share.tcl
+	-env CORNER=SS ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl
+	-env CORNER=FF ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl
+	-env CORNER=SS MODE=func ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
+	-env CORNER=FF MODE=func ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
+	-env CORNER=SS MODE=shift ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
+	-env CORNER=FF MODE=shift ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
+	echo 'read_db build/hju_bank/3_place.odb' > $(checks_build)/estimate/netlist.tcl
+	echo 'write_verilog $(checks_build)/estimate/hju_bank.v' >> $(checks_build)/estimate/netlist.tcl
+	$(checks_openroad) $(checks_build)/estimate/netlist.tcl
+	env LEVEL=hju_bank NETLISTS=$(checks_build)/estimate/hju_bank.v SCAN_WORK=$(checks_build)/estimate/scan_shift \
+	  checks/scan_shift
+
+# Each check on a faulty input, which it must fail
+# A run passes here only when the check exits non-zero and prints its own failure line.
+checks_faults := $(checks_build)/faults
+checks_expect_fail = $(2) > $(checks_faults)/$(1).log 2>&1; status=$$?; cat $(checks_faults)/$(1).log; \
+  [ $$status -ne 0 ] && grep -q '^$(3)' $(checks_faults)/$(1).log
+
+checks-faults:
+	mkdir -p $(checks_faults)
+	env OUTPUT=$(checks_faults)/rtl checks/faults/xcheck_rtl
+	$(call checks_expect_fail,xcheck,env RTL_DIR=$(checks_faults)/rtl XCHECK_WORK=$(checks_faults)/xcheck checks/xcheck,XCHECK FAIL)
+	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/vt_share.odb $(checks_openroad) checks/faults/vt_share.tcl
+	$(call checks_expect_fail,vt_share,env DESIGN=$(checks_faults)/vt_share.odb $(checks_openroad) checks/vt_share.tcl,VT_SHARE FAIL: SLVT)
+	env DIE_WIDTH=560 DIE_HEIGHT=371 CHANNEL=15 OUTPUT=$(checks_faults)/top.odb $(checks_openroad) checks/faults/outline_top.tcl
+	env NETLIST=build/hju_bank/synth.v OUTPUT=$(checks_faults)/bank.v $(checks_openroad) checks/faults/outline_bank.tcl
+	$(call checks_expect_fail,outline,env TOP_DATABASE=$(checks_faults)/top.odb BANK_NETLIST=$(checks_faults)/bank.v $(checks_openroad) checks/outline.tcl,OUTLINE FAIL)
+	$(call checks_expect_fail,clock_insertion,env ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: insertion)
+	$(call checks_expect_fail,flat_timing,env TOP_OUT=$(checks_faults)/none $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: .* does not exist)
+	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/scan.v $(checks_openroad) checks/faults/scan_shift.tcl
+	$(call checks_expect_fail,scan_shift,env NETLISTS=$(checks_faults)/scan.v SCAN_WORK=$(checks_faults)/scan_shift checks/scan_shift,SCAN_SHIFT FAIL)
