@@ -57,8 +57,8 @@ module hju_top (
   logic [2:0]   hashed_bank [4];
   logic [9:0]   hashed_bucket [4];
   logic [1:0]   slot_valid [4];
-  logic [2:0]   slot_bank [4][2];
-  logic [145:0] slot_request [4][2];
+  logic [2:0]   slot_bank [8];
+  logic [145:0] slot_request [8];
   logic [1:0]   grant [4];
   logic [3:0]   accept;
   logic [3:0]   room;
@@ -152,8 +152,11 @@ module hju_top (
   assign out3_data = out_data[3];
   assign out_ready[3] = out3_ready;
 
-  // Lane buffers, hash stages and windows
+  // Lane buffers, hash stages and windows, with slot s of lane l at index 2l + s
   for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [2:0]   window_bank [2];
+    logic [145:0] window_request [2];
+
     top_lane u_lane (
       .clk        (clk),
       .rst_n      (top_rst_n),
@@ -191,12 +194,17 @@ module hju_top (
       .hashed_bucket (hashed_bucket[l]),
       .grant         (grant[l]),
       .slot_valid    (slot_valid[l]),
-      .slot_bank     (slot_bank[l]),
-      .slot_request  (slot_request[l]),
+      .slot_bank     (window_bank),
+      .slot_request  (window_request),
       .accept        (accept[l]),
       .room          (room[l]),
       .empty         (lane_empty[l])
     );
+
+    assign slot_bank[2 * l] = window_bank[0];
+    assign slot_bank[2 * l + 1] = window_bank[1];
+    assign slot_request[2 * l] = window_request[0];
+    assign slot_request[2 * l + 1] = window_request[1];
   end
 
   // Lane phases and the join gate

@@ -4,7 +4,7 @@ module top_arbiter (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [1:0] slot_valid [4],
-  input  logic [2:0] slot_bank [4][2],
+  input  logic [2:0] slot_bank [8],
   input  logic [7:0] req_credit,
   input  logic       marker_send,
   output logic [1:0] grant [4],
@@ -48,14 +48,14 @@ module top_arbiter (
   // Let the younger row of a lane pass only a row for another bank
   for (genvar l = 0; l < 4; l++) begin : g_eligible
     assign eligible[l][0] = slot_valid[l][0];
-    assign eligible[l][1] = slot_valid[l][1] && (slot_bank[l][1] != slot_bank[l][0]);
+    assign eligible[l][1] = slot_valid[l][1] && (slot_bank[2 * l + 1] != slot_bank[2 * l]);
   end
 
   // Collect the lanes that ask for each bank, at most one slot per lane
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int l = 0; l < 4; l++) begin
-        lane_request[b][l] = credit_ready[b] && ((eligible[l][0] && (slot_bank[l][0] == 3'(b))) || (eligible[l][1] && (slot_bank[l][1] == 3'(b))));
+        lane_request[b][l] = credit_ready[b] && ((eligible[l][0] && (slot_bank[2 * l] == 3'(b))) || (eligible[l][1] && (slot_bank[2 * l + 1] == 3'(b))));
       end
     end
   end
@@ -90,7 +90,7 @@ module top_arbiter (
       bank_send[b] = marker_send || (lane_winner[b] != 4'b0000);
       bank_select[b] = 8'h00;
       for (int l = 0; l < 4; l++) begin
-        if (lane_winner[b][l] && eligible[l][0] && (slot_bank[l][0] == 3'(b))) begin
+        if (lane_winner[b][l] && eligible[l][0] && (slot_bank[2 * l] == 3'(b))) begin
           grant[l][0] = 1'b1;
           bank_select[b][2 * l] = 1'b1;
         end else if (lane_winner[b][l]) begin

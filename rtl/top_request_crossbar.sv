@@ -4,7 +4,7 @@ module top_request_crossbar (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [145:0] slot_request [4][2],
+  input  logic [145:0] slot_request [8],
   input  logic [7:0]   bank_select [8],
   input  logic [7:0]   bank_send,
   input  logic         marker_send,
@@ -28,7 +28,7 @@ module top_request_crossbar (
     for (int b = 0; b < 8; b++) begin
       selected[b] = marker_send ? marker_request : '0;
       for (int c = 0; c < 8; c++) begin
-        selected[b] = selected[b] | (bank_select[b][c] ? slot_request[c / 2][c % 2] : '0);
+        selected[b] = selected[b] | (bank_select[b][c] ? slot_request[c] : '0);
       end
     end
   end

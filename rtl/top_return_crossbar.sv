@@ -42,8 +42,8 @@ module top_return_crossbar (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       lane_rank[j] = 2'd0;
-      for (int k = 0; k < j; k++) begin
-        lane_rank[j] = lane_rank[j] + {1'b0, lane_free[k]};
+      for (int k = 0; k < 3; k++) begin
+        lane_rank[j] = lane_rank[j] + {1'b0, lane_free[k] && (k < j)};
       end
     end
   end
