@@ -21,25 +21,30 @@ def main():
 
     # Sum each top-level instance, or generate loop, with everything below it
     print(f"Cells by instance of {top} (each with its submodules)")
-    print(f"{'instance':40s} {'module':28s} {'cells':>8s}")
+    print(f"{'instance':40s} {'module':40s} {'cells':>8s}")
     total = 0
     groups = {}
     for path, (base, cells, _) in local.items():
         if not path.startswith(top + "."):
             continue
-        inner = path[len(top) + 1:]
-        first = re.sub(r"\[\d+\]", "[*]", inner.split(".")[0])
-        depth, module, count = groups.get(first, (99, "", 0))
-        if inner.count(".") < depth:
-            depth, module = inner.count("."), base
-        groups[first] = (depth, module, count + cells)
-    for first, (_, module, count) in sorted(groups.items()):
+        parts = path[len(top) + 1:].split(".")
+        first = re.sub(r"\[\d+\]", "[*]", parts[0])
+        modules, count = groups.get(first, (set(), 0))
+        if len(parts) == 1:
+            modules = modules | {base}
+        elif len(parts) == 2 and not parts[0].startswith("u_"):
+            modules = modules | {"generate: " + base}
+        groups[first] = (modules, count + cells)
+    for first, (modules, count) in sorted(groups.items()):
         total += count
-        print(f"{first:40s} {module:28s} {count:8d}")
+        label = ",".join(sorted(m for m in modules if not m.startswith("generate: ")))
+        if not label:
+            label = "loop of " + ",".join(sorted(m[len("generate: "):] for m in modules))
+        print(f"{first:40s} {label:40s} {count:8d}")
     own = local[top][1]
     total += own
-    print(f"{'(own logic)':40s} {top:28s} {own:8d}")
-    print(f"{'total':40s} {'':28s} {total:8d}")
+    print(f"{'(own logic)':40s} {top:40s} {own:8d}")
+    print(f"{'total':40s} {'':40s} {total:8d}")
     print()
 
     # Sum every instance of each module, its own cells only
