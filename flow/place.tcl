@@ -35,7 +35,11 @@ write_db $build/3_place.odb
 global_route -verbose -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
 report_wire_length -net * -global_route -summary
 
-# Draw the placed layout
+# Draw the placed layout with the Python that has KLayout's module
 write_def $build/3_place.def
-exec $::env(PYTHON_EXE) flow/save_image.py $build/3_place.def $build/reports/place.png {*}$image_size \
-  $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$macro_lefs
+if {[info exists ::env(PYTHON_EXE)]} {
+  exec $::env(PYTHON_EXE) flow/save_image.py $build/3_place.def $build/reports/place.png {*}$image_size \
+    $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$macro_lefs
+} else {
+  puts "image: PYTHON_EXE is not set, so no picture was drawn"
+}
