@@ -108,6 +108,23 @@ if {$estimate ne ""} {
   read_sdc $sdc
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+  # Require parasitics on every driver
+  # A net that crosses a bank port is split over the two SPEF files, so a partly annotated driver is only counted.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "report_parasitic_annotation gave no driver counts"
+  }
+  puts "$check_name: $unannotated unannotated and $partial partly annotated drivers"
+  if {$unannotated > 0} {
+    foreach line [lrange [split $annotation "\n"] 1 10] {
+      puts "$check_name: unannotated $line"
+    }
+    fail "$unannotated drivers have no parasitics"
+  }
 }
 if {$estimate eq "" || $estimate_clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
