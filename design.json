@@ -83,7 +83,8 @@
       "+test=resets",
       "+test=sweep_core",
       "+test=sweep_ring",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=resets +test_mode"
     ],
     "timescale": "1ns/1ps"
   },

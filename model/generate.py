@@ -98,19 +98,24 @@ class Case:
         if state is not None:
             self.ring_check(TOP, 0x17, state)
 
-    def check_bank(self, bank, skip=()):
-        """Check the status registers of one bank against the model."""
+    def check_bank(self, bank, skip=(), held=None):
+        """Check the status registers of one bank against the model, or against held values without a snapshot."""
         model = self.unit.banks[bank]
         node = bank + 1
-        self.snapshot(node)
+        if held is None:
+            self.snapshot(node)
+            counters = dict(model.counters)
+            flags = int(model.overflow_flag) | 2 | (int(model.armed is not None) << 2)
+        else:
+            counters, flags = held
         for index, name in enumerate(BANK_COUNTERS):
             if name in skip:
                 continue
-            value = model.counters[name] & 0xFFFF
+            value = counters[name] & 0xFFFF
             self.ring_check(node, 0x10 + 2 * index, value & 0xFF)
             self.ring_check(node, 0x11 + 2 * index, value >> 8)
-        flags = int(model.overflow_flag) | 2 | (int(model.armed is not None) << 2)
         self.ring_check(node, 0x1E, flags)
+        return counters, flags
 
     def arm(self, bank, target_match, bit0, bit1=0, two=False):
         node = bank + 1
@@ -359,8 +364,17 @@ def case_join():
         bucket = gap_bucket if index % 4 == 0 else 4 * case.rng.randrange(256) + 2
         gap_rows.append((case.fresh_key(3, bucket), 0xC00000 + index, 3))
 
+    # Add back-to-back builds in every bank: three into one bucket, then buckets one bit apart
+    chains = empty()
+    for bank in range(8):
+        bucket = case.rng.randrange(1024)
+        for index in range(3):
+            chains[bank % 4].append((case.fresh_key(bank, bucket), 0xE00000 + 16 * bank + index, 5))
+        for bit in range(10):
+            chains[bank % 4].append((case.fresh_key(bank, bucket ^ (1 << bit)), 0xE00100 + 16 * bank + bit, 6))
+
     places = set()
-    for key, _, _ in [row for lane in special for row in lane] + sram_rows + gap_rows:
+    for key, _, _ in [row for lane in special + chains for row in lane] + sram_rows + gap_rows:
         places.add((bank_of(key, seed), bucket_of(key, seed)))
     rows = random_rows(case, 300, avoid=places)
     for lane in range(4):
@@ -370,13 +384,28 @@ def case_join():
     build_gaps = [[case.gap(0.8) for _ in rows[lane]] for lane in range(4)]
     build_gaps[3][:11] = [0] * 11
     build_gaps[1][:12] = [2 + index % 5 for index in range(12)]
+    for lane in range(4):
+        rows[lane] = chains[lane] + rows[lane]
+        build_gaps[lane] = [0] * len(chains[lane]) + build_gaps[lane]
 
     probes = probes_of(case, rows, 0.7, 120)
     first = case.join(rows, probes, build_gaps=build_gaps, in_join_junk=0)
     case.release_join(first)
     case.op("wait_join", 0, 0, first)
     for bank in (2, 3, 5, 6):
-        case.check_bank(bank)
+        held = case.check_bank(bank)
+
+    # Check the bank registers in every bank and the top's injection registers by reading them back
+    for bank in range(8):
+        for address, value in ((INJECT_BIT0_ADDRESS, 0x15 + bank), (INJECT_BIT1_ADDRESS, 0x6A - bank),
+                               (INJECT_CTRL_ADDRESS, bank & 3)):
+            case.ring_write(bank + 1, address, value)
+        for address, value in ((INJECT_BIT0_ADDRESS, 0x15 + bank), (INJECT_BIT1_ADDRESS, 0x6A - bank),
+                               (INJECT_CTRL_ADDRESS, bank & 3), (COMMAND_ADDRESS, 0), (0x05, 0), (0x1F, 0)):
+            case.ring_check(bank + 1, address, value)
+    for address, value in ((0x06, 0), (0x18, 0), (0xFF, 0)):
+        case.ring_write(TOP, address, 0x5A)
+        case.ring_check(TOP, address, value)
 
     # Run a second join with other keys, and probe the first join's keys too
     case.note("second join: other keys, and the first join's keys must not match")
@@ -388,7 +417,9 @@ def case_join():
     second = case.join(rows, probes)
     case.release_join(second)
     case.op("wait_join", 0, 0, second)
-    for bank in (2, 5, 6):
+    case.note("status registers hold the last snapshot")
+    case.check_bank(6, held=held)
+    for bank in range(8):
         case.check_bank(bank)
     case.check_top(applied_seed=seed, dropped=0, joins=2, state=3)
     return case
@@ -441,8 +472,10 @@ def case_latency():
     for lane in (1, 2, 3):
         case.release_lane(lane, case.lane_start(lane, sequence) + 1 + 48)
     case.op("wait_lane", 1, 0, case.lane_start(1, sequence) + 20)
-    case.release_lane(0, start + 1 + 8 + 1)
+    case.release_lane(0, start + 1 + 8 + 2)
     case.op("latency_relative", 9, 5, (0 << 16) | (start + 1 + 9))
+    case.note("the blocked row waits behind the flood no longer than its share")
+    case.op("latency", 10, 60, (0 << 16) | (start + 1 + 8))
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
     return case
@@ -486,6 +519,22 @@ def case_hotkey():
     case.op("span", 0, 70, 73)
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
+
+    # Update one match word back to back in every bank
+    case.note("back-to-back updates to one match word in every bank")
+    rows, probes = empty(), empty()
+    for bank in range(8):
+        word = case.rng.randrange(64)
+        keys = []
+        for bucket in range(16 * word, 16 * word + 16):
+            for slot in range(2):
+                keys.append(case.fresh_key(bank, bucket))
+        rows[bank % 4] += [(key, 0x400 + 32 * bank + index, 0) for index, key in enumerate(keys)]
+        probes[bank % 4] += [(key, 1) for key in case.rng.sample(keys, 29)]
+    probe_gaps = [[0] * len(lane) for lane in probes]
+    sequence = case.join(rows, probes, probe_gaps=probe_gaps)
+    case.release_join(sequence)
+    case.op("wait_join", 0, 0, sequence)
     return case
 
 
@@ -511,6 +560,12 @@ def case_backpressure():
                       for lane in range(4)]
         sequence = case.join(rows, probes, marker_gaps=marker_gaps, probe_gaps=probe_gaps)
         case.release_join(sequence)
+        if index != 1:
+            case.note("one result lane held during the scan")
+            for lane in range(4):
+                case.op("wait_lane", lane, 0, case.lane_limit(lane, sequence))
+            case.op("wait_cycles", 0, 0, 150 if index == 0 else 260)
+            case.op("hold", 1 << (2 * index), 0, 400)
         if index == 1:
             case.note("end of build under sustained back-pressure")
             case.op("wait_lane", 0, 0, case.lane_limit(0, sequence) - len(probes[0]) - 5)
@@ -550,6 +605,7 @@ def case_seed():
     case.offer_seed(second_seed)
     case.op("wait_join", 0, 0, first)
     case.check_top(applied_seed=first_seed, dropped=case.dropped, joins=1, state=3)
+    case.check_bank(1)
 
     # Drop two pairs of join starts that are 128 apart, so each pair is behind the other
     for lane in range(4):
@@ -583,6 +639,7 @@ def case_seed():
     case.join_seed = third_seed
     case.op("wait_join", 0, 0, third)
     case.check_top(applied_seed=third_seed, dropped=case.dropped, joins=3, state=3)
+    case.check_bank(6)
     return case
 
 
@@ -663,7 +720,7 @@ def case_ecc():
     sequence = case.join(rows, probes)
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
-    case.check_bank(6, skip=("corrected", "uncorrectable"))
+    case.check_bank(6)
 
     # Double error in a match word, then an update of another bucket of that word
     case.note("double error in a match word, then another update of that word")
@@ -678,7 +735,7 @@ def case_ecc():
     sequence = case.join(rows, probes, probe_gaps=probe_gaps)
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
-    case.check_bank(7, skip=("corrected", "uncorrectable"))
+    case.check_bank(7)
 
     # Arm bit indexes beyond the target words: they invert nothing
     case.note("bit indexes beyond the target word invert nothing")
@@ -702,6 +759,52 @@ def case_ecc():
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
     case.check_bank(2)
+
+    # Name one bit twice: it is inverted once, so the entry is corrected
+    case.note("both bit indexes on one bit invert it once")
+    case.arm(4, False, 9, 9, True)
+    rows, probes = empty(), empty()
+    bucket = case.rng.randrange(1024)
+    rows[2] = [(case.fresh_key(4, bucket), 0x41, 1)]
+    probes[2] = [(rows[2][0][0], 1)]
+    background(rows, probes, (4,))
+    sequence = case.join(rows, probes)
+    case.release_join(sequence)
+    case.op("wait_join", 0, 0, sequence)
+    case.check_bank(4)
+
+    # Plant each kind of error in every bank at once
+    variants = [("single entry 0", False, lambda: (case.rng.randrange(64), 0, False)),
+                ("single entry 1", False, lambda: (64 + case.rng.randrange(64), 0, False)),
+                ("double entry 0", False, lambda: tuple(case.rng.sample(range(64), 2)) + (True,)),
+                ("double entry 1", False, lambda: tuple(case.rng.sample(range(64, 128), 2)) + (True,)),
+                ("single match word", True, lambda: (case.rng.randrange(39), 0, False)),
+                ("double match word", True, lambda: tuple(case.rng.sample(range(39), 2)) + (True,))]
+    for label, target_match, draw in variants:
+        case.note("every bank: " + label)
+        for bank in range(8):
+            bit0, bit1, two = draw()
+            case.arm(bank, target_match, bit0, bit1, two)
+        rows, probes = empty(), empty()
+        for bank in range(8):
+            lane = bank % 4
+            if target_match:
+                word = case.rng.randrange(64)
+                keys = [case.fresh_key(bank, 16 * word + index) for index in case.rng.sample(range(16), 3)]
+                rows[lane] += [(key, 0x80 + 4 * bank + index, 0) for index, key in enumerate(keys)]
+                probes[lane] += [(keys[0], 1), (keys[1], 2)] if "double" in label else [(keys[0], 1)]
+            else:
+                bucket = case.rng.randrange(1024)
+                first_key = case.fresh_key(bank, bucket)
+                second_key = case.fresh_key(bank, bucket)
+                rows[lane] += [(first_key, 0x80 + 4 * bank, 1), (second_key, 0x81 + 4 * bank, 2)]
+                probes[lane] += [(first_key, 3), (second_key, 4), (case.fresh_key(bank, bucket), 5)]
+        build_gaps = [[30] * len(lane) for lane in rows]
+        probe_gaps = [[40] * len(lane) for lane in probes]
+        sequence = case.join(rows, probes, build_gaps=build_gaps, probe_gaps=probe_gaps)
+        case.release_join(sequence)
+        case.op("wait_join", 0, 0, sequence)
+        case.check_bank(case.rng.randrange(8))
 
     # Run a clean join: no error survives the scan
     case.note("clean join after the errors, then a clear command")
@@ -745,7 +848,7 @@ def case_resets():
     following = plain()
     case.release_join(following)
     case.op("wait_lane", 0, 0, case.lane_start(0, lost) + 20)
-    case.op("core_reset", 0, 0, 4)
+    case.op("core_reset", 0, 0, 0)
     case.note("ring access in the first cycle after the core reset")
     case.snapshot(TOP)
     case.op("wait_join", 0, 0, following)
@@ -760,7 +863,7 @@ def case_resets():
     case.release_join(following)
     case.op("wait_eob", 0, 0, lost)
     case.op("wait_cycles", 0, 0, 10)
-    case.op("core_reset", 0, 0, 4)
+    case.op("core_reset", 0, 0, 0)
     case.op("wait_join", 0, 0, following)
 
     # Reset the core during the scan, with rows of the next join queued
@@ -773,7 +876,7 @@ def case_resets():
     for lane in range(4):
         case.op("wait_lane", lane, 0, case.lane_limit(lane, lost))
     case.op("wait_cycles", 0, 0, 60)
-    case.op("core_reset", 0, 0, 4)
+    case.op("core_reset", 0, 0, 0)
     case.op("wait_join", 0, 0, following)
 
     # Reset the core between the lanes' end-of-build markers
@@ -788,7 +891,7 @@ def case_resets():
         end_build = case.marker_index(lane, lost, PHASE_END_BUILD)
         case.op("wait_lane", lane, 0, end_build + 1 if lane < 2 else end_build)
     case.op("wait_cycles", 0, 0, 20)
-    case.op("core_reset", 0, 0, 4)
+    case.op("core_reset", 0, 0, 0)
     case.release_join(following)
     case.op("wait_join", 0, 0, following)
 
@@ -834,11 +937,10 @@ def case_resets():
     following = plain(seed_free=True)
     case.release_join(following)
     case.op("wait_lane", 2, 0, case.lane_start(2, lost) + 30)
-    case.op("both_reset", 0, 4, 4)
-    case.ring_check(TOP, UPDATE_ADDRESS, 0)
+    case.op("both_reset", 0, 0, 4)
+    case.ring_poll(TOP, UPDATE_ADDRESS)
     case.op("wait_join", 0, 0, following)
-    case.check_top(joins=1, state=3)
-    case.op("seed_either", 0, 0, second_seed)
+    case.check_top(applied_seed=0, joins=1, state=3)
     case.check_bank(7)
     return case
 
@@ -889,12 +991,11 @@ def case_sweep(name, seed, kinds, delays):
                 marker = case.join(empty(), empty(), lost=True)
                 case.release_join(marker)
                 case.op("wait_join", 0, 0, marker)
-                # A ring reset alone may meet the offer before or after the core took it; with both
-                # resets the core may fetch the ring-side seed before the ring reset reaches it
+                # A ring reset alone may meet the offer before or after the core took it
                 if transfer == "offer":
-                    expected = {"core": new_seed, "ring": None, "both": None}[kind]
+                    expected = {"core": new_seed, "ring": None, "both": 0}[kind]
                 else:
-                    expected = {"core": applied, "ring": applied, "both": None}[kind]
+                    expected = {"core": applied, "ring": applied, "both": 0}[kind]
                 if expected is None:
                     case.snapshot(TOP)
                     if kind == "ring":
@@ -935,6 +1036,7 @@ def case_random(seed):
                 case.lanes, case.expect, case.unit, case.dropped, case.joins, case.number = saved
         case.release_join(sequence)
         case.op("wait_join", 0, 0, sequence)
+        case.check_bank(index)
     case.check_top(applied_seed=case.join_seed, dropped=case.dropped, joins=5, state=3)
     return case
 

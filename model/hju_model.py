@@ -127,7 +127,7 @@ class Bank:
 
     def arm(self, target_match, bit0, bit1, two):
         width = 39 if target_match else 128
-        bits = [bit for bit in ([bit0, bit1] if two else [bit0]) if bit < width]
+        bits = sorted({bit for bit in ([bit0, bit1] if two else [bit0]) if bit < width})
         self.armed = (target_match, bits)
 
     def slots(self, bucket):
@@ -169,16 +169,17 @@ class Bank:
 
         # Take the lowest free entry; an uncorrectable entry counts as taken
         free = [index for index, slot in enumerate(slots) if not slot.valid and slot.errors < 2]
-        if not free:
-            if corrected or self.armed is not None:
-                raise AmbiguousCase("overflow on a bucket with a corrected entry or an armed injection")
-            self.counters["overflows"] += 1
-            self.overflow_flag = True
-            return [result(KIND_OVERFLOW, key=key, row=row, tag=tag, corrected=corrected,
-                           uncorrectable=uncorrectable)]
         for slot in slots:
             if slot.errors == 1:
                 slot.errors = 0
+
+        # Write the word back even on an overflow, with its corrections
+        if not free:
+            self.counters["overflows"] += 1
+            self.overflow_flag = True
+            self.write_bucket(bucket)
+            return [result(KIND_OVERFLOW, key=key, row=row, tag=tag, corrected=corrected,
+                           uncorrectable=uncorrectable)]
         chosen = slots[free[0]]
         chosen.valid = True
         chosen.key = key
@@ -218,6 +219,14 @@ class Bank:
         if self.armed is not None:
             raise AmbiguousCase("an armed injection would hit a scan clear")
         results = []
+
+        # Decode every match word once
+        for word in range(MATCH_WORDS):
+            if self.match_errors[word] == 1:
+                self.counters["corrected"] += 1
+            elif self.match_errors[word] >= 2:
+                self.counters["uncorrectable"] += 1
+
         for bucket in sorted(self.table):
             word = bucket * 2 // 32
             word_errors = self.match_errors[word]
@@ -232,7 +241,8 @@ class Bank:
                 if not slot.valid:
                     continue
                 if word_errors >= 2:
-                    results.append(result(KIND_BUILD_ONLY, key=slot.key, row=slot.row, uncorrectable=True))
+                    results.append(result(KIND_BUILD_ONLY, key=slot.key, row=slot.row, uncorrectable=True,
+                                          corrected=slot.errors == 1))
                     continue
                 if (self.match_bits[word] >> (entry % 32)) & 1:
                     continue

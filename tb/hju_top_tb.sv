@@ -10,6 +10,7 @@ module hju_top_tb;
   localparam int OP_LIMIT = 400000;
   localparam int READ_TRIES = 400;
   localparam int READY_EDGES = 8;
+  localparam int RING_SETTLE = 4;
 
   // Clocks and resets
   real period_ns;
@@ -92,7 +93,7 @@ module hju_top_tb;
     .ring_in(ring_in),
     .ring_out(ring_out),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out),
     .ring_scan_in(1'b0),
@@ -101,6 +102,8 @@ module hju_top_tb;
 
   // Errors and the verdict
   int errors = 0;
+  logic test_mode = 1'b0;
+  int quiet_edge = 4;
   bit verbose = 1'b0;
   int max_errors = 20;
   string test_name;
@@ -290,7 +293,6 @@ module hju_top_tb;
   int release_limit [4] = '{default: 0};
   int gap_left [4] = '{default: 0};
   bit offering [4] = '{default: 1'b0};
-  longint unsigned transfer_cycle [4];
   int probe_count = 0;
   int stall_mode = 0;
   int stall_percent = 0;
@@ -306,9 +308,8 @@ module hju_top_tb;
   logic [3:0] ready_seen = '0;
   bit reset_seen = 1'b0;
 
-  logic [31:0] watch_key;
-  bit watch_active = 1'b0;
-  longint unsigned watch_cycle;
+  longint unsigned first_seen [logic [31:0]];
+  longint unsigned item_cycle [int];
 
   bit span_active = 1'b0;
   int span_count = 0;
@@ -328,11 +329,11 @@ module hju_top_tb;
     if (!rst_n) begin
       reset_edges++;
       for (int lane = 0; lane < 4; lane++) begin
-        if (in_ready[lane] && offering[lane]) begin
+        if (reset_edges >= quiet_edge && in_ready[lane] && offering[lane]) begin
           reset_inputs_taken++;
           last_reset_edge = reset_edges;
         end
-        if (out_valid[lane]) begin
+        if (reset_edges >= quiet_edge && out_valid[lane]) begin
           reset_results_offered++;
           last_reset_edge = reset_edges;
         end
@@ -341,7 +342,8 @@ module hju_top_tb;
       release_edges = 0;
     end else begin
       if (reset_inputs_taken != 0 || reset_results_offered != 0)
-        fail($sformatf("while rst_n was low, the input lanes took %0d items and the result lanes offered %0d results, the last %0d edges into the reset",
+        fail($sformatf("from edge %0d of a core reset, the input lanes took %0d items and the result lanes offered %0d results, the last at edge %0d",
+                       quiet_edge,
                        reset_inputs_taken, reset_results_offered, last_reset_edge));
       reset_inputs_taken = 0;
       reset_results_offered = 0;
@@ -365,10 +367,8 @@ module hju_top_tb;
     else
       quiet_cycles++;
     for (int lane = 0; lane < 4; lane++) begin
-      if (watch_active && out_valid[lane] && out_data[lane][127:96] == watch_key) begin
-        watch_cycle = cycle - 1;
-        watch_active = 1'b0;
-      end
+      if (out_valid[lane] && !first_seen.exists(out_data[lane][127:96]))
+        first_seen[out_data[lane][127:96]] = cycle - 1;
       if (out_valid[lane] && out_ready[lane]) begin
         if (span_active && out_data[lane][154:152] == 3'd0) begin
           if (span_seen == 0)
@@ -388,7 +388,7 @@ module hju_top_tb;
       if (offering[lane] && in_ready[lane]) begin
         logic [175:0] entry;
         entry = lane_entry(lane, position[lane]);
-        transfer_cycle[lane] = cycle;
+        item_cycle[lane * 65536 + position[lane]] = cycle;
         if (entry[129:128] == 2'd1) begin
           probe_count++;
           if (probe_count == throughput_from)
@@ -468,14 +468,14 @@ module hju_top_tb;
     if (!ring_rst_n) begin
       receive_count = 0;
       ring_reset_edges++;
-      if (ring_out != 8'h00) begin
+      if (ring_reset_edges >= quiet_edge && ring_out != 8'h00) begin
         ring_reset_bytes++;
         last_ring_reset_edge = ring_reset_edges;
       end
     end else begin
       if (ring_reset_bytes != 0)
-        fail($sformatf("ring_out was not 0x00 at %0d edges while ring_rst_n was low, the last %0d edges into the reset",
-                       ring_reset_bytes, last_ring_reset_edge));
+        fail($sformatf("ring_out was not 0x00 at %0d edges from edge %0d of a ring reset, the last at edge %0d",
+                       ring_reset_bytes, quiet_edge, last_ring_reset_edge));
       ring_reset_bytes = 0;
       ring_reset_edges = 0;
       if (receive_count == 0) begin
@@ -506,7 +506,8 @@ module hju_top_tb;
       return 1'b1;
     if (frame_start_time[number] < ring_reset_start - 20.0 * ring_period_ns)
       return 1'b0;
-    return ring_reset_end < ring_reset_start || frame_start_time[number] < ring_reset_end;
+    return ring_reset_end < ring_reset_start ||
+           frame_start_time[number] < ring_reset_end + RING_SETTLE * ring_period_ns;
   endfunction
 
   task automatic check_frame(input logic [47:0] frame);
@@ -581,8 +582,7 @@ module hju_top_tb;
   end
 
   task automatic ring_read(input logic [7:0] node, input logic [7:0] address, output logic [7:0] data,
-                           output bit lost);
-    int number;
+                           output bit lost, output int number);
     send_frame(8'h80, node, address, 8'h00, number);
     wait_frame(number, lost);
     data = lost ? 8'h00 : returned_frames[number][39:32];
@@ -594,9 +594,12 @@ module hju_top_tb;
   int reset_plan_frame = -1;
   bit reset_busy = 1'b0;
 
+  // Hold rst_n low for its minimum, 40 ns and at least 4 cycles, unless a length is given
   task automatic core_reset_pulse(input int length);
+    real low_ns;
+    low_ns = length != 0 ? period_ns * length : (period_ns * 4 > 40.0 ? period_ns * 4 : 40.0);
     rst_n = 1'b0;
-    #(period_ns * length);
+    #(low_ns);
     rst_n = 1'b1;
   endtask
 
@@ -627,7 +630,7 @@ module hju_top_tb;
              reset_plan_frame);
     fork
       if (reset_plan_kind[0])
-        core_reset_pulse(4);
+        core_reset_pulse(0);
       if (reset_plan_kind[1])
         ring_reset_pulse(4);
     join
@@ -679,7 +682,13 @@ module hju_top_tb;
                           input logic [7:0] mask);
     logic [7:0] data;
     bit lost;
-    ring_read(node, address, data, lost);
+    int number;
+    ring_read(node, address, data, lost, number);
+    if (lost && loss_allowed(number)) begin
+      $display("[%0d] note: ring read of node %0d address %02x sent within %0d ring cycles of a ring reset is lost, sent again",
+               cycle, node, address, RING_SETTLE);
+      ring_read(node, address, data, lost, number);
+    end
     if (lost)
       fail($sformatf("ring read of node %0d address %02x lost", node, address));
     else if ((data & mask) != (value & mask))
@@ -690,8 +699,9 @@ module hju_top_tb;
   task automatic do_poll(input logic [7:0] node, input logic [7:0] address, input logic [7:0] mask);
     logic [7:0] data;
     bit lost;
+    int number;
     for (int tries = 0; tries < READ_TRIES; tries++) begin
-      ring_read(node, address, data, lost);
+      ring_read(node, address, data, lost, number);
       if (!lost && (data & mask) == 8'h00)
         return;
     end
@@ -701,8 +711,9 @@ module hju_top_tb;
   task automatic read_applied_seed(output logic [31:0] seed);
     logic [7:0] data;
     bit lost;
+    int number;
     for (int index = 0; index < 4; index++) begin
-      ring_read(8'h00, 8'h10 + index[7:0], data, lost);
+      ring_read(8'h00, 8'h10 + index[7:0], data, lost, number);
       seed[8 * index +: 8] = data;
     end
   endtask
@@ -711,14 +722,13 @@ module hju_top_tb;
                             output int latency);
     logic [175:0] entry;
     entry = lane_entry(lane, index);
-    watch_key = entry[31:0];
-    watch_active = 1'b1;
-    release_limit[lane] = index + 1;
-    while (position[lane] <= index)
+    if (release_limit[lane] < index + 1) begin
+      first_seen.delete(entry[31:0]);
+      release_limit[lane] = index + 1;
+    end
+    while (position[lane] <= index || !first_seen.exists(entry[31:0]))
       @(posedge clk);
-    while (watch_active)
-      @(posedge clk);
-    latency = int'(watch_cycle - transfer_cycle[lane]);
+    latency = int'(first_seen[entry[31:0]] - item_cycle[lane * 65536 + index]);
     if (label < 8)
       $display("latency bank %0d: %0d cycles from the input transfer edge to the first result edge", label,
                latency);
@@ -880,6 +890,12 @@ module hju_top_tb;
       seed_value = 1;
     void'($urandom(seed_value));
     verbose = $test$plusargs("verbose");
+
+    // Bypass the reset synchronizers in test mode, so both resets act on the first edge
+    if ($test$plusargs("test_mode")) begin
+      test_mode = 1'b1;
+      quiet_edge = 2;
+    end
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 20;
     $display("test %s, clk %0.3f ns, ring_clk %0.3f ns", test_name, period_ns, ring_period_ns);
