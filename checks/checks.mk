@@ -38,17 +38,21 @@ scan-shift:
 	env LEVEL=hju_bank checks/scan_shift
 	env LEVEL=hju_top checks/scan_shift
 
-# Estimates on the placed bank, before the final netlists exist
+# Estimates on a bank database with its clock tree, before the final netlists exist
+# The timing estimates print their verdicts but do not stop the target, because a figure of an unfinished
+# database informs and does not judge.
+checks_estimate ?= build/hju_bank/4_cts.odb
+
 checks-estimate:
 	mkdir -p $(checks_build)/estimate
-	env LEVEL=hju_bank DESIGN=build/hju_bank/3_place.odb $(checks_openroad) checks/vt_share.tcl
-	-env CORNER=SS ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl
-	-env CORNER=FF ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl
-	-env CORNER=SS MODE=func ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
-	-env CORNER=FF MODE=func ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
-	-env CORNER=SS MODE=shift ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
-	-env CORNER=FF MODE=shift ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/flat_timing.tcl
-	echo 'read_db build/hju_bank/3_place.odb' > $(checks_build)/estimate/netlist.tcl
+	env LEVEL=hju_bank DESIGN=$(checks_estimate) $(checks_openroad) checks/vt_share.tcl
+	-env CORNER=SS ESTIMATE=$(checks_estimate) $(checks_openroad) checks/clock_insertion.tcl
+	-env CORNER=FF ESTIMATE=$(checks_estimate) $(checks_openroad) checks/clock_insertion.tcl
+	-env CORNER=SS MODE=func ESTIMATE=$(checks_estimate) ESTIMATE_CLOCKS=propagated $(checks_openroad) checks/flat_timing.tcl
+	-env CORNER=FF MODE=func ESTIMATE=$(checks_estimate) ESTIMATE_CLOCKS=propagated $(checks_openroad) checks/flat_timing.tcl
+	-env CORNER=SS MODE=shift ESTIMATE=$(checks_estimate) ESTIMATE_CLOCKS=propagated $(checks_openroad) checks/flat_timing.tcl
+	-env CORNER=FF MODE=shift ESTIMATE=$(checks_estimate) ESTIMATE_CLOCKS=propagated $(checks_openroad) checks/flat_timing.tcl
+	echo 'read_db $(checks_estimate)' > $(checks_build)/estimate/netlist.tcl
 	echo 'write_verilog $(checks_build)/estimate/hju_bank.v' >> $(checks_build)/estimate/netlist.tcl
 	$(checks_openroad) $(checks_build)/estimate/netlist.tcl
 	env LEVEL=hju_bank NETLISTS=$(checks_build)/estimate/hju_bank.v SCAN_WORK=$(checks_build)/estimate/scan_shift \
@@ -71,5 +75,8 @@ checks-faults:
 	$(call checks_expect_fail,outline,env TOP_DATABASE=$(checks_faults)/top.odb BANK_NETLIST=$(checks_faults)/bank.v $(checks_openroad) checks/outline.tcl,OUTLINE FAIL)
 	$(call checks_expect_fail,clock_insertion,env ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: insertion)
 	$(call checks_expect_fail,flat_timing,env TOP_OUT=$(checks_faults)/none $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: .* does not exist)
+	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/flat_bank $(checks_openroad) checks/faults/flat_bank.tcl
+	checks/faults/flat_top.py $(checks_faults)/flat_top
+	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers have no parasitics)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/scan.v $(checks_openroad) checks/faults/scan_shift.tcl
 	$(call checks_expect_fail,scan_shift,env NETLISTS=$(checks_faults)/scan.v SCAN_WORK=$(checks_faults)/scan_shift checks/scan_shift,SCAN_SHIFT FAIL)

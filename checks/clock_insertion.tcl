@@ -82,7 +82,7 @@ foreach pair $arrivals {
 puts [format "$check_name: earliest %.1f ps at %s" $earliest $earliest_pin]
 puts [format "$check_name: latest %.1f ps at %s" $latest $latest_pin]
 puts [format "$check_name: latest at an SRAM %.1f ps" $sram_latest]
-set label [expr {$estimate ne "" ? "ESTIMATE, $level alone at placement" : "flat"}]
+set label [expr {$estimate ne "" ? "ESTIMATE, $level alone, parasitics from placement" : "flat"}]
 set failures {}
 if {$latest > $insertion_limit} {
   lappend failures [format "insertion %.1f ps over %.0f ps" $latest $insertion_limit]

@@ -1,13 +1,16 @@
 # Flat design of both levels
 
-# Sourced by the flat checks, which set check_name and estimate_clocks first. With ESTIMATE set to a placed
+# Sourced by the flat checks, which set check_name and estimate_clocks first. With ESTIMATE set to a placed or treed
 # hju_bank database, the bank is read alone in openroad with parasitics estimated from placement, and every figure
-# is an estimate. Its clocks are then ideal or propagated through the unbuffered clock nets, as estimate_clocks says.
+# is an estimate. Its clocks are then ideal or propagated, as estimate_clocks or ESTIMATE_CLOCKS says.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set top_out [expr {[info exists ::env(TOP_OUT)] ? $::env(TOP_OUT) : "build/signoff/hju_top"}]
 set bank_out [expr {[info exists ::env(BANK_OUT)] ? $::env(BANK_OUT) : "build/signoff/hju_bank"}]
 set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : ""}]
+if {[info exists ::env(ESTIMATE_CLOCKS)]} {
+  set estimate_clocks $::env(ESTIMATE_CLOCKS)
+}
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 
 proc fail {message} {
@@ -28,6 +31,9 @@ if {$corner ni {SS FF}} {
 }
 if {$mode ni {func shift}} {
   fail "MODE must be func or shift, not $mode"
+}
+if {$estimate_clocks ni {ideal propagated}} {
+  fail "ESTIMATE_CLOCKS must be ideal or propagated, not $estimate_clocks"
 }
 set libs {}
 foreach flavour {LVT RVT SLVT} {

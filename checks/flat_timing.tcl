@@ -44,7 +44,7 @@ proc worst_slack {pins side} {
 
 # Report every group of every bank
 set places [expr {$estimate ne "" ? [list ""] : $banks}]
-set label [expr {$estimate ne "" ? "ESTIMATE, $level alone at placement against its port budgets" : "flat"}]
+set label [expr {$estimate ne "" ? "ESTIMATE, $level alone, parasitics from placement, against its port budgets" : "flat"}]
 set failures 0
 set overall_setup ""
 set overall_hold ""
