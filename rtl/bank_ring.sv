@@ -13,8 +13,8 @@ module bank_ring (
   output logic        command_clear,
   output logic        inject_match,
   output logic        inject_two,
-  output logic [6:0]  inject_bit0,
-  output logic [6:0]  inject_bit1,
+  output logic [7:0]  inject_bit0,
+  output logic [7:0]  inject_bit1,
   input  logic [15:0] count_builds,
   input  logic [15:0] count_overflows,
   input  logic [15:0] count_probes,
@@ -28,13 +28,13 @@ module bank_ring (
 );
 
   localparam int STATUS_BITS = 115;
-  localparam int COMMAND_BITS = 18;
+  localparam int COMMAND_BITS = 20;
 
   logic [7:0]              address;
   logic                    write_strobe;
   logic [7:0]              read_data;
-  logic [6:0]              register_bit0;
-  logic [6:0]              register_bit1;
+  logic [7:0]              register_bit0;
+  logic [7:0]              register_bit1;
   logic                    register_match;
   logic                    register_two;
   logic                    command_start;
@@ -77,15 +77,15 @@ module bank_ring (
   // Injection registers
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      register_bit0 <= 7'd0;
-      register_bit1 <= 7'd0;
+      register_bit0 <= 8'd0;
+      register_bit1 <= 8'd0;
       register_match <= 1'b0;
       register_two <= 1'b0;
     end else if (write_strobe) begin
       if (address == 8'h00)
-        register_bit0 <= ring_in[6:0];
+        register_bit0 <= ring_in;
       if (address == 8'h01)
-        register_bit1 <= ring_in[6:0];
+        register_bit1 <= ring_in;
       if (address == 8'h02) begin
         register_match <= ring_in[0];
         register_two <= ring_in[1];
@@ -168,15 +168,15 @@ module bank_ring (
       command_clear <= 1'b0;
       inject_match <= 1'b0;
       inject_two <= 1'b0;
-      inject_bit1 <= 7'd0;
-      inject_bit0 <= 7'd0;
+      inject_bit1 <= 8'd0;
+      inject_bit0 <= 8'd0;
     end else begin
-      command_arm <= command_hold[17];
-      command_clear <= command_hold[16];
-      inject_match <= command_hold[15];
-      inject_two <= command_hold[14];
-      inject_bit1 <= command_hold[13:7];
-      inject_bit0 <= command_hold[6:0];
+      command_arm <= command_hold[19];
+      command_clear <= command_hold[18];
+      inject_match <= command_hold[17];
+      inject_two <= command_hold[16];
+      inject_bit1 <= command_hold[15:8];
+      inject_bit0 <= command_hold[7:0];
     end
   end
 
@@ -240,8 +240,8 @@ module bank_ring (
   always_comb begin
     read_data = 8'h00;
     case (address)
-      8'h00: read_data = {1'b0, register_bit0};
-      8'h01: read_data = {1'b0, register_bit1};
+      8'h00: read_data = register_bit0;
+      8'h01: read_data = register_bit1;
       8'h02: read_data = {6'd0, register_two, register_match};
       8'h03: read_data = {7'd0, command_busy};
       8'h04: read_data = {7'd0, snapshot_busy};

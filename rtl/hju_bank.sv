@@ -46,8 +46,8 @@ module hju_bank #(
   logic command_clear;
   logic inject_match;
   logic inject_two;
-  logic [6:0] inject_bit0;
-  logic [6:0] inject_bit1;
+  logic [7:0] inject_bit0;
+  logic [7:0] inject_bit1;
   logic [15:0] count_builds;
   logic [15:0] count_overflows;
   logic [15:0] count_probes;
@@ -89,8 +89,8 @@ module hju_bank #(
   // Error injection
   logic armed_match;
   logic armed_two;
-  logic [6:0] armed_bit0;
-  logic [6:0] armed_bit1;
+  logic [7:0] armed_bit0;
+  logic [7:0] armed_bit1;
   logic [127:0] bucket_mask;
   logic [38:0] match_mask;
   logic inject_bucket_enable;
@@ -118,7 +118,7 @@ module hju_bank #(
   end
 
   for (genvar i = 0; i < 128; i++) begin : g_bucket_mask
-    assign bucket_mask[i] = (armed_bit0 == 7'(i)) | (armed_two & (armed_bit1 == 7'(i)));
+    assign bucket_mask[i] = (armed_bit0 == 8'(i)) | (armed_two & (armed_bit1 == 8'(i)));
   end
 
   assign match_mask = bucket_mask[38:0];
