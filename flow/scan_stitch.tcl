@@ -131,6 +131,61 @@ foreach root [dict keys $flops_of] {
   }
 }
 
+# Find the flop that a synchronizer's first stage feeds, directly or through its reset gate
+proc second_stage {first} {
+  foreach iterm [[[$first findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+          return [$load getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Shift each synchronizer's first stage straight into its second stage
+# The first stage then feeds its second stage and nothing else in shift too, and no chain ends on it.
+set firsts {}
+foreach chain $chains {
+  foreach inst [lindex $chain 3] {
+    if {[regexp {(^|\.)first(\$|\\|$)} [$inst getName]]} {
+      lappend firsts $inst
+    }
+  }
+}
+foreach first $firsts {
+  set second [second_stage $first]
+  if {$second eq ""} {
+    error "scan: no second stage found behind [$first getName]"
+  }
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set flops [lindex $chains $index 3]
+    set at [lsearch -exact $flops $second]
+    if {$at >= 0} {
+      lset chains $index 3 [lreplace $flops $at $at]
+    }
+  }
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set flops [lindex $chains $index 3]
+    set at [lsearch -exact $flops $first]
+    if {$at >= 0} {
+      lset chains $index 3 [linsert $flops [expr {$at + 1}] $second]
+    }
+  }
+}
+puts "scan: [llength $firsts] synchronizer first stages shift into their second stages"
+
 # Give an output port a net of its own with the port's name
 # A scan output starts tied low, on a net that other tied pins share, so it always gets a new net.
 proc port_net {port_name} {

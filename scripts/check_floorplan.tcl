@@ -328,6 +328,45 @@ foreach chain $scan_chains {
   }
   result "scan chain $scan_in" [expr {$problem eq "" && $length > 0}] "$length flops to $scan_out $problem"
 }
+# Every synchronizer's first stage shifts into its own second stage
+set firsts 0
+set astray {}
+foreach name [dict keys $flops] {
+  if {![regexp {(^|\.)first(\$|\\|$)} $name]} continue
+  incr firsts
+  set first [dict get $flops $name]
+  set shifted {}
+  set captured {}
+  foreach load [loads_through_buffers [[$first findITerm QN] getNet]] {
+    if {[string match port:* $load]} {
+      lappend shifted $load
+      continue
+    }
+    set inst [$load getInst]
+    set pin [[$load getMTerm] getName]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      if {$pin eq "SI"} {
+        lappend shifted [$inst getName]
+      } elseif {$pin eq "D"} {
+        lappend captured [$inst getName]
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach next [loads_through_buffers [$output getNet]] {
+        if {![string match port:* $next] && [[$next getMTerm] getName] eq "D"} {
+          lappend captured [[$next getInst] getName]
+        }
+      }
+    }
+  }
+  if {[llength $shifted] != 1 || [lindex $shifted 0] ni $captured} {
+    lappend astray "$name shifts into [join $shifted ,]"
+  }
+}
+result "synchronizer stages" [expr {[llength $astray] == 0}] \
+  "$firsts first stages, [llength $astray] not shifting into their second stage [lrange $astray 0 1]"
 result "scan coverage" [expr {[dict size $visited] == [dict size $flops]}] \
   "[dict size $visited] of [dict size $flops] scan flops on a chain"
 
