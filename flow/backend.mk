@@ -3,7 +3,7 @@
 backend_threads := 6
 backend_openroad := openroad -exit -no_init -threads $(backend_threads)
 backend_stage := flow/stage.sh
-backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl
+backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl flow/repair_hold.tcl
 
 .PHONY: bank-cts bank-route bank-final bank-gds bank-routed-views bank-signoff \
   top-cts top-route top-final top-gds top-signoff
@@ -13,3 +13,50 @@ bank-cts:
 	$(backend_stage) hju_bank 4_cts build/hju_bank/4_cts.odb build/hju_bank/3_place.key $(backend_inputs) \
 	  flow/cts.tcl flow/settings/backend_hju_bank.tcl#Clock flow/settings/hju_bank.tcl#Placement constraints/hju_bank.func.sdc -- \
 	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/cts.tcl
+
+# hju_bank global route, with repair on the routed estimate
+bank-grt: bank-cts
+	$(backend_stage) hju_bank 5_1_grt build/hju_bank/5_1_grt.odb build/hju_bank/4_cts.key $(backend_inputs) \
+	  flow/global_route.tcl flow/settings/backend_hju_bank.tcl#Clock flow/settings/backend_hju_bank.tcl#Routing -- \
+	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/global_route.tcl
+
+# hju_bank detailed route
+bank-route: bank-grt
+	$(backend_stage) hju_bank 5_2_route build/hju_bank/5_2_route.odb build/hju_bank/5_1_grt.key $(backend_inputs) \
+	  flow/detail_route.tcl flow/settings/backend_hju_bank.tcl#Routing -- \
+	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/detail_route.tcl
+
+# hju_bank fill, final database, DEF, netlist and parasitics
+bank-final: bank-route
+	$(backend_stage) hju_bank 6_final build/hju_bank/final.odb build/hju_bank/5_2_route.key $(backend_inputs) \
+	  flow/finish.tcl flow/save_image.py flow/settings/backend_hju_bank.tcl#Finishing -- \
+	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/finish.tcl
+
+# hju_bank GDS, streamed with the platform's layer map
+backend_platform := /opt/orfs/flow/platforms/asap7
+backend_lefs := $(backend_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(backend_platform)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(backend_platform)/lef/fakeram_256x128.lef $(backend_platform)/lef/fakeregfile_64x64.lef
+backend_gds := $(foreach flavour,L R SL,$(backend_platform)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+bank-gds: bank-final
+	$(backend_stage) hju_bank 6_gds build/hju_bank/final.gds build/hju_bank/6_final.key flow/stream_gds.py -- \
+	  $(PYTHON_EXE) flow/stream_gds.py --def build/hju_bank/final.def --top hju_bank \
+	  --technology $(backend_platform)/KLayout/asap7.lyt --lef $(backend_lefs) --gds $(backend_gds) \
+	  --allow-empty 'fake.*' --out build/hju_bank/final.gds
+
+# hju_bank routed abstract, netlist, parasitics and timing views, one corner a session
+bank-routed-views: bank-final
+	$(backend_stage) hju_bank 6_views_slow build/hju_bank/views/hju_bank_slow.lib build/hju_bank/6_final.key \
+	  $(backend_inputs) flow/routed_views.tcl -- \
+	  env LEVEL=hju_bank VIEW_CORNER=slow THREADS=$(backend_threads) $(backend_openroad) flow/routed_views.tcl
+	$(backend_stage) hju_bank 6_views_typical build/hju_bank/views/hju_bank_typical.lib build/hju_bank/6_final.key \
+	  $(backend_inputs) flow/routed_views.tcl -- \
+	  env LEVEL=hju_bank VIEW_CORNER=typical THREADS=$(backend_threads) $(backend_openroad) flow/routed_views.tcl
+	$(backend_stage) hju_bank 6_views_fast build/hju_bank/views/hju_bank_fast.lib build/hju_bank/6_final.key \
+	  $(backend_inputs) flow/routed_views.tcl -- \
+	  env LEVEL=hju_bank VIEW_CORNER=fast THREADS=$(backend_threads) $(backend_openroad) flow/routed_views.tcl
+
+# hju_bank sign-off on the routed bank
+bank-signoff: bank-gds bank-routed-views
+	signoff run signoff/hju_bank.toml -j 6 --out build/backend/signoff-bank

@@ -12,23 +12,42 @@ report_clock_latency
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $report.paths.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack >> $report.paths.txt
 
-# Latest and earliest clock arrival over the register and macro clock pins of the core clock
-proc arrival_span {pins} {
-  set latest -1e30
-  set earliest 1e30
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set late [sta::vertex_worst_arrival_path $vertex max]
-    set early [sta::vertex_worst_arrival_path $vertex min]
-    if {$late eq "NULL" || $early eq "NULL"} continue
-    set latest [expr {max($latest, [$late arrival])}]
-    set earliest [expr {min($earliest, [$early arrival])}]
+# Rising clock arrival at a pin for each corner and side, as {corner side} time
+proc corner_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} continue
+      dict set found [list $corner $side] [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
   }
-  return [list [sta::time_sta_ui $earliest] [sta::time_sta_ui $latest]]
+  return $found
 }
+
+# Earliest and latest arrival at each corner over a list of pins
+proc arrival_spans {pins} {
+  set spans {}
+  foreach pin $pins {
+    dict for {key time} [corner_arrivals $pin] {
+      lassign $key corner side
+      if {![dict exists $spans $corner]} {
+        dict set spans $corner [list $time $time]
+      }
+      lassign [dict get $spans $corner] earliest latest
+      dict set spans $corner [list [expr {min($earliest, $time)}] [expr {max($latest, $time)}]]
+    }
+  }
+  return $spans
+}
+
+# Report the core clock's arrival span at registers and SRAM clock pins
 set register_pins {}
 set macro_pins {}
-foreach pin [sta::all_registers -clock_pins -clocks [get_clocks clk]] {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   set cell [get_cells -of_objects $pin]
   if {[string match fake* [get_property [get_lib_cells -of_objects $cell] name]]} {
     lappend macro_pins $pin
@@ -37,12 +56,13 @@ foreach pin [sta::all_registers -clock_pins -clocks [get_clocks clk]] {
   }
 }
 set file [open $report.clock.txt w]
-lassign [arrival_span $register_pins] earliest latest
-puts $file [format "registers %d clock arrival %.1f to %.1f ps" [llength $register_pins] $earliest $latest]
-puts [format "clock: registers %d, clk arrival %.1f to %.1f ps" [llength $register_pins] $earliest $latest]
-if {[llength $macro_pins]} {
-  lassign [arrival_span $macro_pins] earliest latest
-  puts $file [format "macros %d clock arrival %.1f to %.1f ps" [llength $macro_pins] $earliest $latest]
-  puts [format "clock: macro pins %d, clk arrival %.1f to %.1f ps" [llength $macro_pins] $earliest $latest]
+foreach {label pins} [list registers $register_pins "SRAM clock pins" $macro_pins] {
+  dict for {corner span} [arrival_spans $pins] {
+    lassign $span earliest latest
+    set line [format "clock: %s %d at %s, clk arrival %.1f to %.1f ps, spread %.1f ps" $label [llength $pins] $corner \
+      $earliest $latest [expr {$latest - $earliest}]]
+    puts $line
+    puts $file $line
+  }
 }
 close $file

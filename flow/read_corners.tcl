@@ -8,13 +8,18 @@ set build build/$level
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
-# Read Liberty at the slow and the fast corner, LVT first
-# The SRAMs have only a typical view, which both corners take under the wider derate of the SDC.
+# Read Liberty at the slow and the fast corner, LVT first, or at the one corner that a view names
+# The SRAMs have only a typical view, which every corner takes under the wider derate of the SDC.
 source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} kit_corner {SS FF} {
+set kit_corners {slow SS typical TT fast FF}
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach flavour {LVT RVT SLVT} {
-    foreach lib [corner_libs $kit_corner $flavour] {
+    foreach lib [corner_libs [dict get $kit_corners $corner] $flavour] {
       read_liberty -corner $corner $lib
     }
   }

@@ -3,12 +3,16 @@
 # Clock tree
 set clock_wire_layer M5
 set clock_route_layers M4-M6
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 20
-set sink_cluster_diameter 40
+set sink_cluster_diameter 50
+set sram_clock_lead 40
+set sram_path_delay 70
 set hold_margin 12
 set setup_margin 0
+set hold_buffer_percent 40
+set hold_buffers {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 
 # Routing
 set global_route_adjustment 0.15

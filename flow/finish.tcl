@@ -1,0 +1,31 @@
+# Fill and final database
+
+set start_db 5_2_route.odb
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+
+# Fill the empty sites and tie every new supply pin
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Write the final database, DEF and netlist ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+file copy -force $build/6_final.odb $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Time the routed design on extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
+set stage_name final
+source flow/clock_report.tcl
+report_design_area
+
+# Draw the routed layout
+exec $::env(PYTHON_EXE) flow/save_image.py $build/final.def $build/reports/final.png 500 600 \
+  $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$macro_lefs
