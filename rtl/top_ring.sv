@@ -87,8 +87,14 @@ module top_ring (
   always_ff @(posedge seed_clk) begin
     if (!ring_rst_n)
       seed <= 32'd0;
-    else
-      seed[address[1:0]*8 +: 8] <= ring_in;
+    else begin
+      case (address[1:0])
+        2'd0: seed[7:0] <= ring_in;
+        2'd1: seed[15:8] <= ring_in;
+        2'd2: seed[23:16] <= ring_in;
+        default: seed[31:24] <= ring_in;
+      endcase
+    end
   end
 
   // Offer the seed on an update write or a fetch request
