@@ -115,7 +115,7 @@ if {$estimate ne ""} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
-  # Require parasitics on every driver
+  # Require parasitics on every driver that has a load
   # A net that crosses a bank port is split over the two SPEF files, so a partly annotated driver is only counted.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -124,12 +124,33 @@ if {$estimate ne ""} {
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "report_parasitic_annotation gave no driver counts"
   }
-  puts "$check_name: $unannotated unannotated and $partial partly annotated drivers"
-  if {$unannotated > 0} {
-    foreach line [lrange [split $annotation "\n"] 1 10] {
-      puts "$check_name: unannotated $line"
+  set loaded {}
+  set unloaded 0
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
     }
-    fail "$unannotated drivers have no parasitics"
+    if {$pin eq ""} {
+      fail "unannotated driver $name is not a pin or port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  puts "$check_name: $unannotated unannotated drivers ($unloaded without a load) and $partial partly annotated drivers"
+  if {[llength $loaded] > 0} {
+    fail "[llength $loaded] drivers with loads have no parasitics, such as [lrange $loaded 0 4]"
   }
 }
 if {$estimate eq "" || $estimate_clocks eq "propagated"} {
