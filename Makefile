@@ -114,3 +114,19 @@ clean-bank:
 
 clean-top:
 	rm -rf build/hju_top
+
+# Clock tree, routing, GDS and views
+include flow/backend.mk
+
+# Project checks beside sign-off
+include checks/checks.mk
+
+.PHONY: ci signoff
+
+# Checks run on every landing
+ci:
+	scripts/ci.sh
+
+# Every level from the sources to GDS, then sign-off and the project checks
+signoff: bank-signoff top-signoff
+	$(MAKE) checks
