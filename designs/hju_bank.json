@@ -71,7 +71,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 25,
     "plusargs": [
       "+test=join",
       "+test=workload",

@@ -392,8 +392,7 @@ def case_join():
     first = case.join(rows, probes, build_gaps=build_gaps, in_join_junk=0)
     case.release_join(first)
     case.op("wait_join", 0, 0, first)
-    for bank in (2, 3, 5, 6):
-        held = case.check_bank(bank)
+    held = [case.check_bank(bank) for bank in range(8)]
 
     # Check the bank registers in every bank and the top's injection registers by reading them back
     for bank in range(8):
@@ -418,7 +417,8 @@ def case_join():
     case.release_join(second)
     case.op("wait_join", 0, 0, second)
     case.note("status registers hold the last snapshot")
-    case.check_bank(6, held=held)
+    for bank in range(8):
+        case.check_bank(bank, held=held[bank])
     for bank in range(8):
         case.check_bank(bank)
     case.check_top(applied_seed=seed, dropped=0, joins=2, state=3)
@@ -564,8 +564,8 @@ def case_backpressure():
             case.note("one result lane held during the scan")
             for lane in range(4):
                 case.op("wait_lane", lane, 0, case.lane_limit(lane, sequence))
-            case.op("wait_cycles", 0, 0, 150 if index == 0 else 260)
-            case.op("hold", 1 << (2 * index), 0, 400)
+            case.op("wait_cycles", 0, 0, 100 if index == 0 else 180)
+            case.op("hold", 4 if index == 0 else 2, 0, 400)
         if index == 1:
             case.note("end of build under sustained back-pressure")
             case.op("wait_lane", 0, 0, case.lane_limit(0, sequence) - len(probes[0]) - 5)
