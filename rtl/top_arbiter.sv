@@ -15,11 +15,14 @@ module top_arbiter (
 
   logic [7:0] credit_return;
   logic [3:0] credit_count [8];
+  logic [7:0] credit_left;
   logic [7:0] credit_ready;
-  logic [1:0] eligible [4];
+  logic [7:0] slot_wants [8];
   logic [3:0] lane_request [8];
   logic [3:0] lane_winner [8];
   logic [1:0] priority_lane;
+  logic [1:0] next_priority;
+  logic [3:0] ahead [4];
 
   // Register the credit pulses at the bank pins
   always_ff @(posedge clk) begin
@@ -31,53 +34,71 @@ module top_arbiter (
   end
 
   // Count the free request-queue entries of every bank
+  // A flag beside each counter says whether it holds a credit after this edge, so no compare of the count
+  // stands in front of the arbitration.
   for (genvar b = 0; b < 8; b++) begin : g_credit
-    assign credit_ready[b] = (credit_count[b] != 4'd0) || credit_return[b];
+    assign credit_ready[b] = credit_left[b] || credit_return[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[b] <= 4'd0;
+        credit_left[b] <= 1'b0;
       end else begin
         credit_count[b] <= credit_count[b] + {3'd0, credit_return[b]} - {3'd0, bank_send[b]};
+        if (bank_send[b]) begin
+          credit_left[b] <= (credit_count[b] > 4'd1) || ((credit_count[b] == 4'd1) && credit_return[b]);
+        end else begin
+          credit_left[b] <= (credit_count[b] != 4'd0) || credit_return[b];
+        end
       end
     end
   end
 
   assign credit_all = &credit_ready;
 
-  // Let the younger row of a lane pass only a row for another bank
-  for (genvar l = 0; l < 4; l++) begin : g_eligible
-    assign eligible[l][0] = slot_valid[l][0];
-    assign eligible[l][1] = slot_valid[l][1] && (slot_bank[2 * l + 1] != slot_bank[2 * l]);
+  // Decode the bank of every valid slot
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      slot_wants[c] = 8'h00;
+      slot_wants[c][slot_bank[c]] = slot_valid[c / 2][c % 2];
+    end
   end
 
   // Collect the lanes that ask for each bank, at most one slot per lane
+  // The older slot covers a younger row for the same bank, so the younger row passes only a row for another bank.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int l = 0; l < 4; l++) begin
-        lane_request[b][l] = credit_ready[b] && ((eligible[l][0] && (slot_bank[2 * l] == 3'(b))) || (eligible[l][1] && (slot_bank[2 * l + 1] == 3'(b))));
+        lane_request[b][l] = credit_ready[b] && (slot_wants[2 * l][b] || slot_wants[2 * l + 1][b]);
       end
     end
   end
 
-  // Pick one lane per bank, starting at the rotating priority lane
+  // Pick one lane per bank, the first from the rotating priority lane
+  // The masks of the lanes ahead of each lane are registered for the next priority lane.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      lane_winner[b] = 4'b0000;
-      for (int k = 3; k >= 0; k--) begin
-        if (lane_request[b][(int'(priority_lane) + k) % 4]) begin
-          lane_winner[b] = 4'b0000;
-          lane_winner[b][(int'(priority_lane) + k) % 4] = 1'b1;
-        end
+      for (int l = 0; l < 4; l++) begin
+        lane_winner[b][l] = lane_request[b][l] && ((lane_request[b] & ahead[l]) == 4'b0000);
       end
     end
   end
+
+  assign next_priority = priority_lane + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_lane <= 2'd0;
+      for (int l = 0; l < 4; l++) begin
+        ahead[l] <= 4'(~(4'hf << l));
+      end
     end else begin
-      priority_lane <= priority_lane + 2'd1;
+      priority_lane <= next_priority;
+      for (int l = 0; l < 4; l++) begin
+        for (int m = 0; m < 4; m++) begin
+          ahead[l][m] <= 2'(m - int'(next_priority)) < 2'(l - int'(next_priority));
+        end
+      end
     end
   end
 
@@ -88,15 +109,11 @@ module top_arbiter (
     end
     for (int b = 0; b < 8; b++) begin
       bank_send[b] = marker_send || (lane_winner[b] != 4'b0000);
-      bank_select[b] = 8'h00;
       for (int l = 0; l < 4; l++) begin
-        if (lane_winner[b][l] && eligible[l][0] && (slot_bank[2 * l] == 3'(b))) begin
-          grant[l][0] = 1'b1;
-          bank_select[b][2 * l] = 1'b1;
-        end else if (lane_winner[b][l]) begin
-          grant[l][1] = 1'b1;
-          bank_select[b][2 * l + 1] = 1'b1;
-        end
+        bank_select[b][2 * l] = lane_winner[b][l] && slot_wants[2 * l][b];
+        bank_select[b][2 * l + 1] = lane_winner[b][l] && !slot_wants[2 * l][b];
+        grant[l][0] = grant[l][0] || bank_select[b][2 * l];
+        grant[l][1] = grant[l][1] || bank_select[b][2 * l + 1];
       end
     end
   end

@@ -16,7 +16,6 @@ module top_landing (
   logic         landing_valid;
   logic [159:0] landing_data;
   logic         landing_token;
-  logic         landing_stays;
   logic         landing_enable;
   logic         landing_clk;
   logic [159:0] queue_data [3];
@@ -39,8 +38,7 @@ module top_landing (
   // Capture the bank pins unless the landing register must keep its result
   // The pins go straight to D and the clock gate makes the hold, because no logic may sit on the flight from the bank.
   assign queue_full = (queue_count == 2'd3);
-  assign landing_stays = landing_valid && queue_full && !pop;
-  assign landing_enable = !landing_stays || !rst_n;
+  assign landing_enable = !landing_valid || !queue_full || pop || !rst_n;
 
   clock_gate u_landing_gate (
     .clk         (clk),
@@ -78,10 +76,20 @@ module top_landing (
   end
 
   // Queue a landed result that does not leave at once and finds room
+  // Each next value is prepared for both outcomes of the late pop, which then only selects.
   assign queue_pop = pop && !queue_empty;
-  assign queue_push = landing_valid && !(pop && queue_empty) && !landing_stays;
+  assign queue_push = pop ? (landing_valid && !queue_empty) : (landing_valid && !queue_full);
 
-  assign count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+  always_comb begin
+    if (queue_empty) begin
+      count_next = {1'b0, landing_valid && !pop};
+    end else if (pop) begin
+      count_next = queue_count - {1'b0, !landing_valid};
+    end else begin
+      count_next = queue_count + {1'b0, landing_valid && !queue_full};
+    end
+  end
+
   assign select_next = queue_pop ? {read_select[1:0], read_select[2]} : read_select;
 
   always_ff @(posedge clk) begin

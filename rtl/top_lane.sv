@@ -16,35 +16,32 @@ module top_lane (
   logic [3:0]   entry_valid;
   logic [135:0] entry_data [4];
   logic         take;
-  logic [2:0]   count;
-  logic [2:0]   write_index;
-  logic [2:0]   count_next;
-  logic [3:0]   load;
+  logic [4:0]   filled;
+  logic [4:0]   filled_below;
+  logic [3:0]   load_kept;
+  logic [3:0]   load_popped;
   logic [3:0]   shift;
   logic [3:0]   enable;
+  logic [3:0]   valid_next;
   logic [3:0]   entry_clk;
 
   assign take = in_valid & in_ready;
   assign head_valid = entry_valid[0];
   assign head_data = entry_data[0];
 
-  // Count the entries held
-  always_comb begin
-    count = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      count = count + {2'b00, entry_valid[i]};
-    end
-  end
-
   // Place a new row behind the last entry that stays
-  assign write_index = count - {2'b00, pop};
-  assign count_next = write_index + {2'b00, take};
+  // Every enable and select is prepared for both outcomes of the late pop, which then only selects, so the
+  // arbitration does not pass through the entry count.
+  assign filled = {1'b0, entry_valid};
+  assign filled_below = {entry_valid, 1'b1};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      load[i] = take & (write_index == 3'(i));
-      shift[i] = (i < 3) ? pop & entry_valid[(i + 1) % 4] : 1'b0;
-      enable[i] = load[i] | shift[i];
+      load_kept[i] = take && filled_below[i] && !filled[i];
+      load_popped[i] = take && filled[i] && !filled[i + 1];
+      shift[i] = filled[i + 1];
+      enable[i] = pop ? (load_popped[i] || shift[i]) : load_kept[i];
+      valid_next[i] = pop ? (load_popped[i] || shift[i]) : (filled[i] || load_kept[i]);
     end
   end
 
@@ -53,9 +50,7 @@ module top_lane (
     if (!rst_n) begin
       entry_valid <= 4'b0000;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        entry_valid[i] <= count_next > 3'(i);
-      end
+      entry_valid <= valid_next;
     end
   end
 
@@ -64,7 +59,7 @@ module top_lane (
     if (!rst_n || !port_rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= count_next < 3'd4;
+      in_ready <= !valid_next[3];
     end
   end
 
@@ -82,7 +77,7 @@ module top_lane (
 
     if (i < 3) begin : g_shift
       always_ff @(posedge entry_clk[i]) begin
-        data <= load[i] ? in_data : entry_data[i + 1];
+        data <= (pop && !load_popped[i]) ? entry_data[i + 1] : in_data;
       end
     end else begin : g_last
       always_ff @(posedge entry_clk[i]) begin

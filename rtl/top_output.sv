@@ -16,10 +16,10 @@ module top_output (
 
   logic [159:0] skid_data [2];
   logic [1:0]   skid_count;
+  logic [1:0]   count_kept;
+  logic [1:0]   count_pushed;
   logic         move;
   logic         skid_pop;
-  logic         skid_push;
-  logic         output_load;
   logic [1:0]   skid_load;
   logic         output_clk;
   logic [1:0]   skid_clk;
@@ -32,19 +32,16 @@ module top_output (
   // Refill the output register from the skid buffer first
   assign move = !out_valid || out_ready;
   assign skid_pop = move && (skid_count != 2'd0);
-  assign skid_push = push && !(move && (skid_count == 2'd0));
-  assign output_load = move && ((skid_count != 2'd0) || push);
 
-  always_comb begin
-    skid_load[0] = (skid_pop && ((skid_count == 2'd2) || skid_push)) || (!skid_pop && skid_push && (skid_count == 2'd0));
-    skid_load[1] = skid_push && (((skid_count == 2'd1) && !skid_pop) || ((skid_count == 2'd2) && skid_pop));
-  end
+  // Prepare the next count with and without a push, so the late push only selects
+  assign count_kept = skid_count - {1'b0, skid_pop};
+  assign count_pushed = (move && (skid_count == 2'd0)) ? 2'd0 : skid_count + 2'd1 - {1'b0, skid_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
     end else begin
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+      skid_count <= push ? count_pushed : count_kept;
     end
   end
 
@@ -57,9 +54,15 @@ module top_output (
     end
   end
 
+  // Load the registers whenever they may take a result, pushed or not
+  // The enables leave the push out and a register that takes no result holds nothing that is counted, so the
+  // late crossbar decision reaches only the count and out_valid.
+  assign skid_load[0] = skid_pop || (skid_count == 2'd0);
+  assign skid_load[1] = ((skid_count == 2'd1) && !skid_pop) || ((skid_count == 2'd2) && skid_pop);
+
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (move),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
