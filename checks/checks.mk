@@ -77,6 +77,6 @@ checks-faults:
 	$(call checks_expect_fail,flat_timing,env TOP_OUT=$(checks_faults)/none $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: .* does not exist)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/flat_bank $(checks_openroad) checks/faults/flat_bank.tcl
 	checks/faults/flat_top.py $(checks_faults)/flat_top
-	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers have no parasitics)
+	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers with loads have no parasitics)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/scan.v $(checks_openroad) checks/faults/scan_shift.tcl
 	$(call checks_expect_fail,scan_shift,env NETLISTS=$(checks_faults)/scan.v SCAN_WORK=$(checks_faults)/scan_shift checks/scan_shift,SCAN_SHIFT FAIL)

@@ -126,17 +126,25 @@ if {$estimate ne ""} {
   }
   set loaded {}
   set unloaded 0
-  foreach line [lrange [split $annotation "\n"] 1 end] {
+  set section 0
+  foreach line [split $annotation "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {[string match "Found *" $name]} {
+      set section [regexp {unannotated drivers} $name]
+      if {[string match "*partially*" $name]} {
+        set section 0
+      }
+      continue
     }
-    if {$pin eq ""} {
+    if {!$section || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
       fail "unannotated driver $name is not a pin or port"
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {$net ne "" && $net ne "NULL"} {
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
