@@ -42,7 +42,7 @@ The table says which run covers each finding, not whether that run passes.
        The cycle model gives 3.27 rows per cycle without a look-ahead.
      - medium
      - A two-entry window of hashed rows for each lane, which keeps filling while its oldest row waits.
-       ``inN_ready`` counts the rows in the hash stages.
+       The first hash stage holds its row while the window is full.
      - The sustained workload (``FIGURE probe_rows_per_kcycle`` at least 3,500), and a directed case with one blocked bank in which a lane's second row must be granted.
      - ``test=workload``, ``test=latency``
    * - DR-4

@@ -25,7 +25,7 @@ Units and pipeline
      - Contents
    * - top
      - lane buffers
-     - four entries for each input lane, ``inN_ready`` from a register that also counts the rows in the hash stages
+     - four entries for each input lane, ``inN_ready`` from a register; the first hash stage holds its row while the window is full, so no row is lost behind a full window
    * - top
      - hash
      - two pipeline stages, one for each constant multiplication
@@ -491,11 +491,13 @@ Budgets
      - west lanes 400 ps, east lanes 500 ps, ring 4.5 ns
    * - SRAM power (estimate)
      - 3 mW for each 256x128, 1.5 mW for each 64x64
-   * - cells (estimate)
-     - bank 24,000, top about 25,000
+   * - cells
+     - bank 21,685, top 48,893, flat after synthesis (the estimates were 24,000 and about 25,000)
 
-The top count is higher than the first estimate of 16,000, because the flops placed at the top alone come to about 8,700 (lane, landing and skid buffers, crossbar registers and hash stages), and the hash multipliers and crossbar selects add about 11,000 cells.
-The first synthesis settles both counts, with a count for each module.
+The first synthesis counted 21,685 cells in the bank (5,130 flops) and 48,893 at the top (12,905 flops), flat, at a QUEUE_DEPTH of 8.
+The top holds twice the plan's estimate because its flops alone come to 12,905: lane buffers, hash stages, windows, crossbar registers, four-entry landing buffers of 160 bits for eight banks, output registers and skid buffers.
+The landing buffers take 10,280 cells and the lanes with their hash stages and windows 19,460.
+The bank stays below its estimate of 24,000 at the planned QUEUE_DEPTH of 8, so the depth is left at 8, the value that the sustained rate assumes.
 
 Sizes and margins
 -----------------
