@@ -1,7 +1,7 @@
 // Hash join bank
 
 module hju_bank #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
