@@ -4,7 +4,8 @@ module top_hash (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [31:0]  seed,
+  input  logic         apply,
+  input  logic [31:0]  offer_seed,
   input  logic         issue,
   input  logic         accept,
   input  logic [135:0] row,
@@ -17,7 +18,7 @@ module top_hash (
   localparam logic [31:0] FirstConstant = 32'h85ebca6b;
   localparam logic [31:0] SecondConstant = 32'hc2b2ae35;
 
-  logic [31:0] mixed;
+  logic [31:0] seed_folded;
   logic [31:0] folded_key;
   logic [31:0] first_product;
   logic [31:0] stage_folded;
@@ -27,10 +28,20 @@ module top_hash (
   logic [12:0] hash;
   logic        stage_clk;
 
+  // Keep a folded copy of the applied seed in every lane
+  // The fold of key XOR seed equals the fold of the key XOR the fold of the seed, so the seed is folded as it is
+  // applied. Each lane holds its own copy beside its hash, and the first stage then meets a single seed word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_folded <= 32'd0;
+    end else if (apply) begin
+      seed_folded <= offer_seed ^ (offer_seed >> 16);
+    end
+  end
+
   // Stage 1: fold the seeded key, take the first product and fold it
   // The second fold sits in this stage because the second product has the longer path behind it.
-  assign mixed = row[31:0] ^ seed;
-  assign folded_key = mixed ^ (mixed >> 16);
+  assign folded_key = row[31:0] ^ (row[31:0] >> 16) ^ seed_folded;
 
   top_multiply #(
     .CONSTANT (FirstConstant)
