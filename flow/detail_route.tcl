@@ -6,7 +6,6 @@ source flow/read_corners.tcl
 
 # Route on the global routing guides
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
   -droute_end_iter $router_iterations -drc_report_iter_step 8 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.rpt
 if {![design_is_routed]} {

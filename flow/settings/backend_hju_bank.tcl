@@ -19,5 +19,5 @@ set global_route_adjustment 0.15
 set router_iterations 64
 
 # Finishing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set decap_cells {}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
