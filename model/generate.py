@@ -117,14 +117,16 @@ class Case:
         self.ring_check(node, 0x1E, flags)
         return counters, flags
 
-    def arm(self, bank, target_match, bit0, bit1=0, two=False):
+    def arm(self, bank, target_match, bit0, bit1=0, two=False, model=True):
+        """Arm an injection; without model, the caller arms the model where the bank takes it."""
         node = bank + 1
         self.ring_write(node, INJECT_BIT0_ADDRESS, bit0)
         self.ring_write(node, INJECT_BIT1_ADDRESS, bit1)
         self.ring_write(node, INJECT_CTRL_ADDRESS, int(target_match) | (int(two) << 1))
         self.ring_write(node, COMMAND_ADDRESS, 1)
         self.ring_poll(node, COMMAND_ADDRESS)
-        self.unit.banks[bank].arm(target_match, bit0, bit1, two)
+        if model:
+            self.unit.banks[bank].arm(target_match, bit0, bit1, two)
 
     def clear_bank(self, bank):
         self.ring_write(bank + 1, COMMAND_ADDRESS, 2)
@@ -192,7 +194,7 @@ class Case:
         self.dropped += len(items)
 
     def join(self, builds, probes, busy=0.8, marker_gaps=None, in_join_junk=0, seed=None, lost=False,
-             build_gaps=None, probe_gaps=None, seed_free=False):
+             build_gaps=None, probe_gaps=None, seed_free=False, before_build=None):
         """Add one join.
 
         builds: per lane, a list of (key, row, tag); probes: per lane, a list of (key, tag).
@@ -227,7 +229,7 @@ class Case:
         # Run the model; a lost join runs on a copy so the counters stay right
         unit = Unit() if lost else self.unit
         dropped_before = unit.dropped
-        results = unit.run_join([[value for _, value in entries] for entries in lane_items], seed)
+        results = unit.run_join([[value for _, value in entries] for entries in lane_items], seed, before_build)
         if not lost:
             self.dropped += unit.dropped - dropped_before
 
@@ -535,6 +537,48 @@ def case_hotkey():
     sequence = case.join(rows, probes, probe_gaps=probe_gaps)
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
+
+    # Probe a hot key back to back in every bank: one matched result a cycle
+    case.note("back-to-back probes of a hot key in every bank")
+    hot_keys = [case.fresh_key(bank) for bank in range(8)]
+    rows, probes = empty(), empty()
+    rows[0] = [(key, 0x900 + bank, 0) for bank, key in enumerate(hot_keys)]
+    for key in hot_keys:
+        probes[0] += [(key, 2)] * 40
+    probe_gaps = [[0] * len(lane) for lane in probes]
+    sequence = case.join(rows, probes, probe_gaps=probe_gaps)
+    probe_start = case.lane_limit(0, sequence) - len(probes[0]) - 1
+    for lane in range(4):
+        case.release_lane(lane, case.lane_limit(lane, sequence) - len(probes[lane]) - 1)
+    case.op("wait_eob", 0, 0, sequence)
+    case.op("wait_idle", 0, 0, 20)
+    for bank in range(8):
+        case.release_lane(0, probe_start + 40 * (bank + 1))
+        case.op("span", 0, 40, 43)
+        case.op("wait_idle", 0, 0, 10)
+    case.release_join(sequence)
+    case.op("wait_join", 0, 0, sequence)
+
+    # Update match words of bank 0 back to back, so each update merges into the word forwarded from the one
+    # before it; the bit left out stays clear, and the bit set first stays set
+    case.note("forwarded match words in bank 0 keep every match bit")
+    rows, probes = empty(), empty()
+    for number, word in enumerate(case.rng.sample(range(64), 4)):
+        keys = [case.fresh_key(0, bucket) for bucket in range(16 * word, 16 * word + 16) for _ in range(2)]
+        rows[0] += [(key, 0xA00 + len(rows[0]), 0) for key in keys]
+        choices = [(13, None), (None, 13), (None, case.rng.randrange(32)), (case.rng.randrange(32), None)]
+        first, skipped = choices[number]
+        if skipped is None:
+            skipped = (first + 1 + case.rng.randrange(31)) % 32
+        order = [index for index in range(32) if index not in (first, skipped)]
+        case.rng.shuffle(order)
+        if first is not None:
+            order.insert(0, first)
+        probes[0] += [(keys[index], number) for index in order]
+    probe_gaps = [[0] * len(lane) for lane in probes]
+    sequence = case.join(rows, probes, probe_gaps=probe_gaps)
+    case.release_join(sequence)
+    case.op("wait_join", 0, 0, sequence)
     return case
 
 
@@ -571,7 +615,49 @@ def case_backpressure():
             case.op("wait_lane", 0, 0, case.lane_limit(0, sequence) - len(probes[0]) - 5)
             case.op("hold", 15, 0, 300)
         case.op("wait_join", 0, 0, sequence)
-    case.check_top(dropped=0, joins=3, state=3)
+
+    # Fill every result lane, then hold lanes 1 to 3 across the end of the build and again across the end of the
+    # scan; each end result must wait until the held results have left
+    case.note("result lanes 1 to 3 held across the end results")
+    case.op("stalls", 0, 0)
+    places = [(bank, case.rng.randrange(1024)) for bank in range(8)]
+    rows = random_rows(case, 400, avoid=places)
+    for bank, bucket in places:
+        rows[bank % 4] = [(case.fresh_key(bank, bucket), 0xD10000 + 8 * bank + count, 4)
+                          for count in range(8)] + rows[bank % 4]
+    probes = probes_of(case, rows, 0.1, 20)
+    build_gaps = [[0] * len(lane) for lane in rows]
+    sequence = case.join(rows, probes, build_gaps=build_gaps)
+    case.release_join(sequence)
+    case.op("hold", 15, 0, 60)
+    case.op("wait_cycles", 0, 0, 60)
+    case.op("hold", 14, 0, 800)
+    case.op("wait_eob", 0, 0, sequence)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_limit(lane, sequence))
+    case.op("hold", 15, 0, 40)
+    case.op("wait_cycles", 0, 0, 40)
+    case.op("hold", 14, 0, 1500)
+    case.op("wait_join", 0, 0, sequence)
+
+    # Probe keys built twice under back-pressure, so every bank queues two results at once at each queue position
+    case.note("two results a probe into full result queues")
+    case.op("stalls", 2, 50)
+    rows, probes = empty(), empty()
+    for bank in range(8):
+        key = case.fresh_key(bank)
+        rows[bank % 4] += [(key, 0xD20000 + 2 * bank, 1), (key, 0xD20001 + 2 * bank, 1)]
+        for count in range(45):
+            probes[(bank + count) % 4].append((key, 2))
+    for lane in range(4):
+        case.rng.shuffle(probes[lane])
+    probe_gaps = [[0] * len(lane) for lane in probes]
+    sequence = case.join(rows, probes, probe_gaps=probe_gaps)
+    case.release_join(sequence)
+    case.op("wait_eob", 0, 0, sequence)
+    case.op("hold", 15, 0, 80)
+    case.op("wait_join", 0, 0, sequence)
+    case.check_top(dropped=0, joins=5, state=3)
     return case
 
 
@@ -806,6 +892,32 @@ def case_ecc():
         case.op("wait_join", 0, 0, sequence)
         case.check_bank(case.rng.randrange(8))
 
+    # Arm a single error in mid-build, so it lands in a taken entry 1; the build that overflows the bucket then
+    # writes the entry back corrected, and later probes of that entry see a clean word
+    case.note("single error in a taken entry 1, written back corrected by an overflowing build")
+    rows, probes = empty(), empty()
+    steps = {}
+    stops = []
+    for position, bit in enumerate((121, 123, 124, 125, 126, 127, 122, 100)):
+        bucket = case.rng.randrange(1024)
+        keys = [case.fresh_key(7, bucket) for _ in range(3)]
+        stops.append((len(rows[0]) + 1, bit))
+        steps[(0, len(rows[0]) + 1)] = (lambda bit: lambda unit: unit.banks[7].arm(False, bit, 0, False))(bit)
+        rows[0] += [(key, 0x700 + 4 * position + slot, slot + 1) for slot, key in enumerate(keys)]
+        probes[0] += [(keys[1], 1), (keys[0], 2), (keys[2], 3), (keys[1], 4)]
+    sequence = case.join(rows, probes, before_build=steps)
+    start = case.lane_start(0, sequence)
+    for lane in (1, 2, 3):
+        case.release_lane(lane, case.lane_limit(lane, sequence))
+    for index, bit in stops:
+        case.release_lane(0, start + index)
+        case.op("wait_lane", 0, 0, start + index)
+        case.op("wait_cycles", 0, 0, 40)
+        case.arm(7, False, bit, model=False)
+    case.release_lane(0, case.lane_limit(0, sequence))
+    case.op("wait_join", 0, 0, sequence)
+    case.check_bank(7)
+
     # Run a clean join: no error survives the scan
     case.note("clean join after the errors, then a clear command")
     rows = random_rows(case, 200)
@@ -942,6 +1054,20 @@ def case_resets():
     case.op("wait_join", 0, 0, following)
     case.check_top(applied_seed=0, joins=1, state=3)
     case.check_bank(7)
+
+    # Hold the ring in reset past the end of a core reset: the fetch cannot finish, so the gate stays closed and the
+    # rows waiting at the lanes give no result until the ring reset has ended
+    case.note("ring reset held past a core reset, rows waiting at the gate")
+    case.join_seed = 0
+    case.unit.core_reset()
+    following = plain(seed_free=True)
+    case.op("ring_reset_start")
+    case.op("core_reset", 0, 0, 0)
+    case.release_join(following)
+    case.op("quiet", 0, 0, 600)
+    case.op("ring_reset_end")
+    case.op("wait_join", 0, 0, following)
+    case.check_top(applied_seed=0, joins=1, state=3)
     return case
 
 

@@ -268,10 +268,11 @@ class Unit:
         self.dropped = 0
         self.joins = 0
 
-    def run_join(self, lanes, seed):
+    def run_join(self, lanes, seed, before_build=None):
         """Run one join from each lane's join start to its end-of-probe marker.
 
-        Returns the results of the join (end results included) as a list.
+        before_build maps (lane, build row index) to a step taken just before that row is built, such as an
+        injection armed in mid-build. Returns the results of the join (end results included) as a list.
         """
         build_rows = [[] for _ in range(4)]
         probe_rows = [[] for _ in range(4)]
@@ -305,7 +306,9 @@ class Unit:
 
         results = []
         for lane in range(4):
-            for key, row, tag in build_rows[lane]:
+            for index, (key, row, tag) in enumerate(build_rows[lane]):
+                if before_build and (lane, index) in before_build:
+                    before_build[(lane, index)](self)
                 results += self.banks[bank_of(key, seed)].build(bucket_of(key, seed), key, row, tag)
         results.append(result(KIND_END_BUILD))
         for lane in range(4):

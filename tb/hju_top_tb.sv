@@ -806,6 +806,28 @@ module hju_top_tb;
           #(1.0);
           ring_rst_n = 1'b1;
         end
+        "ring_reset_start": begin
+          @(posedge ring_clk);
+          #(1.0);
+          $display("[%0d] ring reset starts", cycle);
+          ring_rst_n = 1'b0;
+        end
+        "ring_reset_end": begin
+          @(posedge ring_clk);
+          #(1.0);
+          $display("[%0d] ring reset ends", cycle);
+          ring_rst_n = 1'b1;
+        end
+        "quiet": begin
+          for (int index = 0; index < int'(c); index++) begin
+            @(posedge clk);
+            if (out_valid != '0) begin
+              fail($sformatf("result lanes %b offer a result %0d cycles into a window that must stay quiet", out_valid,
+                             index));
+              break;
+            end
+          end
+        end
         "both_reset": begin
           @(posedge clk);
           #(period_ns * 0.3);
