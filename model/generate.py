@@ -538,7 +538,7 @@ def case_hotkey():
     case.release_join(sequence)
     case.op("wait_join", 0, 0, sequence)
 
-    # Probe a hot key back to back in every bank: one matched result a cycle
+    # Probe a hot key back to back in every bank at one matched result a cycle
     case.note("back-to-back probes of a hot key in every bank")
     hot_keys = [case.fresh_key(bank) for bank in range(8)]
     rows, probes = empty(), empty()
@@ -560,7 +560,7 @@ def case_hotkey():
     case.op("wait_join", 0, 0, sequence)
 
     # Update match words of bank 0 back to back, so each update merges into the word forwarded from the one
-    # before it; the bit left out stays clear, and the bit set first stays set
+    # before it. The bit left out must stay clear, and the bit set first must stay set.
     case.note("forwarded match words in bank 0 keep every match bit")
     rows, probes = empty(), empty()
     for number, word in enumerate(case.rng.sample(range(64), 4)):
@@ -617,7 +617,7 @@ def case_backpressure():
         case.op("wait_join", 0, 0, sequence)
 
     # Fill every result lane, then hold lanes 1 to 3 across the end of the build and again across the end of the
-    # scan; each end result must wait until the held results have left
+    # scan. Each end result must wait until the held results have left.
     case.note("result lanes 1 to 3 held across the end results")
     case.op("stalls", 0, 0)
     places = [(bank, case.rng.randrange(1024)) for bank in range(8)]
@@ -892,8 +892,8 @@ def case_ecc():
         case.op("wait_join", 0, 0, sequence)
         case.check_bank(case.rng.randrange(8))
 
-    # Arm a single error in mid-build, so it lands in a taken entry 1; the build that overflows the bucket then
-    # writes the entry back corrected, and later probes of that entry see a clean word
+    # Arm a single error in mid-build, so it lands in a taken entry 1. The build that overflows the bucket then
+    # writes the entry back corrected, and later probes of that entry must see a clean word.
     case.note("single error in a taken entry 1, written back corrected by an overflowing build")
     rows, probes = empty(), empty()
     steps = {}
@@ -1055,8 +1055,8 @@ def case_resets():
     case.check_top(applied_seed=0, joins=1, state=3)
     case.check_bank(7)
 
-    # Hold the ring in reset past the end of a core reset: the fetch cannot finish, so the gate stays closed and the
-    # rows waiting at the lanes give no result until the ring reset has ended
+    # Hold the ring in reset past the end of a core reset. The fetch cannot finish, so the gate must stay closed
+    # and the rows waiting at the lanes must give no result until the ring reset has ended.
     case.note("ring reset held past a core reset, rows waiting at the gate")
     case.join_seed = 0
     case.unit.core_reset()
