@@ -34,10 +34,11 @@ module top_arbiter (
   end
 
   // Count the free request-queue entries of every bank
-  // A flag beside each counter says whether it holds a credit after this edge, so no compare of the count
-  // stands in front of the arbitration.
+  // A flag beside each counter says whether it holds a credit after this edge, and the arbitration reads the
+  // flag alone. A returned credit is therefore granted one cycle after it is counted, which keeps the register
+  // at the bank pins off the long path through the windows into the lane buffers.
   for (genvar b = 0; b < 8; b++) begin : g_credit
-    assign credit_ready[b] = credit_left[b] || credit_return[b];
+    assign credit_ready[b] = credit_left[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
