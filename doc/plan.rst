@@ -139,7 +139,8 @@ The arbiter looks at both rows of every window and grants each bank at most one 
 A younger row may pass an older row of its own lane only when they go to different banks, so the rows of one lane keep their order at each bank.
 The top keeps one credit counter for each bank's request queue.
 Every counter is zero after reset and counts up on the bank's ``req_credit`` pulses, which start only when the bank has initialized its table.
-The loop from one grant to the next grant on the same returned credit is five cycles.
+The loop from one grant to the next grant on the same returned credit is six cycles, because the arbiter reads a registered copy of each bank's credit flag to keep the credit pulse off the long path into the lane buffers.
+The plan's cycle model held its rate with credit loops of up to eight cycles, and the testbench measures 3,911 probe rows per 1,000 cycles with the six-cycle loop.
 
 On the return side every bank sends a result only while it holds a landing credit.
 The landing loop is four cycles, so four landing entries let one bank send a result in every cycle.

@@ -1,0 +1,11 @@
+run,rtl_commit,level,stage,corner,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,record
+bank-place-1,5054c32,hju_bank,global placement,SS,-255.7,,,,,2849,bank-placement.rst
+bank-place-2,1c0e11e,hju_bank,global placement,SS,-28.0,-290.4,,0,,,bank-placement.rst
+bank-place-3,7438b57,hju_bank,global placement,SS,-18.4,-33.7,,0,,3052,bank-placement.rst
+top-place-1,783bb77,hju_top,global placement,SS,-163.4,-260496,,0,,,top-placement.rst
+top-place-2,2619a66,hju_top,global placement,SS,-121.2,-230000,,0,,7423,top-placement.rst
+top-place-3,cedec98,hju_top,global placement,SS,-57.6,-1377,,0,,,top-placement.rst
+top-place-4,661c55c,hju_top,global placement,SS,-15.4,-70,,0,,,top-placement.rst
+bank-route-1,52c04df,hju_bank,detailed route (extracted),SS setup / FF hold,-12.9,,-2.9,0,0,,bank-route.rst
+bank-place-4,18bd4ad,hju_bank,global placement,SS,1.5,0.0,,0,,3170,bank-placement.rst
+top-place-5,b612a9a,hju_top,global placement,SS,-11.1,-50,,0,,7430,top-placement.rst
