@@ -23,7 +23,7 @@ The top has no clock tree or routing yet, and no full `signoff run` has passed a
 | Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload`, commit b612a9a |
 | Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks | bench run `test=latency`, commit 18bd4ad |
 | Bench | every run passes | 16 of 16 items | `signoff run --only lock,design,bench`, commit 18bd4ad |
-| Mutants | 26 of 30, and 14 of 20 in control | passed (2 of 2 items) | `signoff run --only mutants`, commit 3a3e7c4 |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30, and 20 of 20 in control | `signoff run --only mutants -j 4` (459 s), commit 21a9503 |
 | Bank setup at SS, placed | WNS about -50 ps or better | +1.5 ps, TNS 0 | `make bank-place`, commit 18bd4ad, run bank-place-4 |
 | Top setup at SS, placed | WNS about -50 ps or better | -11.1 ps, TNS -0.05 ns | `make top-place`, commit b612a9a, run top-place-5 |
 | Bank setup at SS, routed and extracted | WNS 0 | -12.9 ps | back end, commit 8ed7031 (RTL of 52c04df, depth 8), run bank-route-1 |
