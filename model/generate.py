@@ -647,15 +647,21 @@ def case_backpressure():
     for bank in range(8):
         key = case.fresh_key(bank)
         rows[bank % 4] += [(key, 0xD20000 + 2 * bank, 1), (key, 0xD20001 + 2 * bank, 1)]
-        for count in range(45):
+        for count in range(90):
             probes[(bank + count) % 4].append((key, 2))
+        for count in range(20):
+            probes[(bank + count) % 4].append((case.fresh_key(bank), 3))
     for lane in range(4):
         case.rng.shuffle(probes[lane])
     probe_gaps = [[0] * len(lane) for lane in probes]
     sequence = case.join(rows, probes, probe_gaps=probe_gaps)
     case.release_join(sequence)
     case.op("wait_eob", 0, 0, sequence)
-    case.op("hold", 15, 0, 80)
+
+    # Fill and drain the queues several times, so the queued pairs meet the wrap of each queue at both parities
+    for count in range(8):
+        case.op("hold", 15, 0, 20 + 7 * count)
+        case.op("wait_cycles", 0, 0, 45 + 7 * count)
     case.op("wait_join", 0, 0, sequence)
     case.check_top(dropped=0, joins=5, state=3)
     return case
