@@ -9,3 +9,4 @@ top-place-4,661c55c,hju_top,global placement,SS,-15.4,-70,,0,,,top-placement.rst
 bank-route-1,52c04df,hju_bank,detailed route (extracted),SS setup / FF hold,-12.9,,-2.9,0,0,,bank-route.rst
 bank-place-4,18bd4ad,hju_bank,global placement,SS,1.5,0.0,,0,,3170,bank-placement.rst
 top-place-5,b612a9a,hju_top,global placement,SS,-11.1,-50,,0,,7430,top-placement.rst
+bank-signoff-1,52c04df,hju_bank,full sign-off run,SS setup / FF hold,-12.9,-14.3,-2.9,0,0,4059,bank-route.rst

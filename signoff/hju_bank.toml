@@ -55,3 +55,16 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after floorplan and stitches the chains after global placement"
+
+# Inputs that the bank never reads
+[[allow]]
+what = "unread_input"
+names = ["req_data[133]", "req_data[134]", "req_data[135]", "test_mode"]
+reason = "tag bits 5 to 3 are not carried into results, and the bank has no reset synchronizer for test_mode to bypass; both stay in the port list that the top wires"

@@ -17,6 +17,7 @@ The design is not signed off.
 Both levels are synthesized, floorplanned, power-gridded, scan-stitched and globally placed at 1.0 GHz.
 The bank has also been taken through its clock tree, routing and GDS once, at an earlier queue depth.
 The top has no clock tree or routing yet, and no full `signoff run` has passed at either level.
+The first full run of the bank ended in SIGNOFF FAIL, and each of its misses stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,11 +31,14 @@ The top has no clock tree or routing yet, and no full `signoff run` has passed a
 | Bank hold at FF, routed and extracted | WNS 0 | -2.9 ps | same run |
 | Bank routing | no router violation | 0 violations | same run |
 | Bank clock insertion, pin to sinks | at most 300 ps | 126.5 to 281.7 ps at SS | same run, `build/hju_bank/reports/final.clock.txt` |
+| Bank clock latency and skew, sign-off | 300 ps share, 100 ps | 234 ps, 55 ps | same run, `signoff run signoff/hju_bank.toml` |
+| Bank static IR drop | 1.0% | VSS 1.54%, VDD 1.03% | same run |
+| Bank DRC and LVS | no marker beyond a stock block's | DRC 0 (13,098 stock markers), LVS pass | same run |
 | Insertion and skew over both levels | 595 ps, 100 ps | not measured (the top has no tree) | open |
 | Bank starting utilization | 53% | 52.9% | `make bank-place`, commit 18bd4ad |
 | Top outline | about 1.4:1, channels at most 12 um | 523.2 x 379.6 um (1.38:1), channels 12.0 um | `make top-place`, commit b612a9a |
 | SLVT share | at most 25% of cells | bank 0.6%, top 0.0% | `checks/vt_share.tcl` on the bank's tree and the placed top |
-| Static IR drop | top 2.0%, bank 1.0% | not measured | open |
+| Top static IR drop | 2.0% | not measured | open |
 | Cells, bank | 24,000 estimated | 23,234 at `QUEUE_DEPTH` 12 | synthesis, commit 18bd4ad |
 | Cells, top | 16,000 estimated, 32,000 planned | 49,123 | synthesis, commit 3a3e7c4 |
 
