@@ -130,6 +130,17 @@ include checks/checks.mk
 ci:
 	scripts/ci.sh
 
-# Every level from the sources to GDS, then sign-off and the project checks
-signoff: bank-signoff top-signoff
-	$(MAKE) checks
+# Every level from the sources to GDS, sign-off of each level with its figures recorded, then the project checks
+# The bank's sign-off runs beside the top's flow. A miss at one level or in one check stops none of the others;
+# the target lists each failed part in build/signoff.status and fails at the end if there is one.
+signoff_checks := xcheck vt-share outline clock-insertion flat-timing scan-shift
+
+signoff:
+	mkdir -p build && : > build/signoff.status
+	$(MAKE) -k -j 2 SIGNOFF_FLAGS=--record bank-signoff top-signoff || echo "levels: exit $$?" >> build/signoff.status
+	for level in hju_bank hju_top; do \
+	  $(PYTHON_EXE) -c 'import json, sys; print(sys.argv[1] + ": " + json.load(open(sys.argv[2]))["verdict"])' \
+	    $$level build/signoff/$$level/report.json >> build/signoff.status || echo "$$level: no report" >> build/signoff.status; done
+	for check in $(signoff_checks); do $(MAKE) $$check || echo "$$check: exit $$?" >> build/signoff.status; done
+	cat build/signoff.status
+	! grep -qv ': PASS$$' build/signoff.status

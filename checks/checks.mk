@@ -1,4 +1,5 @@
 # Project checks beside sign-off
+# Each target runs all its levels, corners and modes, and fails at the end if any of them failed.
 
 checks_openroad := openroad -exit -no_init -threads 1
 checks_sta := sta -no_init -no_splash -exit -threads 1
@@ -14,8 +15,8 @@ xcheck:
 
 # Threshold voltage shares of each level's final database
 vt-share:
-	env LEVEL=hju_bank DESIGN=build/hju_bank/final.odb $(checks_openroad) checks/vt_share.tcl
-	env LEVEL=hju_top DESIGN=build/hju_top/final.odb $(checks_openroad) checks/vt_share.tcl
+	status=0; for level in hju_bank hju_top; do \
+	  env LEVEL=$$level DESIGN=build/$$level/final.odb $(checks_openroad) checks/vt_share.tcl || status=1; done; exit $$status
 
 # Top outline, bank channels and bank starting utilization from the floorplans
 outline:
@@ -23,20 +24,17 @@ outline:
 
 # Insertion and skew of clk over both levels, one corner a session
 clock-insertion:
-	env CORNER=SS $(checks_sta) checks/clock_insertion.tcl
-	env CORNER=FF $(checks_sta) checks/clock_insertion.tcl
+	status=0; for corner in SS FF; do \
+	  env CORNER=$$corner $(checks_sta) checks/clock_insertion.tcl || status=1; done; exit $$status
 
 # Setup and hold across the bank ports, one corner and mode a session
 flat-timing:
-	env CORNER=SS MODE=func $(checks_sta) checks/flat_timing.tcl
-	env CORNER=FF MODE=func $(checks_sta) checks/flat_timing.tcl
-	env CORNER=SS MODE=shift $(checks_sta) checks/flat_timing.tcl
-	env CORNER=FF MODE=shift $(checks_sta) checks/flat_timing.tcl
+	status=0; for mode in func shift; do for corner in SS FF; do \
+	  env CORNER=$$corner MODE=$$mode $(checks_sta) checks/flat_timing.tcl || status=1; done; done; exit $$status
 
 # Scan shift through every chain of each level's final netlist
 scan-shift:
-	env LEVEL=hju_bank checks/scan_shift
-	env LEVEL=hju_top checks/scan_shift
+	status=0; for level in hju_bank hju_top; do env LEVEL=$$level checks/scan_shift || status=1; done; exit $$status
 
 # Estimates on a bank database with its clock tree, before the final netlists exist
 # The timing estimates print their verdicts but do not stop the target, because a figure of an unfinished

@@ -2,6 +2,11 @@
 
 backend_threads := 6
 backend_openroad := openroad -exit -no_init -threads $(backend_threads)
+# The top's back end, whose detailed route is the longest stage, runs at a fixed count of its own
+top_threads := 12
+top_openroad := openroad -exit -no_init -threads $(top_threads)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run
+SIGNOFF_FLAGS ?=
 backend_stage := flow/stage.sh
 backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl flow/repair_hold.tcl
 
@@ -66,7 +71,7 @@ bank-routed-views: bank-final
 
 # hju_bank sign-off on the routed bank
 bank-signoff: bank-gds bank-routed-views
-	signoff run signoff/hju_bank.toml -j 6
+	signoff run signoff/hju_bank.toml -j 6 $(SIGNOFF_FLAGS)
 
 # hju_top clock tree with the bank pins on trunks of their own, setup and hold repair
 # The bank's abstract and timing views are inputs by content, so the routed views start the top again here.
@@ -77,32 +82,32 @@ top_backend_inputs := $(backend_inputs) flow/hju_top.clocks.tcl
 top-cts: top-place
 	$(backend_stage) hju_top 4_cts build/hju_top/4_cts.odb build/hju_top/3_place.key $(top_backend_inputs) $(top_bank_views) \
 	  flow/cts.tcl flow/settings/backend_hju_top.tcl#Clock flow/settings/hju_top.tcl#Placement constraints/hju_top.func.sdc -- \
-	  env LEVEL=hju_top THREADS=$(backend_threads) $(backend_openroad) flow/cts.tcl
+	  env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/cts.tcl
 
 # hju_top global route, with repair on the routed estimate
 top-grt: top-cts
 	$(backend_stage) hju_top 5_1_grt build/hju_top/5_1_grt.odb build/hju_top/4_cts.key $(top_backend_inputs) \
 	  flow/global_route.tcl flow/hju_top.hold.tcl flow/settings/backend_hju_top.tcl#Clock \
-	  flow/settings/backend_hju_top.tcl#Routing -- env LEVEL=hju_top THREADS=$(backend_threads) $(backend_openroad) flow/global_route.tcl
+	  flow/settings/backend_hju_top.tcl#Routing -- env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/global_route.tcl
 
 # hju_top detailed route
 top-route: top-grt
 	$(backend_stage) hju_top 5_2_route build/hju_top/5_2_route.odb build/hju_top/5_1_grt.key $(top_backend_inputs) \
 	  flow/detail_route.tcl flow/settings/backend_hju_top.tcl#Routing -- \
-	  env LEVEL=hju_top THREADS=$(backend_threads) $(backend_openroad) flow/detail_route.tcl
+	  env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/detail_route.tcl
 
 # hju_top repair of slew on the extracted routed design, by threshold flavour
 top-eco: top-route
 	$(backend_stage) hju_top 5_3_eco build/hju_top/5_3_eco.odb build/hju_top/5_2_route.key $(top_backend_inputs) \
 	  flow/eco.tcl flow/settings/backend_hju_top.tcl#Repair -- \
-	  sh -c 'env LEVEL=hju_top THREADS=$(backend_threads) $(backend_openroad) flow/eco.tcl && \
-	  env LEVEL=hju_top THREADS=$(backend_threads) ECO_APPLY=1 $(backend_openroad) flow/eco.tcl'
+	  sh -c 'env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/eco.tcl && \
+	  env LEVEL=hju_top THREADS=$(top_threads) ECO_APPLY=1 $(top_openroad) flow/eco.tcl'
 
 # hju_top fill, final database, DEF, netlist and parasitics
 top-final: top-eco
 	$(backend_stage) hju_top 6_final build/hju_top/final.odb build/hju_top/5_3_eco.key $(top_backend_inputs) \
 	  flow/finish.tcl flow/save_image.py flow/settings/backend_hju_top.tcl#Finishing -- \
-	  env LEVEL=hju_top THREADS=$(backend_threads) $(backend_openroad) flow/finish.tcl
+	  env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/finish.tcl
 
 # hju_top GDS with the bank's layout merged in
 # The bank's abstract is named by its absolute path, because the DEF reader looks for relative LEF paths in the DEF's folder.
@@ -115,7 +120,7 @@ top-gds: top-final
 
 # hju_top sign-off on the routed top
 top-signoff: top-gds
-	signoff run signoff/hju_top.toml -j 6
+	signoff run signoff/hju_top.toml -j 8 $(SIGNOFF_FLAGS)
 
 # hju_top bump sites for the sign-off's static IR drop, written from the power grid
 top-bumps:
