@@ -14,7 +14,7 @@ backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl 
   top-cts top-grt top-route top-eco top-final top-gds top-signoff
 
 # hju_bank clock tree, setup and hold repair
-bank-cts:
+bank-cts: bank-place
 	$(backend_stage) hju_bank 4_cts build/hju_bank/4_cts.odb build/hju_bank/3_place.key $(backend_inputs) \
 	  flow/cts.tcl flow/settings/backend_hju_bank.tcl#Clock flow/settings/hju_bank.tcl#Placement constraints/hju_bank.func.sdc -- \
 	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/cts.tcl
