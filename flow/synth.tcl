@@ -60,6 +60,24 @@ foreach module $synth_hardened {
 techmap -map flow/clock_gate_map.v
 hierarchy -check -top $level
 
+# Map register arrays to words where the level asks for it
+# Synthesis otherwise widens an array that is read whole, and its flops take the names of other words
+# (credit_count[4][0] becomes credit_count[1][0]), so the comparison with the RTL pairs different bits.
+if {$map_arrays_first} {
+  yosys proc
+  memory_collect
+  memory_map
+}
+
+# Keep the register copies that the RTL makes on purpose
+# They are mapped to single bits first, because wreduce joins the equal bits of one word even when it is kept.
+if {[llength $kept_registers]} {
+  set kept [lmap name $kept_registers {string cat w:$name}]
+  lappend kept {*}[lrepeat [expr {[llength $kept] - 1}] %u] %ci1
+  simplemap {*}$kept {t:$*dff*} %i
+  setattr -set keep 1 {*}$kept {t:$_*DFF*} %i
+}
+
 # Optimize at word level
 synth -top $level -run :fine
 opt -fast -full

@@ -4,6 +4,8 @@
 set synth_hardened {}
 set abc_delay 700
 set abc_load 3.898
+set map_arrays_first 0
+set kept_registers {}
 
 # Floorplan
 set macro_lefs {}

@@ -4,6 +4,10 @@
 set synth_hardened {hju_bank}
 set abc_delay 700
 set abc_load 3.898
+set map_arrays_first 1
+# Each lane keeps its folded seed beside its hash and every bank its own reset register, so synthesis must not
+# merge them. The applied seed is kept too, because its upper half equals that of every folded seed.
+set kept_registers {*.u_hash.seed_folded u_seed.applied_seed u_reset.*_register}
 
 # Floorplan
 set macro_lefs {build/hju_bank/views/hju_bank.lef}
