@@ -23,7 +23,7 @@ set tap_distance 25
 
 # Power grid
 set strap_pitch 10.8
-set mesh_pitch 25.0
+set mesh_pitch 10.0
 
 # Placement
 set place_density 0.60
