@@ -92,3 +92,40 @@ The skew runs from the bank's match-store SRAM clock (370.1 ps at SS), which the
      - +121.6 ps
      - +9,172.9 ps
      - +57.1 ps
+
+top-grt-2: global route with the kept register copies and the new grid
+----------------------------------------------------------------------
+
+The top of commit 6d730aa (synthesis keeps the lane seed copies and the bank reset registers, and maps register
+arrays first; the grid with a 0.8 um bank halo, M7 pairs over the banks and 2.0 um M8 and M9), built through global
+route on the bank of commit 038532d with the stage commands of ``make top-grt`` at 3 threads
+(``top_threads=3 THREADS=4``, a trial count and not the committed one).
+The run of the same stages at 12 threads in the clean build of commit 42d2121 repeated the global-route figures of
+run top-grt-1 exactly (setup -41.5 ps, TNS -5,496.5 ps, hold +9.5 ps), so the thread count did not move them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Setup TNS
+     - Hold WNS at FF
+     - Note
+   * - placement
+     - -109.2 ps
+     - -820.8 ps
+     -
+     - worst: bank scan outputs to the top's scan_out ports (-105.5 ps in the 42d2121 build)
+   * - clock tree
+     - -30.9 ps
+     - -96.1 ps
+     - -23.9 ps
+     -
+   * - global route, after repair
+     - -44.5 ps
+     - -141.5 ps
+     - +10.8 ps
+     - overflow 0 on M2 to M7; clk to the top's registers 556.9 to 609.6 ps at SS (estimate)
+
+Against run top-grt-1 the setup TNS fell from -5,496.5 ps to -141.5 ps at a similar WNS.
+The run stopped at global route; the routed top of this commit has not been built.
