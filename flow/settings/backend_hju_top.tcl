@@ -37,3 +37,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # Repair
 # Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing.
 set eco_max_slew 288
+# The routed repair plans repeaters with the wire load of the extracted spine buses, in kohm and fF per um, about
+# 1.6 times the placement estimate's capacitance.
+set eco_wire_rc {0.0323 0.28}
+set eco_slew_margin 15
+set eco_cap_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 5
