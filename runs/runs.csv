@@ -20,3 +20,4 @@ top-grt-1,68779dc,hju_top,global route,SS setup / FF hold,-41.5,-5496.5,9.5,0,,,
 top-route-1,68779dc,hju_top,detailed route (flow extraction),SS setup / FF hold,-43.3,-3120.7,-3.4,0,,,top-route.rst
 top-signoff-1,68779dc,hju_top,first full sign-off run (FAIL),SS setup / TT hold,-43.2,-3030,-0.8,0,0,10650,top-signoff.rst
 top-grt-2,6d730aa,hju_top,global route with the kept register copies and the new grid (3 threads),SS setup / FF hold,-44.5,-141.5,10.8,0,,,top-route.rst
+release-1,42d2121,both,make signoff from a clean checkout (bank PASS; top OPEN),SS setup / TT hold,-43.2,-3030,-0.8,0,0,10650,release.rst

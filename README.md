@@ -8,60 +8,62 @@ The top (`hju_top`) places the bank eight times in two rows around a horizontal 
 
 ![Placed top (left, power mesh drawn) and routed bank (right)](doc/layout.png)
 
-The picture shows the placed top of commit d88a31a and the routed and filled bank of commit 038532d.
+The picture shows the routed top and the routed and filled bank of `make signoff` on commit 42d2121 (run release-1).
 It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
 The unit is not signed off, because the top is not.
+The figures below come from one `make signoff` on a clean checkout of commit 42d2121 (run release-1, `runs/release.rst`), unless a row names another run.
+It built both levels from their sources to GDS and ran the sign-off command and the project checks: the bank gives SIGNOFF PASS (26 checks passed), the top SIGNOFF OPEN (22 passed; equiv, rtl, ir, slack, clocks and electrical open), and two project checks fail (skew over both levels, and flat timing in the shift mode).
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
-The bank (`hju_bank`) has been built from its sources through routing, a scripted repair stage and GDS, and its full `signoff run` gives SIGNOFF PASS (28 checks passed, 6 not applicable) on commit 68779dc, with the figures that the run with `--record` wrote in `runs/signoff.csv`.
-The top (`hju_top`) is routed with no router violation and streamed to GDS with the banks merged, but it misses setup by 43 ps at SS and hold by 3 ps at FF on the flow's own extraction, and its first full `signoff run` had not finished when these figures were taken.
-Each open miss stands in `signoff/pending` with its figure.
+Each open miss stands in `signoff/pending` with its figure and cause.
+Later commits change the top's synthesis and power grid and add a repair script; their top has been built only through global route (run top-grt-2), so no figure of the table comes from them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload`, commit 038532d |
-| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks | bench run `test=latency`, commit 038532d |
-| Bench | every run passes | 16 of 16 items, on the RTL and on the bank's synthesized and final netlists (gatesim 24 of 24) | bank full run, commit 038532d |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.6%, top 100% and 100% | `signoff run --only coverage`, commit 038532d |
-| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d |
-| Bank setup at SS, routed and extracted | WNS 0 | +9.3 ps in both modes | bank full run, commit 038532d (run bank-signoff-4) |
-| Bank hold at FF, routed and extracted | WNS 0 | +7.3 ps in both modes | same run |
-| Bank clock latency and skew | 300 ps share of 595 ps, 100 ps | 250 ps mean, registers 200 to 286 ps at SS, skew 48 ps | same run, `build/hju_bank/reports/final.clock.txt` |
-| Bank static IR drop | 1.0% share of 3% | 0.68% (4.8 mV) | same run |
-| Bank slew, capacitance, port buffers | no miss | none | same run |
-| Bank DRC and LVS | no marker beyond a stock block's | DRC 0 (12,736 stock markers), LVS pass | same run |
-| Bank equivalence, RTL comparison, crossings | pass | pass, 139 crossings listed | same run |
-| Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 52.9% | `make bank-place`, commit 038532d |
-| SLVT share | at most 25% of cells | bank 0.9% of logic cells | `checks/vt_share.tcl` on the final bank |
-| Top setup at SS, placed | WNS about -50 ps or better | -11.1 ps, TNS -0.05 ns | `make top-place`, commit b612a9a, run top-place-5 |
-| Top setup at SS, routed and extracted | WNS 0 | -43.3 ps, TNS -3.1 ns (flow's extraction, functional mode) | `make top-gds` stages, commit 9a9432a (run top-route-1) |
-| Top hold at FF, routed and extracted | WNS 0 | -3.4 ps | same run |
-| Top routing | no router violation, overflow 0 | 0 violations after 5 passes, overflow 0 at global route | same run |
-| Top global route | setup and hold before routing | -41.5 ps, TNS -5.5 ns; hold +9.5 ps | run top-grt-1 |
-| Flat timing across the bank ports, functional mode | no negative slack | SS: setup +217.7 ps, hold +30.8 ps; FF: setup +470.2 ps, hold +16.7 ps | `checks/flat_timing.tcl` on the flow's final top netlist and SPEF with the bank's sign-off netlist and SPEF |
-| Flat timing across the bank ports, shift mode | every group constrained, no negative slack | fails: the result group of every bank has no constrained path in shift; all other groups pass (hold +34.0 ps at SS, +18.5 ps at FF) | same |
-| Insertion over both levels | 595 ps | 524.4 ps at SS, 342.3 ps at FF (latest top register) | `checks/clock_insertion.tcl`, same inputs |
+| Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload` in both levels' runs |
+| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks | bench run `test=latency` |
+| Bench | every run passes | 16 of 16 at both levels, on the RTL and on the synthesized and final netlists (gatesim 24 of 24 at each level) | release-1 |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.6%, top 100% and 100% | `signoff run --only coverage`, commit 038532d; coverage passes in release-1 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-1 |
+| Bank setup at SS, both modes | WNS 0 | +9.3 ps (func), +856.3 ps (shift) | release-1 |
+| Bank hold, both modes | WNS 0 | +7.3 ps at FF, +10.8 ps at TT, +16.4 ps at SS | release-1 |
+| Top setup, functional mode | WNS 0 | missed at SS: -43.2 ps, 342 of 27,228 endpoints, TNS -3.03 ns; +97.2 ps at TT, +150.7 ps at FF; output ports -26.5 ps at SS (u_bank7 scan_out[0] to scan_out[14]) | release-1 |
+| Top setup, shift mode | WNS 0 | +844.3 ps at SS | release-1 |
+| Top hold, both modes | WNS 0 | +0.5 ps at FF; missed at TT (-0.8 ps) and SS (-0.6 ps), one scan endpoint | release-1 |
+| Bank clock latency and skew | 300 ps share of 595 ps, 100 ps | 250 ps mean, skew 48 ps at SS | release-1 |
+| Top clock latency and skew (own registers) | 295 ps share to the bank pins | registers 469 ps mean at SS, skew 46 ps; clock-pin slew missed at TT (98.6 ps against 60 ps on 7 pins) | release-1 |
+| Insertion over both levels | 595 ps | 524.4 ps at SS, 342.3 ps at FF (latest, a top landing register) | `checks/clock_insertion.tcl` in release-1 |
 | Skew over both levels | 100 ps | missed: 154.3 ps at SS, 102.9 ps at FF, from the bank's match-store SRAM clock (370.1 ps at SS), which is set to lead, to the top's landing registers | same |
-| Top outline | about 1.4:1, channels at most 12 um | 523.2 x 379.6 um (1.38:1), channels 12.0 um | `make top-place`, commit b612a9a |
-| Top static IR drop | 2.0% share of 3% | not measured | open |
-| Cells, bank | 24,000 estimated, 48,000 at most | 23,229 synthesized, 21,295 logic cells | bank full run, commit 038532d |
-| Cells, top | 32,000 planned, 48,000 at most | 49,117 synthesized, within the size check's bar | `signoff run --only size`, commit d88a31a |
+| Flat timing across the bank ports, functional mode | no negative slack | SS: setup +217.7 ps, hold +30.8 ps; FF: setup +470.2 ps, hold +16.7 ps (per port group in `runs/top-route.rst`) | `checks/flat_timing.tcl` in release-1 |
+| Flat timing across the bank ports, shift mode | every group constrained, no negative slack | fails: the result group of every bank has no constrained path; the other groups pass (hold +34.0 ps at SS, +18.5 ps at FF) | same |
+| Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.68% (4.8 mV); top missed: VDD 16.06% (112 mV), VSS 3.79% (26.5 mV) | release-1 |
+| Slew, capacitance, port buffers | no miss | bank none; top slew missed on 144 pins at SS (worst 444.6 ps against 320 ps), 10 at TT, 19 at FF; capacitance and port buffers clean | release-1 |
+| DRC and LVS | no marker beyond a stock block's | DRC 0 at both levels; LVS pass at both (0 shorts, 0 opens of 30,235 bank and 73,822 top nets) | release-1 |
+| Equivalence, RTL comparison, crossings | pass | bank pass; top: crossings pass, equiv open on 17 bank scan inputs (a `tool:` row), rtl open (7,263 registers behind merged or renamed registers) | release-1 |
+| Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,561 flops (both levels) on 17 chains | `checks/scan_shift` in release-1 |
+| SLVT share | at most 25% of cells | bank 0.9%, top 1.6% of logic cells | `checks/vt_share.tcl` in release-1 |
+| Unknown control outputs after reset | none | none | `checks/xcheck` in release-1 |
+| Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.6 mW a bank, 321.4 mW for the unit | release-1 |
+| Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 52.9% | `make bank-place`; `checks/outline.tcl` passes in release-1 |
+| Top outline | about 1.4:1, channels at most 12 um | die 523.206 x 379.620 um (198,619 um2, 1.38:1), core 196,674 um2, channels 12.0 um | release-1 |
+| Cells | bank 24,000 estimated, top 32,000 planned, 48,000 at most | bank 23,229 synthesized; top 49,117 synthesized, within the size check's bar | release-1 |
 
 The SRAMs have only a typical timing view, so every figure that depends on their timing or power is an estimate.
-The top's own figures come from the flow's extraction, not from a sign-off run, and the flat figures combine that extraction with the bank's sign-off netlist and SPEF.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
-- the bank, routed with GDS and views, with every check of its full run passing and its figures recorded.
+- the bank, routed with GDS and views, SIGNOFF PASS from a clean checkout;
+- both levels routed with GDS, `make signoff` from a clean checkout, scan shift on both levels' final netlists, and the RTL freeze.
 
 Open:
-- the top's setup (-43.3 ps at SS) and hold (-3.4 ps at FF) after routing, and its first full `signoff run`;
-- skew over both levels (154.3 ps at SS against 100 ps): the SRAM clocks lead the registers by design, and the top's landing registers are the latest sinks; the next top tree needs less delay ahead of the top's registers or the check must be held against the registers' skew with the SRAM lead justified;
+- the top's sign-off: setup (-43.2 ps at SS), hold (-0.8 ps at TT), clock-pin and signal slew, static IR drop, and the rtl and equiv items, each with its cause in `signoff/pending`;
+- the fixes that follow those causes are committed but not yet built past global route: synthesis that keeps the register copies and maps arrays first (rtl), a grid whose drop reads 1.64% and 1.57% with sign-off's drop script on the regridded routed top (ir), and `flow/hju_top.eco_route.tcl`, whose repair clears the slew misses before rerouting but whose incremental route stopped on DRT-1231, so it is not yet a stage;
+- equiv and rtl on the 17 bank scan inputs: `[[inserted]]` takes the top's ports only, so the row is a `tool:` row, with the bank's rtl proof and the scan shift check standing in;
+- skew over both levels (154.3 ps at SS against 100 ps), between the leading SRAM clock in the bank and the top's landing registers;
 - flat timing in the shift mode, where the result group of every bank has no constrained path;
-- `make signoff` from a clean checkout, which has not run yet;
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
 ## Building and testing
@@ -77,7 +79,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make bank-gds`, `make bank-routed-views` | clock tree, routing, the repair stage, GDS and the bank's LEF, Liberty, netlist and SPEF |
 | `make top-gds` | the top's clock tree, routing, repair stage and GDS, with the bank GDS merged; `make top-bumps` writes the bump sites that sign-off feeds the top's grid from |
 | `make checks` | the project's own checks in `checks/` |
-| `make signoff` | every level to GDS, the sign-off command at both levels, and the project checks |
+| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 17 min (run release-1) |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
 The run table is `runs/runs.csv`, with a record of each run that decided something beside it.
