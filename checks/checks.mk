@@ -73,6 +73,9 @@ checks-faults:
 	$(call checks_expect_fail,outline,env TOP_DATABASE=$(checks_faults)/top.odb BANK_NETLIST=$(checks_faults)/bank.v $(checks_openroad) checks/outline.tcl,OUTLINE FAIL)
 	$(call checks_expect_fail,clock_insertion,env ESTIMATE=build/hju_bank/3_place.odb $(checks_openroad) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: insertion)
 	$(call checks_expect_fail,flat_timing,env TOP_OUT=$(checks_faults)/none $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: .* does not exist)
+	cp constraints/hju_top.shift.sdc $(checks_faults)/shift.sdc
+	echo 'set_false_path -through [get_pins {u_bank3/res_valid u_bank3/res_data[*]}]' >> $(checks_faults)/shift.sdc
+	$(call checks_expect_fail,flat_shift,env CORNER=SS MODE=shift SDC=$(checks_faults)/shift.sdc $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: 1 port groups fail)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/flat_bank $(checks_openroad) checks/faults/flat_bank.tcl
 	checks/faults/flat_top.py $(checks_faults)/flat_top
 	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers with loads have no parasitics)

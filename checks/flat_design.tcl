@@ -86,7 +86,7 @@ if {$estimate ne ""} {
   set bank_netlist $bank_out/layout/final.v
   set top_spef $top_out/parasitics/$corner.spef
   set bank_spef $bank_out/parasitics/$corner.spef
-  set sdc constraints/hju_top.$mode.sdc
+  set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/hju_top.$mode.sdc"}]
   foreach path [list $top_netlist $bank_netlist $top_spef $bank_spef $sdc] {
     require $path
   }

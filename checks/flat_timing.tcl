@@ -46,6 +46,7 @@ proc worst_slack {pins side} {
 set places [expr {$estimate ne "" ? [list ""] : $banks}]
 set label [expr {$estimate ne "" ? "ESTIMATE, $level alone, parasitics from placement, against its port budgets" : "flat"}]
 set failures 0
+set deselected {}
 set overall_setup ""
 set overall_hold ""
 puts [format "%s: %-8s %-10s %10s %10s" $check_name bank group setup_ps hold_ps]
@@ -59,7 +60,10 @@ foreach place $places {
       lappend shown [expr {$value eq "" ? "none" : [format %.1f $value]}]
     }
     set verdict ok
-    if {$setup eq "" || $hold eq ""} {
+    if {$setup eq "" && $hold eq "" && $mode eq "shift"} {
+      set verdict "see below"
+      lappend deselected [list [expr {$place eq "" ? $level : $place}] $group $pins]
+    } elseif {$setup eq "" || $hold eq ""} {
       set verdict "FAIL, no constrained path"
       incr failures
     } elseif {$setup < 0 || $hold < 0} {
@@ -74,6 +78,39 @@ foreach place $places {
       set overall_hold $hold
     }
   }
+}
+
+# In shift mode a group may carry no timed path only because scan_en, held at 1, deselects the functional data
+# inputs of the scan flops that it reaches. With scan_en freed, its paths must then exist, and every one must end on
+# the D input of a scan flop.
+if {[llength $deselected] > 0} {
+  unset_case_analysis [get_ports scan_en]
+  foreach entry $deselected {
+    lassign $entry place group pins
+    set ends {}
+    set others {}
+    foreach path [find_timing_paths -through $pins -path_delay min_max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end [get_property $path endpoint]
+      set name [get_full_name $end]
+      set cell [get_cells -of_objects $end]
+      if {[get_property $end lib_pin_name] eq "D" && [get_pins -quiet [get_full_name $cell]/SE] ne ""} {
+        dict set ends $name 1
+      } else {
+        dict set others $name 1
+      }
+    }
+    if {[dict size $ends] == 0 || [dict size $others] > 0} {
+      set example [lindex [dict keys $others] 0]
+      puts [format "%s: %-8s %-10s no path in shift mode; with scan_en free, %d scan flop D ends and %d other ends%s FAIL" \
+        $check_name $place $group [dict size $ends] [dict size $others] [expr {$example eq "" ? "" : ", such as $example"}]]
+      incr failures
+    } else {
+      puts [format "%s: %-8s %-10s no path in shift mode; with scan_en free, all %d ends are scan flop D inputs, ok" \
+        $check_name $place $group [dict size $ends]]
+    }
+  }
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Verdict
