@@ -221,7 +221,10 @@ proc tree_root {net} {
   return ""
 }
 
-# Time the tree at the fast corner, where the SRAM inputs need their hold
+# Time the tree, then place the SRAM clocks against the registers' late arrival at the slow corner
+# The skew limit over both levels counts the SRAM clock pins with the registers. An SRAM fed near the root arrives
+# with fewer buffers than the registers, and its lead grows from the fast to the slow corner, so the SRAMs are
+# placed against the slow corner, where the registers arrive latest and the lead is widest.
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
@@ -232,15 +235,23 @@ proc early_arrival {pin} {
   }
   return [sta::time_sta_ui [$path arrival]]
 }
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-  set arrival [early_arrival $pin]
+  set arrival [late_arrival $pin]
   if {$arrival ne ""} {
     lappend arrivals $arrival
   }
 }
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_lead}]
-puts [format "clock: mean early register arrival %.1f ps, SRAM clock target %.1f ps" [expr {$target + $sram_clock_lead}] $target]
+puts [format "clock: mean late register arrival %.1f ps at slow, SRAM clock target %.1f ps" \
+  [expr {$target + $sram_clock_lead}] $target]
 
 # List the buffered nets of the register and gate trees, which carry no clock gate
 set taps {}
@@ -251,16 +262,34 @@ foreach net [$block getNets] {
     if {![string match clkbuf* [$driver getName]]} continue
     set root [tree_root $net]
     if {$root eq ""} continue
-    set arrival [early_arrival [get_pins [$driver getName]/[[$iterm getMTerm] getName]]]
+    set arrival [late_arrival [get_pins [$driver getName]/[[$iterm getMTerm] getName]]]
     if {$arrival eq ""} continue
     lappend taps [list $net $root $arrival {*}[$driver getLocation]]
   }
 }
 
+# Find the tap whose arrival, with a given delay to the SRAM, lies nearest the target
+proc nearest_tap {root delay} {
+  global taps target
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net tap_root arrival tap_x tap_y
+    if {$tap_root ne $root} continue
+    set cost [expr {abs($arrival + $delay - $target)}]
+    if {$cost < $best_cost} {
+      set best [list $net $arrival [list [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}]]]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # Drive each SRAM's clock pins through two buffers of their own from the tap nearest the target arrival
-# The SRAM clock then leads its address and data registers slightly, which eases the macro's input hold and
-# gives its read path the lead. The first buffer stands beside the tap's driver, so the long wire up the pin
-# channel loads no trunk of the register tree, and the second one beside the pins, so that wire drives one input.
+# The first buffer stands beside the tap's driver, so the long wire up the pin channel loads no trunk of the
+# register tree, and the second one beside the pins, so that wire drives one input. The delay from the tap to the
+# pins is first the setting's estimate; once the buffers stand, each SRAM's own delay is measured, and an SRAM
+# that misses the target by more than the tolerance moves once to the tap that this delay calls for.
 proc add_buffer {name master location input output} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -274,26 +303,16 @@ foreach pair $macro_clock_pins {
   lassign $pair iterm root
   dict lappend sram_pins [[$iterm getInst] getName] $pair
 }
+set sram_buffers {}
 dict for {name pairs} $sram_pins {
   lassign [lindex $pairs 0] iterm root
   set box [$iterm getBBox]
   set pin_location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net tap_root arrival tap_x tap_y
-    if {$tap_root ne $root} continue
-    set cost [expr {abs($arrival + $sram_path_delay - $target)}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
-      set best_location [list [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}]]
-    }
-  }
-  if {$best eq ""} {
+  set tap [nearest_tap $root $sram_path_delay]
+  if {$tap eq ""} {
     error "clock: no tap of $root for $name"
   }
+  lassign $tap best best_arrival best_location
   set buffer_name clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]
   set trunk [odb::dbNet_create $block ${buffer_name}_trunk]
   set leaf [odb::dbNet_create $block ${buffer_name}_leaf]
@@ -304,8 +323,38 @@ dict for {name pairs} $sram_pins {
   foreach pair $pairs {
     [lindex $pair 0] connect $leaf
   }
-  puts [format "clock: %s on %s, which has the clock at %.1f ps" $name [$best getName] $best_arrival]
+  dict set sram_buffers $name [list ${buffer_name}_0 $root $best_arrival [lindex $pairs 0 0]]
+  puts [format "clock: %s on %s, which has the clock at %.1f ps at slow" $name [$best getName] $best_arrival]
 }
+estimate_parasitics -placement
+report_worst_slack -max
+set moved 0
+dict for {name entry} $sram_buffers {
+  lassign $entry buffer_name root tap_arrival iterm
+  set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set arrival [late_arrival $pin]
+  if {$arrival eq ""} {
+    error "clock: no arrival at [get_full_name $pin]"
+  }
+  set delay [expr {$arrival - $tap_arrival}]
+  if {abs($arrival - $target) <= $sram_clock_tolerance} {
+    puts [format "clock: %s at %.1f ps at slow, %.1f ps from its tap" $name $arrival $delay]
+    continue
+  }
+  lassign [nearest_tap $root $delay] net new_arrival location
+  set buffer [$block findInst $buffer_name]
+  if {[[[$buffer findITerm A] getNet] getName] eq [$net getName]} {
+    puts [format "clock: %s at %.1f ps at slow, %.1f ps from its tap, which is the nearest" $name $arrival $delay]
+    continue
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[lmap value $location {expr {round($value * 1000)}}]
+  incr moved
+  puts [format "clock: %s at %.1f ps at slow, %.1f ps from its tap, moved to %s at %.1f ps" $name $arrival $delay \
+    [$net getName] $new_arrival]
+}
+puts "clock: $moved SRAMs moved to another tap"
 
 # Tie the new buffers to the supplies and legalize the tree buffers
 global_connect
@@ -319,7 +368,8 @@ if {$level eq "hju_top"} {
 foreach pair $macro_clock_pins {
   set iterm [lindex $pair 0]
   set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-  puts [format "clock: %s/%s early arrival %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [early_arrival $pin]]
+  puts [format "clock: %s/%s arrival %.1f ps early at fast, %.1f ps late at slow" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [early_arrival $pin] [late_arrival $pin]]
 }
 write_db $build/4_1_tree.odb
 

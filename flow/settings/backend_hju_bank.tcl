@@ -7,8 +7,11 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 20
 set sink_cluster_diameter 50
-set sram_clock_lead 40
-set sram_path_delay 70
+# SRAM clock pins: their lead on the mean register arrival, the estimated delay from a tap of the register tree
+# to the pins, and the miss that moves an SRAM to another tap, all late arrivals at the slow corner
+set sram_clock_lead 50
+set sram_path_delay 110
+set sram_clock_tolerance 10
 set hold_margin 12
 set setup_margin 0
 set hold_buffer_percent 40
