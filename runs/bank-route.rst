@@ -118,3 +118,43 @@ Three drivers were swapped, and the run after it passed every check but the reco
 
 The clock tree stage inserted 5,698 hold buffers (RSZ-0032), which is a quarter of the bank's cells; where they sit has not been analysed.
 Paths that touch the SRAMs rest on their typical-only views and are estimates.
+
+SRAM clocks placed at the slow corner (run bank-grt-sram-1)
+-----------------------------------------------------------
+
+Make signoff on commit 42d2121 read a skew of 154.3 ps at SS over both levels: the SRAM clock pins inside each bank arrived about 100 ps ahead of the bank's registers at SS (SRAMs 149 to 169 ps, registers of ``clk`` 230 to 290 ps from the bank pin, sign-off SPEF), so an SRAM of ``u_bank2`` was the earliest sink at 370.1 ps and a landing register of the top the latest at 524.4 ps.
+The tree stage placed the SRAM clocks 40 ps ahead of the registers' mean early arrival at the fast corner, and fed all five from the root net, whose path to an SRAM has fewer buffers than a register's; that lead doubles from the fast to the slow corner.
+The stage now places them 50 ps ahead of the registers' mean late arrival at the slow corner, estimates the tap-to-pin delay at 110 ps there, measures each SRAM once its buffers stand, and moves an SRAM that misses the target by more than 10 ps to the tap that its measured delay calls for.
+The SRAM paths had room for it: on the final bank of 42d2121, the read paths had 600 to 630 ps of setup slack at SS, and the write pins had 245 to 535 ps of setup at SS and 17 to 31 ps of hold at FF.
+
+Both rows below start from the same placed bank (commit 1f9766a's make signoff run); the trial ran the tree and global route stages of the new flow at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1f9766a
+     - New SRAM clock placement
+   * - SRAM clock pins after the tree, late at SS
+     - 134.7 to 178.5 ps
+     - 221.3 to 247.6 ps (2 of 5 moved once)
+   * - SRAM clock pins after the tree, early at FF
+     - 78.7 to 99.9 ps
+     - 119.3 to 136.0 ps
+   * - register clock pins after the tree, SS
+     - 214.0 to 298.2 ps
+     - 212.3 to 296.4 ps
+   * - hold buffers of the tree stage (RSZ-0032)
+     - 5,698 (4,333 endpoints)
+     - 6,137 (4,563 endpoints)
+   * - setup WNS at SS after global-route repair
+     - -1.44 ps (TNS -1.61 ps)
+     - -2.11 ps (TNS -2.11 ps)
+   * - hold WNS after global-route repair
+     - +12.00 ps (178 buffers)
+     - +11.57 ps (125 buffers)
+   * - global-route overflow, cell area
+     - 0, 10,339 um2
+     - 0, 10,368 um2
+
+Adding a bank pin arrival of 229 to 238 ps at SS (the top of 42d2121), the SRAMs would sit at about 450 to 485 ps and the bank's registers at about 441 to 534 ps, against the top's registers at 483 to 524 ps; that estimate is not a measurement, and the bank has not been routed or the top rebuilt on this tree.
