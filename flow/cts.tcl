@@ -95,13 +95,19 @@ if {$level eq "hju_top"} {
             incr changed
           }
         } elseif {$error < -$trim_tolerance} {
-          set centres [lmap iterm $pins {box_centre [[$iterm getInst] getBBox]}]
-          set location [list [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $pins]}] \
-            [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $pins]}]]
-          set loads $pins
-          for {set step 0} {$step < max(1, int(-$error / $delay_step))} {incr step} {
-            set master [expr {$step == 0 && $kind eq "leaf" ? $trunk_buffer : $delay_buffer}]
-            set loads [list [add_delay [[lindex $loads 0] getNet] $loads ${clock}_trim_[incr trim_index] $location $master]]
+          # A leaf's registers can lie far apart once placement has moved them, so the first buffer is split into
+          # one for each group of them no wider than the tree's clusters, and the later ones drive those.
+          set groups [expr {$kind eq "leaf" ? [pin_groups $pins $sink_cluster_diameter] : [list $pins]}]
+          set master [expr {$kind eq "leaf" ? $trunk_buffer : $delay_buffer}]
+          set loads {}
+          foreach group $groups {
+            lappend loads [add_delay [[lindex $group 0] getNet] $group ${clock}_trim_[incr trim_index] \
+              [pins_centre $group] $master]
+          }
+          set location [pins_centre $pins]
+          for {set step 1} {$step < max(1, int(-$error / $delay_step))} {incr step} {
+            set loads [list [add_delay [[lindex $loads 0] getNet] $loads ${clock}_trim_[incr trim_index] $location \
+              $delay_buffer]]
           }
           incr changed
         }

@@ -117,6 +117,43 @@ proc add_trunk {net from to name} {
   return $net
 }
 
+# Mean centre of the instances of some pins in um
+proc pins_centre {pins} {
+  set centres [lmap iterm $pins {box_centre [[$iterm getInst] getBBox]}]
+  return [list [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $pins]}] \
+    [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $pins]}]]
+}
+
+# Split pins into groups whose instance centres span at most the given width and height in um
+# Each pin joins the first group that it keeps within the span, taking the pins from west to east.
+proc pin_groups {pins span} {
+  set placed {}
+  foreach iterm $pins {
+    lappend placed [list $iterm {*}[box_centre [[$iterm getInst] getBBox]]]
+  }
+  set groups {}
+  foreach entry [lsort -real -index 1 $placed] {
+    lassign $entry iterm x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] members x0 x1 y0 y1
+      set nx0 [expr {min($x0, $x)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+        lset groups $index [list [concat $members [list $iterm]] $nx0 $nx1 $ny0 $ny1]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $iterm] $x $x $y $y]
+    }
+  }
+  return [lmap group $groups {lindex $group 0}]
+}
+
 # Put one delay buffer between a net and the given loads, and return the buffer's input
 proc add_delay {net loads name location master} {
   set output [add_clock_buffer $name $master $location $net]
@@ -170,19 +207,33 @@ proc unit_arrivals {clock} {
   return [dict map {unit pair} $sums {list [expr {[lindex $pair 0] / [lindex $pair 1]}] [lindex $pair 1]}]
 }
 
-# Take out the balancing buffer that drives a unit's pins, if there is one, and reconnect its loads above it
-proc remove_trim_buffer {pins} {
-  set net [[lindex $pins 0] getNet]
-  set driver ""
+# Take out a balancing buffer that drives a unit's pins, if there is one, and reconnect its loads above it
+# Where the buffer at the pins is the only load of a balancing buffer above it, the one above goes instead, and
+# where a delay buffer is left driving a leaf's registers, it takes the trunk buffer's size, so that no register is
+# driven by a delay buffer.
+proc net_driver {net} {
   foreach candidate [$net getITerms] {
     if {[$candidate isOutputSignal]} {
-      set driver [$candidate getInst]
+      return [$candidate getInst]
     }
   }
+  return ""
+}
+proc remove_trim_buffer {pins} {
+  global trunk_buffer
+  set net [[lindex $pins 0] getNet]
+  set driver [net_driver $net]
   if {$driver eq "" || ![string match clkbuf_*_trim_* [$driver getName]]} {
     return 0
   }
   set upstream [[$driver findITerm A] getNet]
+  set above [net_driver $upstream]
+  set above_loads [llength [lsearch -all -inline -not [lmap iterm [$upstream getITerms] {$iterm isInputSignal}] 0]]
+  if {$above ne "" && [string match clkbuf_*_trim_* [$above getName]] && $above_loads == 1} {
+    set driver $above
+    set net $upstream
+    set upstream [[$driver findITerm A] getNet]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -193,5 +244,10 @@ proc remove_trim_buffer {pins} {
   [$driver findITerm Y] disconnect
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
+  set left [net_driver [[lindex $pins 0] getNet]]
+  set gate [string match ICG* [[[[lindex $pins 0] getInst] getMaster] getName]]
+  if {!$gate && $left ne "" && [string match clkbuf_*_trim_* [$left getName]] && [[$left getMaster] getName] ne $trunk_buffer} {
+    $left swapMaster [[ord::get_db] findMaster $trunk_buffer]
+  }
   return 1
 }

@@ -129,3 +129,34 @@ run top-grt-1 exactly (setup -41.5 ps, TNS -5,496.5 ps, hold +9.5 ps), so the th
 
 Against run top-grt-1 the setup TNS fell from -5,496.5 ps to -141.5 ps at a similar WNS.
 The run stopped at global route; the routed top of this commit has not been built.
+
+Balancing buffers at the registers (run top-tree-3)
+---------------------------------------------------
+
+Make signoff on commit 42d2121 missed the clock-pin slew at TT on 7 pins (98.6 ps at ``req_valid[3]``), all driven by the balancing buffers ``clkbuf_clk_trim_275`` and ``clkbuf_clk_trim_216``.
+Each such buffer stood at the centre of its leaf's registers, and those registers lay up to 200 um apart once placement had moved them (``req_valid[0]`` to ``req_valid[3]`` from x = 55 um to 253 um).
+A second cause showed on the tree of the new synthesis: where a leaf's arrival overshot, the round took out the buffer at the pins and left the registers on a delay buffer (``BUFx4``) of the chain above.
+
+The tree stage now splits the first balancing buffer of a leaf into one for each group of its registers no wider than the tree's clusters (50 um), and takes out the buffer above instead where the buffer at the pins is its only load; a delay buffer that is still left at a leaf's registers takes the trunk buffer's size.
+Both trees below were built from the placed top of run top-grt-2 (commit 6d730aa) at 3 threads and read with estimated parasitics at the slow corner, bank pins left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree of 6d730aa
+     - New balancing
+   * - register clock pins over 80 ps of slew at SS
+     - 16
+     - 0
+   * - worst register clock-pin slew at SS
+     - 150.8 ps (``u_reset.bank_ring_register[1]``, ring_clk trim buffer 639)
+     - 35.7 ps (``req_data[151]``, a leaf of the tree builder)
+   * - worst on ``clk`` balancing buffers
+     - 108.7 ps (``g_lane[2].u_hash.seed_folded[27]``)
+     - none over 35.7 ps
+   * - balanced units, ``clk`` and ``ring_clk``
+     - 128 from 544.5 to 569.9 ps, 16 from 456.5 to 477.5 ps
+     - 128 from 544.5 to 569.9 ps, 17 from 456.5 to 473.9 ps
+
+The sign-off limit on clock pins is read at TT (60 ps), which these estimates at SS do not give; the tree has not been routed.
