@@ -158,3 +158,27 @@ Both rows below start from the same placed bank (commit 1f9766a's make signoff r
      - 0, 10,368 um2
 
 Adding a bank pin arrival of 229 to 238 ps at SS (the top of 42d2121), the SRAMs would sit at about 450 to 485 ps and the bank's registers at about 441 to 534 ps, against the top's registers at 483 to 524 ps; that estimate is not a measurement, and the bank has not been routed or the top rebuilt on this tree.
+
+The same flow taken on to the routed bank (run bank-route-sram-1, 3 threads from the tree on, same placed bank) and run through ``signoff run signoff/hju_bank.toml -j 4`` with its own output folder:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hju_bank (not signed off): 27 passed; failed: slack
+   fail hold/func/FF: -0.007351 ns (at least 0), g_sram[1].u_sram.write_data[88]$_SDFF_PP0_/QN to g_sram[1].u_sram.u_macro/wd_in[88]; 31 of 12045 endpoints miss, by 0.07158 ns in all
+   setup/func/SS pass 0.002673 ns;  hold/func/SS pass 0.020203 ns;  hold/func/TT pass 0.014903 ns
+   ir drop/VDD pass 0.66929 %;  ir drop/VSS pass 0.68057 %
+
+The bank's final clock report gives the SRAM clock pins at 184.3 to 231.6 ps at SS and 115.3 to 147.8 ps at FF, against 130.5 to 169.2 ps and 78.4 to 109.7 ps on 1f9766a; its registers at 200.9 to 277.5 ps at SS.
+All 31 hold misses are SRAM write pins: their clock now arrives with the registers that drive them, and routing took up to 19 ps of the hold that global route had left (+11.6 ps there).
+
+``checks/clock_insertion.tcl`` read the flat design of this bank and the top of 42d2121 (sign-off's netlists and SPEF of both; the bank's ports are unchanged, so the top links to it):
+
+.. code-block:: text
+
+   clock_insertion: earliest 431.1 ps at u_bank2/g_sram[3].u_sram.u_macro/clk
+   clock_insertion: latest 524.4 ps at g_landing[4].u_landing.g_entry[1].data[23]$_DFF_P_/CLK
+   CLOCK_INSERTION PASS: insertion 524.4 ps, skew 93.3 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 342.3 ps, skew 61.3 ps at FF (flat)
+
+The same check on 42d2121's own bank read 154.3 ps and 102.9 ps.
+The hold repair of the tree and global-route stages now raises the hold uncertainty at the SRAM clock pins to 30 ps (the constraints give 10 ps) for the repair alone, so that the SRAM write pins keep about 20 ps more hold than the other endpoints through routing.
