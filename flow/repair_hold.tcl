@@ -3,10 +3,7 @@
 # Free the hold buffers of the kit for this repair only
 # The platform's fractional-drive rule bars them, and plain buffers would take about twice as many cells.
 set hold_cells [get_lib_cells $hold_buffers]
-unif {[llength $sram_clock_pins] > 0} {
-  unset_clock_uncertainty -hold $sram_clock_pins
-}
-set_dont_use $hold_cells
+unset_dont_use $hold_cells
 
 # Ask the SRAM inputs for more hold than the other endpoints
 # Their clock arrives later once routed than the estimate gives (up to 12 ps at FF in the bank), and their write
