@@ -21,4 +21,5 @@ top-route-1,68779dc,hju_top,detailed route (flow extraction),SS setup / FF hold,
 top-signoff-1,68779dc,hju_top,first full sign-off run (FAIL),SS setup / TT hold,-43.2,-3030,-0.8,0,0,10650,top-signoff.rst
 top-grt-2,6d730aa,hju_top,global route with the kept register copies and the new grid (3 threads),SS setup / FF hold,-44.5,-141.5,10.8,0,,,top-route.rst
 release-1,42d2121,both,make signoff from a clean checkout (bank PASS; top OPEN),SS setup / TT hold,-43.2,-3030,-0.8,0,0,10650,release.rst
-bank-grt-sram-1,81e40f4,hju_bank,global route trial with the SRAM clocks placed at the slow corner (6 threads),SS setup / FF hold,-2.11,-2.11,11.57,0,,10368,bank-route.rst
+bank-grt-sram-1,81e40f4,hju_bank,global route trial with the SRAM clocks placed at the slow corner (6 threads),SS setup / FF hold,-2.11,-2.11,11.57,0,,,bank-route.rst
+bank-route-sram-1,81e40f4,hju_bank,routed bank with the SRAM clocks placed at the slow corner; signoff run (FAIL: hold at FF),SS setup / FF hold,2.7,0,-7.4,0,0,4415,bank-route.rst
