@@ -182,3 +182,19 @@ All 31 hold misses are SRAM write pins: their clock now arrives with the registe
 
 The same check on 42d2121's own bank read 154.3 ps and 102.9 ps.
 The hold repair of the tree and global-route stages now raises the hold uncertainty at the SRAM clock pins to 30 ps (the constraints give 10 ps) for the repair alone, so that the SRAM write pins keep about 20 ps more hold than the other endpoints through routing.
+
+With that hold repair (run bank-route-sram-2, commit 99d0b57, 3 threads from the tree on, same placed bank), the tree stage inserted 6,465 hold buffers and global route left setup at -0.67 ps and hold at +12.0 ps with no overflow.
+``signoff run signoff/hju_bank.toml --only slack,clocks`` on the routed bank, with its own output folder:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.000813 ns (at least 0), decode_bucket[2]$_DFF_P_/QN to u_result_queue.entry[424]$_DFF_P_/D; 1 of 12045 endpoints miss
+   hold/func/FF 0.005073 ns;  hold/func/TT 0.013905 ns;  hold/func/SS 0.018204 ns
+   PASS  clocks       16 of 16 items passed (latency 245.5 ps, skew 46.2 ps)
+
+Every SRAM write pin now meets hold; the one setup miss (-0.8 ps) is on the ECC decode path into the result queue, the bank's critical path in every run (+9.3 ps on 1f9766a, +2.7 ps in run bank-route-sram-1), and is not on an SRAM path.
+The final clock report gives the SRAM clock pins at 174.7 to 218.8 ps at SS and the registers at 198.5 to 278.7 ps.
+The other checks of sign-off were not run on this bank.
+
+``checks/clock_insertion.tcl`` on this bank with the top of release-2 (commit 1f9766a) read 128.0 ps at SS (earliest 424.8 ps at ``u_bank1``'s ``g_sram[3]``, latest 552.9 ps at a top register) and passed at FF with 80.4 ps: the SRAMs now lead less, and the rest of the skew is the top's registers arriving after the banks'.

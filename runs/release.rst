@@ -52,3 +52,62 @@ Project checks, as printed:
 Insertion over both levels: earliest 370.1 ps at SS (239.4 ps at FF) at a bank's match-store SRAM clock, latest
 524.4 ps at SS (342.3 ps at FF) at a top landing register.
 The bank's scan shift passed on its three chains (5,702 flops) in the same target.
+
+release-2: ``make signoff`` on commit 1f9766a
+---------------------------------------------
+
+A fresh clone of commit 1f9766a beside the lock folder, with an empty build folder, run as ``make signoff`` from 14:42 UTC on 2026-12-24.
+It is the first build of the top with the kept register copies and the new power grid.
+Stage times: bank detailed route 2,988 s at 6 threads; top clock tree 1,254 s, global route 4,695 s (7,380 hold buffers in its repair) and detailed route 4,421 s at 12 threads, GDS at 18:49; other runs shared the machine.
+The bank's sign-off ran with the lock compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS hju_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bank's figures equal those of release-1 (setup +9.3 ps at SS, hold +7.3 ps at FF, latency 250 ps, skew 48 ps, IR 0.68%).
+
+The project checks were also run on this run's outputs while the top's sign-off ran, since the make target runs them only after it: ``xcheck``, ``vt-share``, ``outline`` and ``scan-shift`` by ``make -f checks/checks.mk`` in the clone, and the flat checks from commit 2435c74 on with ``TOP_OUT`` and ``BANK_OUT`` set to the run's sign-off folders (the clone's own flat timing script still fails the shift mode as in release-1):
+
+.. code-block:: text
+
+   XCHECK PASS
+   VT_SHARE PASS: SLVT on 0.9% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 1.8% of the logic cells of hju_top, limit 25%
+   OUTLINE PASS
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   CLOCK_INSERTION FAIL: skew 178.4 ps over 100 ps at SS (flat)
+   CLOCK_INSERTION FAIL: skew 113.5 ps over 100 ps at FF (flat)
+   FLAT_TIMING PASS: worst setup 218.8 ps, worst hold 18.6 ps at SS, mode func (flat)
+   FLAT_TIMING PASS: worst setup 464.4 ps, worst hold 3.5 ps at FF, mode func (flat)
+   FLAT_TIMING PASS: worst setup 8846.1 ps, worst hold 18.6 ps at SS, mode shift (flat)
+   FLAT_TIMING PASS: worst setup 9197.2 ps, worst hold 3.5 ps at FF, mode shift (flat)
+
+In the shift mode each bank's ``res`` group has no timed path, and with ``scan_en`` freed all 161 of its ends are scan flop D inputs, in both corners.
+The worst flat hold is ``req_credit`` of ``u_bank0`` at FF (+3.5 ps), the worst flat setup ``req`` of ``u_bank3`` at SS (+218.8 ps).
+
+Insertion over both levels: earliest 374.5 ps at SS (241.9 ps at FF) at ``u_bank1``'s match-store SRAM clock, latest 552.9 ps at SS (355.4 ps at FF) at top registers.
+The top's registers came out later than in release-1: 497.5 to 552.9 ps at SS (mean 527.1 ps) against bank pins at 233.5 to 241.5 ps and bank registers at about 502.5 to 510.5 ps by the 269 ps setting, so the tree stage's balance, which read a gap of -9.0 ps on placement estimates, left the top's registers about 20 ps behind the banks' once routed.
+With the bank of run bank-route-sram-1 in place of this run's bank (same ports), the same check read 117.4 ps at SS (earliest 435.5 ps at an SRAM, latest 552.9 ps) and passed at FF with 71.9 ps; the SRAM change alone does not close skew against this top.
+
+The top's sign-off, as printed (GDS at 18:49, verdict at 20:13):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hju_top (not signed off): 23 passed; failed: rtl, ir; open: equiv, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   fail pending/registers: nothing fails under the pending row hju_top:rtl:registers: remove the row
+   fail pending/*: nothing fails under the pending row hju_top:ir:*: remove the row
+   drop/VSS pass 1.5567 % (at most 2), 10.9 mV at u_bank6 (327.048, 80.217)
+   drop/VDD pass 1.6394 % (at most 2), 11.5 mV at u_bank3 (457.848, 297.087)
+   fail setup/func/SS: -0.045927 ns (at least 0), g_lane[2].u_window.g_slot[0].bank[2]$_DFF_P_/QN to req_data[1046]$_DFF_P_/D; 117 of 27483 endpoints miss, by 1.293 ns in all
+   fail output_setup/func/SS: -0.025923 ns (at least 0), u_bank7/scan_out[0] to scan_out[14]; 1 of 673 endpoints miss, by 0.02592 ns in all
+   fail hold/func/TT: -0.00345 ns (at least 0), u_ring.u_frame.node[0]$_DFFE_PP_/QN to u_ring.u_frame.position[1]$_SDFF_PP0_/SI; 2 of 27483 endpoints miss
+   fail hold/func/FF: -0.008762 ns (at least 0), u_ring.address[1]$_DFFE_PP_/QN to u_ring.u_frame.selected$_DFFE_PP_/SI; 3 of 27483 endpoints miss
+   fail slew/func/TT (clocks): 115.11 ps (at most 60), u_reset.bank_ring_register[1]$_DFF_P_/CLK; 30 of 13073 pins over
+   fail slew/func/SS (electrical): 114 pins over; worst _55120_/Y 0.437 ns (at most 0.32)
+   fail macros (equiv, rtl): 17 of 1336 macro inputs differ: u_bank7/scan_in[0], u_bank7/scan_in[1], ...
+
+The rtl and ir checks failed only on rows that no longer had a miss: every register of the top now matches the RTL (the 15 bank reset pins too), and the new grid holds the drop to 1.64% and 1.56%. Both rows are removed from ``signoff/pending``, and the other rows carry this run's figures.
+Other figures: setup +55.8 ps at TT and +105.1 ps at FF, shift setup +847.7 ps at SS, hold +2.5 ps at SS, sign-off latency 492.6 ps and skew 50.1 ps, power 322.7 mW, DRC 0 (243,029 markers in 17 rules that stock blocks break too), LVS pass, router violations 0, 49,662 synthesized cells, cell area 10,981.7 um2; the clock tree inserted 13,199 hold buffers and global route 7,380 more.
+``runs/signoff.csv`` holds this run's record of both levels.
+The make target's own project checks started after this verdict and had not ended when this record was written.

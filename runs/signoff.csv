@@ -18,16 +18,16 @@ hju_bank,wire_length_um,192634
 hju_top,bench_cycles,6249
 hju_top,bench_latency_cycles,11
 hju_top,bench_probe_rows_per_kcycle,3911
-hju_top,cell_area_um2,10649.8
+hju_top,cell_area_um2,10981.7
 hju_top,core_area_um2,196674
 hju_top,die_area_um2,198619
 hju_top,excepted_endpoints,380
 hju_top,exceptions,12
-hju_top,hold_slack_ns,-0.000806
+hju_top,hold_slack_ns,-0.008762
 hju_top,max_delays_ns,1
 hju_top,period_ns,1
-hju_top,power_mw,321.436
-hju_top,setup_slack_ns,-0.043249
-hju_top,synth_cells,49117
-hju_top,timed_endpoints,55802
-hju_top,wire_length_um,937935
+hju_top,power_mw,322.682
+hju_top,setup_slack_ns,-0.045927
+hju_top,synth_cells,49662
+hju_top,timed_endpoints,56312
+hju_top,wire_length_um,933066
