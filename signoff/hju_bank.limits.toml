@@ -31,3 +31,8 @@ name = ["ring_clk"]
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17642

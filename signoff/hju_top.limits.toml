@@ -80,3 +80,8 @@ min = 3500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# outline at RTL freeze: two rows of four banks, 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 198620
