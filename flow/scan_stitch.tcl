@@ -85,6 +85,38 @@ proc chain_order {flops outward} {
   return [concat [serpentine $north $outward] [serpentine $south $back]]
 }
 
+# Keep the flops of one clock gate together, in the order of their mean place along the walk
+# A scan link between flops of two gates runs between branches that part near the root of the tree, and its hold
+# check then carries the on-chip variation of both branches. Links inside one gate share its branch. The walk's
+# first and last flops keep their places, so that the chain still starts and ends near its pins.
+proc gate_order {flops} {
+  if {[llength $flops] < 3} {
+    return $flops
+  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set ranks {}
+  set members {}
+  set index 0
+  foreach inst [lrange $flops 1 end-1] {
+    set net [[$inst findITerm CLK] getNet]
+    set key [$net getName]
+    dict lappend members $key $inst
+    dict lappend ranks $key $index
+    incr index
+  }
+  set keys [lsort -real -index 1 [lmap key [dict keys $members] {
+    set positions [dict get $ranks $key]
+    list $key [expr {double([tcl::mathop::+ {*}$positions]) / [llength $positions]}]
+  }]]
+  set ordered [list $first]
+  foreach entry $keys {
+    lappend ordered {*}[dict get $members [lindex $entry 0]]
+  }
+  lappend ordered $last
+  return $ordered
+}
+
 # End no chain on a synchronizer's first stage
 proc safe_tail {chain} {
   set last [expr {[llength $chain] - 1}]
@@ -127,7 +159,7 @@ foreach root [dict keys $flops_of] {
     set center [lindex [lindex $by_x [expr {(2 * $index + 1) * $total / (2 * $count)}]] 0]
     set outward [expr {$center < $middle ? "west" : "east"}]
     lassign [lindex $members $index 1] name clock source sink
-    lappend chains [list $name $source $sink [safe_tail [chain_order $slice $outward]]]
+    lappend chains [list $name $source $sink [safe_tail [gate_order [chain_order $slice $outward]]]]
   }
 }
 
