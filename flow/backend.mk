@@ -8,7 +8,7 @@ top_openroad := openroad -exit -no_init -threads $(top_threads)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run
 SIGNOFF_FLAGS ?=
 backend_stage := flow/stage.sh
-backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl flow/repair_hold.tcl
+backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/repair_hold.tcl
 
 .PHONY: bank-cts bank-grt bank-route bank-eco bank-final bank-gds bank-routed-views bank-signoff \
   top-cts top-grt top-route top-eco top-final top-gds top-signoff
@@ -75,7 +75,7 @@ bank-signoff: bank-gds bank-routed-views
 
 # hju_top clock tree with the bank pins on trunks of their own, setup and hold repair
 # The bank's abstract and timing views are inputs by content, so the routed views start the top again here.
-top_bank_views := build/hju_bank/views/hju_bank.lef \
+top_bank_views := build/hju_bank/views/hju_bank.lef build/hju_bank/reports/final.clock.txt \
   $(foreach corner,slow typical fast,build/hju_bank/views/hju_bank_$(corner).lib)
 top_backend_inputs := $(backend_inputs) flow/hju_top.clocks.tcl
 

@@ -65,4 +65,21 @@ foreach {label pins} [list registers $register_pins "SRAM clock pins" $macro_pin
     puts $file $line
   }
 }
+
+# Report the registers' mean late arrival at each corner, which the top balances its own registers against
+set sums {}
+set counts {}
+foreach pin $register_pins {
+  dict for {key time} [corner_arrivals $pin] {
+    lassign $key corner side
+    if {$side ne "max"} continue
+    dict incr counts $corner
+    dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
+  }
+}
+dict for {corner sum} $sums {
+  set line [format "clock: registers mean late arrival at %s %.1f ps" $corner [expr {$sum / [dict get $counts $corner]}]]
+  puts $line
+  puts $file $line
+}
 close $file

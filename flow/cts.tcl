@@ -28,6 +28,7 @@ puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 
 # Take the bank clock pins off the core and ring clock nets
 # Each bank pin leads a tree of its own, so the banks get trunks of their own once the register trees are built.
+source flow/clock_balance.tcl
 if {$level eq "hju_top"} {
   source flow/hju_top.clocks.tcl
   set bank_pins {}
@@ -53,75 +54,73 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   -balance_levels -repair_clock_nets {*}$tree_options
 
-# Balance the top's clock gates and the leaf nets of its ungated registers
+# Balance the clock gates and the leaf nets of the ungated registers
 # The builder balances gated branches only coarsely. Each unit, a clock gate or the ungated registers of one leaf
 # net, gets delay buffers ahead of it until its registers' mean arrival lies within the tolerance of a target
 # near the latest units, and a unit that overshoots loses one of them again.
-if {$level eq "hju_top"} {
-  estimate_parasitics -placement
-  set trim_index 0
-  foreach clock {clk ring_clk} {
-    set units [unit_arrivals $clock]
-    set total 0
+estimate_parasitics -placement
+set trim_index 0
+foreach clock {clk ring_clk} {
+  set units [unit_arrivals $clock]
+  set total 0
+  dict for {unit pair} $units {
+    incr total [lindex $pair 1]
+  }
+  set covered 0
+  foreach pair [lsort -real -index 0 [dict values $units]] {
+    set target [lindex $pair 0]
+    incr covered [lindex $pair 1]
+    if {$covered >= $trim_percentile * $total} break
+  }
+  for {set round 1} {$round <= $trim_rounds} {incr round} {
+    set arrivals [lmap pair [dict values $units] {lindex $pair 0}]
+    set changed 0
     dict for {unit pair} $units {
-      incr total [lindex $pair 1]
-    }
-    set covered 0
-    foreach pair [lsort -real -index 0 [dict values $units]] {
-      set target [lindex $pair 0]
-      incr covered [lindex $pair 1]
-      if {$covered >= $trim_percentile * $total} break
-    }
-    for {set round 1} {$round <= $trim_rounds} {incr round} {
-      set arrivals [lmap pair [dict values $units] {lindex $pair 0}]
-      set changed 0
-      dict for {unit pair} $units {
-        lassign $unit kind object
-        if {$kind eq "gate"} {
-          set pins [list $object]
-        } else {
-          set pins {}
-          foreach iterm [$object getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-              lappend pins $iterm
-            }
+      lassign $unit kind object
+      if {$kind eq "gate"} {
+        set pins [list $object]
+      } else {
+        set pins {}
+        foreach iterm [$object getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend pins $iterm
           }
-        }
-        set error [expr {[lindex $pair 0] - $target}]
-        if {$error > $trim_tolerance} {
-          for {set step 0} {$step < max(1, int($error / $delay_step))} {incr step} {
-            if {![remove_trim_buffer $pins]} break
-            incr changed
-          }
-        } elseif {$error < -$trim_tolerance} {
-          # A leaf's registers can lie far apart once placement has moved them, so the first buffer is split into
-          # one for each group of them no wider than the tree's clusters, and the later ones drive those.
-          set groups [expr {$kind eq "leaf" ? [pin_groups $pins $sink_cluster_diameter] : [list $pins]}]
-          set master [expr {$kind eq "leaf" ? $trunk_buffer : $delay_buffer}]
-          set loads {}
-          foreach group $groups {
-            lappend loads [add_delay [[lindex $group 0] getNet] $group ${clock}_trim_[incr trim_index] \
-              [pins_centre $group] $master]
-          }
-          set location [pins_centre $pins]
-          for {set step 1} {$step < max(1, int(-$error / $delay_step))} {incr step} {
-            set loads [list [add_delay [[lindex $loads 0] getNet] $loads ${clock}_trim_[incr trim_index] $location \
-              $delay_buffer]]
-          }
-          incr changed
         }
       }
-      puts [format "clock: %s round %d, target %.1f ps, %d units from %.1f to %.1f ps, %d changed" $clock $round \
-        $target [dict size $units] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $changed]
-      if {$changed == 0} break
-      estimate_parasitics -placement
-      set units [unit_arrivals $clock]
+      set error [expr {[lindex $pair 0] - $target - [unit_offset $unit]}]
+      if {$error > $trim_tolerance} {
+        for {set step 0} {$step < max(1, int($error / $delay_step))} {incr step} {
+          if {![remove_trim_buffer $pins]} break
+          incr changed
+        }
+      } elseif {$error < -$trim_tolerance} {
+        # A leaf's registers can lie far apart once placement has moved them, so the first buffer is split into
+        # one for each group of them no wider than the tree's clusters, and the later ones drive those.
+        set groups [expr {$kind eq "leaf" ? [pin_groups $pins $sink_cluster_diameter] : [list $pins]}]
+        set master [expr {$kind eq "leaf" ? $trunk_buffer : $delay_buffer}]
+        set loads {}
+        foreach group $groups {
+          lappend loads [add_delay [[lindex $group 0] getNet] $group ${clock}_trim_[incr trim_index] \
+            [pins_centre $group] $master]
+        }
+        set location [pins_centre $pins]
+        for {set step 1} {$step < max(1, int(-$error / $delay_step))} {incr step} {
+          set loads [list [add_delay [[lindex $loads 0] getNet] $loads ${clock}_trim_[incr trim_index] $location \
+            $delay_buffer]]
+        }
+        incr changed
+      }
     }
-    set arrivals [lmap pair [dict values $units] {lindex $pair 0}]
-    puts [format "clock: %s balanced, %d units from %.1f to %.1f ps" $clock [dict size $units] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    puts [format "clock: %s round %d, target %.1f ps, %d units from %.1f to %.1f ps, %d changed" $clock $round \
+      $target [dict size $units] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $changed]
+    if {$changed == 0} break
+    estimate_parasitics -placement
+    set units [unit_arrivals $clock]
   }
+  set arrivals [lmap pair [dict values $units] {lindex $pair 0}]
+  puts [format "clock: %s balanced, %d units from %.1f to %.1f ps" $clock [dict size $units] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # Drive the bank clock pins from trunks of their own, up the middle channel and along the spine
@@ -183,7 +182,7 @@ if {$level eq "hju_top"} {
     }
     set bank_mean [lindex [arrival_summary [bank_clock_pins $clock] $clock slow] 1]
     set register_mean [lindex [arrival_summary [register_clock_pins $clock] $clock slow] 1]
-    set gap [expr {$bank_mean + [dict get $bank_clock_latency $clock] - $register_mean}]
+    set gap [expr {$bank_mean + [bank_latency $clock] - $register_mean}]
     puts [format "clock: %s bank pins at %.1f ps, top registers at %.1f ps, gap to the bank registers %.1f ps" \
       $clock $bank_mean $register_mean $gap]
     if {$gap >= 0} {

@@ -25,6 +25,7 @@ foreach corner $corners {
 set stage_name final
 source flow/clock_report.tcl
 if {$level eq "hju_top"} {
+  source flow/clock_balance.tcl
   source flow/hju_top.clocks.tcl
   report_bank_clocks $report.banks.txt
 }

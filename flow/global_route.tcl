@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 set stage_name grt
 source flow/clock_report.tcl
 if {$level eq "hju_top"} {
+  source flow/clock_balance.tcl
   source flow/hju_top.clocks.tcl
   report_bank_clocks $report.banks.txt
 }

@@ -9,7 +9,7 @@ set sink_cluster_size 20
 set sink_cluster_diameter 50
 # SRAM clock pins: their lead on the mean register arrival, the estimated delay from a tap of the register tree
 # to the pins, and the miss that moves an SRAM to another tap, all late arrivals at the slow corner
-set sram_clock_lead 50
+set sram_clock_lead 25
 set sram_path_delay 110
 set sram_clock_tolerance 10
 # Hold uncertainty at the SRAM clock pins during hold repair: the constraints' 10 ps and 20 ps more
@@ -18,6 +18,14 @@ set hold_margin 12
 set setup_margin 0
 set hold_buffer_percent 40
 set hold_buffers {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+# Balancing of clock gates and leaf nets, as at the top
+set trunk_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 28.0
+set trim_rounds 4
+set trim_percentile 0.95
+set trim_tolerance 15.0
+set clock_unit_offsets {}
 
 # Routing
 set global_route_adjustment 0.15

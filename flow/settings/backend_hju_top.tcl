@@ -26,8 +26,14 @@ set delay_step 28.0
 set trim_rounds 4
 set trim_percentile 0.95
 set trim_tolerance 15.0
-# Bank clock latency at SS from the clock pin to the mean register, routed bank at queue depth 12
-set bank_clock_latency {clk 269.0 ring_clk 178.0}
+# Clock the request registers one delay step after the balancing target
+# The request crossbar's arbitration and select fan-out fill the cycle from the lane windows, while the path from
+# these registers to the bank pins keeps about 200 ps of its budget (flat timing at SS).
+set clock_unit_offsets {u_request.g_bank* 30.0}
+# Bank clock latency at SS from the clock pin to the mean register: the core clock's is read from the routed
+# bank's clock report, and the ring clock's is that of a routed bank at queue depth 12
+set bank_clock_report build/hju_bank/reports/final.clock.txt
+set bank_clock_latency {ring_clk 178.0}
 
 # Routing
 set hold_mend_cell HB4xp67_ASAP7_75t_L
