@@ -11,7 +11,7 @@ backend_stage := flow/stage.sh
 backend_inputs := flow/platform.tcl flow/read_corners.tcl flow/clock_report.tcl flow/repair_hold.tcl
 
 .PHONY: bank-cts bank-grt bank-route bank-eco bank-final bank-gds bank-routed-views bank-signoff \
-  top-cts top-grt top-route top-eco top-final top-gds top-signoff
+  top-cts top-grt top-route top-eco top-final top-gds top-routed-views top-signoff
 
 # hju_bank clock tree, setup and hold repair
 bank-cts: bank-place
@@ -117,6 +117,22 @@ top-gds: top-final
 	  $(PYTHON_EXE) flow/stream_gds.py --def build/hju_top/final.def --top hju_top \
 	  --technology $(backend_platform)/KLayout/asap7.lyt --lef $(backend_lefs) $(abspath build/hju_bank/views/hju_bank.lef) \
 	  --gds $(backend_gds) --block-gds build/hju_bank/final.gds --allow-empty 'fake.*' --out build/hju_top/final.gds
+
+# hju_top routed abstract and timing views, one corner a session
+# Each view is mostly one thread's work, so the stage runs at a small count of its own.
+views_threads := 2
+views_openroad := openroad -exit -no_init -threads $(views_threads)
+
+top-routed-views: top-final
+	$(backend_stage) hju_top 6_views_slow build/hju_top/views/hju_top_slow.lib build/hju_top/6_final.key \
+	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl -- \
+	  env LEVEL=hju_top VIEW_CORNER=slow THREADS=$(views_threads) $(views_openroad) flow/hju_top.views.tcl
+	$(backend_stage) hju_top 6_views_typical build/hju_top/views/hju_top_typical.lib build/hju_top/6_final.key \
+	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl -- \
+	  env LEVEL=hju_top VIEW_CORNER=typical THREADS=$(views_threads) $(views_openroad) flow/hju_top.views.tcl
+	$(backend_stage) hju_top 6_views_fast build/hju_top/views/hju_top_fast.lib build/hju_top/6_final.key \
+	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl -- \
+	  env LEVEL=hju_top VIEW_CORNER=fast THREADS=$(views_threads) $(views_openroad) flow/hju_top.views.tcl
 
 # hju_top sign-off on the routed top
 top-signoff: top-gds

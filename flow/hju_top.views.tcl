@@ -1,0 +1,25 @@
+# hju_top views, one corner a session
+
+set start_db 6_final.odb
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+set corner $::env(VIEW_CORNER)
+file mkdir $build/views
+
+# Write the abstract with the slow view
+# The top's netlist and parasitics are those of the final stage, so they are not written again here.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  puts "views: wrote $build/views/$level.lef"
+}
+
+# Time the routed top on extracted parasitics, the banks by their views of this corner
+read_spef $build/final.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Write the timing view without the port drivers
+# The timing model would otherwise count the driving cell of the clock port into every arc.
+set_drive 0 [all_inputs]
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+puts "views: wrote $build/views/${level}_$corner.lib"
