@@ -144,3 +144,9 @@ signoff:
 	for check in $(signoff_checks); do $(MAKE) $$check || echo "$$check: exit $$?" >> build/signoff.status; done
 	cat build/signoff.status
 	! grep -qv ': PASS$$' build/signoff.status
+
+.PHONY: pin-orders
+
+# Pin orders of the top's edges, read from the routed top into doc/pins/
+pin-orders:
+	openroad -exit -no_init -threads 1 scripts/pin_order.tcl
