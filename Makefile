@@ -145,7 +145,11 @@ signoff:
 	cat build/signoff.status
 	! grep -qv ': PASS$$' build/signoff.status
 
-.PHONY: pin-orders
+.PHONY: handoff pin-orders
+
+# Views for chip integration, both levels in build/handoff/ with a manifest
+handoff: bank-gds bank-routed-views top-gds top-routed-views
+	scripts/handoff.sh
 
 # Pin orders of the top's edges, read from the routed top into doc/pins/
 pin-orders:
