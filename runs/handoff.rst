@@ -1,0 +1,191 @@
+Hand-off views
+==============
+
+handoff-1: ``make handoff`` on the routed outputs of release-2
+---------------------------------------------------------------
+
+The build folder held copies of both levels' routed outputs of run release-2 (a clean checkout of commit 1f9766a): final databases, DEF, GDS, netlists, SPEF, the bank's views and every stage key.
+The flow's inputs changed after 1f9766a, so a plain ``make handoff`` would have rebuilt both levels from the clock tree on.
+The target was therefore run on commit 2a0cfbd, tree clean, with the routed stages taken as they stood:
+
+.. code-block:: text
+
+   make -o bank-gds -o bank-routed-views -o top-gds -o top-final handoff
+
+This ran only the new stage ``top-routed-views`` (``flow/hju_top.views.tcl``), one corner a session at 2 threads: 93 s at SS, 79 s at TT and 77 s at FF, 4 min 9 s in all with a peak of 2.5 GB.
+Each session reads the top's final database, the kit and the bank's view of its own corner, and the top's SPEF.
+The bank's GDS, LEF, Liberty, netlist and SPEF, and the top's GDS, netlist and SPEF, are release-2's own files.
+The manifest therefore names commit 2a0cfbd, while its stage keys are those of release-2, so the files are release-2's and not a build of that commit.
+
+The slacks that each session printed before it wrote its timing view agree with the top's sign-off in release-2, so each view was written with its own corner's delays and the fast view keeps the hold miss at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, views session
+     - Setup, sign-off
+     - Hold, views session
+     - Hold, sign-off
+   * - SS
+     - -45.9 ps
+     - -45.9 ps
+     - +2.5 ps
+     - +2.5 ps
+   * - TT
+     - +55.9 ps
+     - +55.8 ps
+     - -3.4 ps
+     - -3.5 ps
+   * - FF
+     - +105.9 ps
+     - +105.1 ps
+     - -8.8 ps
+     - -8.8 ps
+
+The sessions time on the final stage's SPEF and sign-off on its own extraction for each corner, which is the likely cause of the differences of up to 0.8 ps, though it was not traced.
+
+``build/handoff/`` then held 21 files (581 MB) and ``manifest.csv``, which begins:
+
+.. code-block:: text
+
+   # Ballito-HJU hand-off, written by make handoff at commit 2a0cfbdf9f44ce1e6e087822490c12e55d2c5a1d, tree clean
+   # Each SDC sources /opt/signoff/sdc.tcl, which sets the port delays against the mean clock arrival of the netlist that it is read with; set ::clock_tree_built 1 before read_sdc on the routed netlist and its SPEF
+   file,level,view,corner,mode,bytes,sha256,source
+   hju_bank.gds,hju_bank,GDS,all,all,53944976,1ac3ecbc...,"build/hju_bank/final.gds of stage 6_gds, key f5872a7da3927fb1, in /var/cache/hju/h-handoff/hju_bank"
+
+For each level these are the GDS, the LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of the ``func`` and ``shift`` modes, and for the top also the three pin order files.
+The SDC files are the repository's ``constraints/LEVEL.MODE.sdc``, the files that the flow and sign-off read.
+Sign-off's effective SDC was not taken, because it is written once for each corner and names a register clock pin of that corner as the reference of every port delay (3,801 lines for the top's ``func`` mode at SS).
+The repository's files source ``/opt/signoff/sdc.tcl``, which sets the port delays against the mean clock arrival of the netlist that they are read with, and the manifest says so.
+
+Read-back
+---------
+
+Each view was read back once by short scripts outside the repository, from ``build/handoff/`` of an earlier run of the target at commit d1068a7, whose 21 files have the same checksums as those of this run.
+The LEF and Liberty files were read into OpenROAD (2 threads) after the kit's technology LEF:
+
+.. code-block:: text
+
+   readback: hju_bank.lef: MACRO hju_bank, class BLOCK, size 118.800 x 148.500 um, 340 pins, pin shapes by layer {M5 338 M6 55}, obstructions by layer {... M1 1 M2 1 M3 1 M4 1 M5 1 M6 1}
+   readback: hju_bank_slow.lib: cell hju_bank, 340 pin bits, 0 LEF pins not in it {}, 0 not in the LEF {}
+   readback: hju_bank_typical.lib: cell hju_bank, 340 pin bits, 0 LEF pins not in it {}, 0 not in the LEF {}
+   readback: hju_bank_fast.lib: cell hju_bank, 340 pin bits, 0 LEF pins not in it {}, 0 not in the LEF {}
+   readback: hju_top.lef: MACRO hju_top, class BLOCK, size 523.206 x 379.620 um, 1258 pins, pin shapes by layer {M5 56 M6 600 M4 600 M9 21}, obstructions by layer {... M1 1 M2 1 M3 1 M4 1 M5 1 M6 1 M7 1 M8 1 M9 1}
+   readback: hju_top_slow.lib: cell hju_top, 1258 pin bits, 0 LEF pins not in it {}, 0 not in the LEF {}
+   readback: hju_top_typical.lib: cell hju_top, 1258 pin bits, 0 LEF pins not in it {}, 0 not in the LEF {}
+   readback: hju_top_fast.lib: cell hju_top, 1258 pin bits, 0 LEF pins not in it {}, 0 not in the LEF {}
+   readback: hju_top.lef against doc/pins/west.csv: 552 pins, 0 with another centre or layer
+   readback: hju_top.lef against doc/pins/east.csv: 648 pins, 0 with another centre or layer
+   readback: hju_top.lef against doc/pins/south.csv: 56 pins, 0 with another centre or layer
+
+The arcs of one input and one output of each view, read from the Liberty text, scale with the corner:
+
+.. code-block:: text
+
+   readback: hju_bank_slow.lib at 0.63 V, 100.0 C: req_valid setup -41.3 ps, hold 109.0 ps; res_valid clock to output 369.6 ps at the smallest load
+   readback: hju_bank_typical.lib at 0.70 V, 25.0 C: req_valid setup -40.2 ps, hold 93.1 ps; res_valid clock to output 271.4 ps at the smallest load
+   readback: hju_bank_fast.lib at 0.77 V, 0.0 C: req_valid setup -34.6 ps, hold 84.2 ps; res_valid clock to output 215.0 ps at the smallest load
+   readback: hju_top_slow.lib at 0.63 V, 100.0 C: in0_valid setup -112.8 ps, hold 353.3 ps; out0_valid clock to output 815.2 ps at the smallest load
+   readback: hju_top_typical.lib at 0.70 V, 25.0 C: in0_valid setup -109.8 ps, hold 283.9 ps; out0_valid clock to output 592.3 ps at the smallest load
+   readback: hju_top_fast.lib at 0.77 V, 0.0 C: in0_valid setup -92.6 ps, hold 243.2 ps; out0_valid clock to output 465.9 ps at the smallest load
+
+The arcs are referred to the ``clk`` pin and include the unit's clock insertion, which is why the top's input hold and clock-to-output are large.
+The GDS files were read into KLayout with ``$PYTHON_EXE`` (15 s):
+
+.. code-block:: text
+
+   readback: hju_bank.gds: top cells ['hju_bank'], 130 cells, bbox 0.000 0.000 118.800 148.500 um, 34 layer/datatype pairs, 340 text labels in the top cell, empty cells ['fakeram_256x128', 'fakeregfile_64x64']
+   readback: hju_top.gds: top cells ['hju_top'], 184 cells, bbox 0.000 0.000 523.206 379.620 um, 44 layer/datatype pairs, 1258 text labels in the top cell, empty cells ['fakeram_256x128', 'fakeregfile_64x64']
+   readback: hju_top.gds: 8 hju_bank instances, bank bbox 118.800 x 148.500 um, bank cell drawn, 129 child cells
+
+Each GDS has one top cell of the LEF's size and one text label for each LEF pin.
+The netlist, SPEF and both SDC files of each level were read into OpenSTA at FF, with ``::clock_tree_built`` set as the manifest says:
+
+.. code-block:: text
+
+   readback: hju_bank.v with hju_bank.spef and hju_bank.func.sdc at FF: 246140 cells, 338 ports
+   worst slack max 139.1
+   worst slack min 7.3
+   readback: hju_bank.v with hju_bank.spef and hju_bank.shift.sdc at FF: 246140 cells, 338 ports
+   worst slack max 926.3
+   worst slack min 10.0
+   readback: hju_top.v with hju_top.spef and hju_top.func.sdc at FF: 1463528 cells, 1256 ports
+   worst slack max 104.9
+   worst slack min -8.8
+   readback: hju_top.v with hju_top.spef and hju_top.shift.sdc at FF: 1463528 cells, 1256 ports
+   worst slack max 920.4
+   worst slack min -8.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode at FF
+     - Setup, read-back
+     - Setup, sign-off
+     - Hold, read-back
+     - Hold, sign-off
+   * - bank, ``func``
+     - +139.1 ps
+     - +139.0 ps
+     - +7.3 ps
+     - +7.3 ps
+   * - bank, ``shift``
+     - +926.3 ps
+     - +926.3 ps
+     - +10.0 ps
+     - +7.3 ps
+   * - top, ``func``
+     - +104.9 ps
+     - +105.1 ps
+     - -8.8 ps
+     - -8.8 ps
+   * - top, ``shift``
+     - +920.4 ps
+     - +920.4 ps
+     - -8.8 ps
+     - -8.8 ps
+
+Apart from 0.2 ps of the top's setup, the one difference is the bank's hold in the ``shift`` mode.
+Sign-off's worst hold path there runs from ``data_key[19]`` to the scan input of ``read_key[22]`` (+7.3 ps, the same path as in ``func``).
+The netlist read times that path in ``func`` (+7.3 ps) but finds no path to that pin in ``shift``, and its worst is +10.0 ps at ``u_match_store.write_decoded[16]``.
+The cause was not found.
+
+Pin orders
+----------
+
+``make pin-orders`` (1 thread, 5 s) read the routed top of release-2 and wrote the three pin order files:
+
+.. code-block:: text
+
+   pins: read 1256 signal pins of hju_top from build/hju_top/final.odb
+   pins: west edge, 552 pins (M4 276, M6 276), wrote doc/pins/west.csv
+   pins: east edge, 648 pins (M4 324, M6 324), wrote doc/pins/east.csv
+   pins: south edge, 56 pins (M5 56), wrote doc/pins/south.csv
+   pins: 1256 pins written
+
+The same generator on the top's floorplan database of release-2 wrote files equal to these below their first line, so no pin moved after floorplan.
+On a copy of the east pin file with ``out1_valid`` moved behind ``out1_data`` it failed as it must:
+
+.. code-block:: text
+
+   Error: pin_order.tcl, 97 pins: the east edge holds out1_valid where /var/cache/hju/h-handoff/pinfault/hju_top.east.pins places out1_data[0]
+
+Findings
+--------
+
+The read-back showed these points, none of which the hand-off changes:
+
+- Both GDS files hold the SRAM cells ``fakeram_256x128`` and ``fakeregfile_64x64`` as empty cells, because the kit has no layout for them, so the chip's GDS needs the memories' layout from elsewhere.
+- The final netlists contain the fill and tap instances, which have no Liberty, so a timing tool makes black boxes of them (1,463,528 cells in the top).
+- In the bank's views ``test_mode`` and ``req_data[133]`` to ``req_data[135]`` have no arc and no load, since nothing connects to them in the bank's final netlist.
+- The top is not signed off, and its views carry its misses: setup -45.9 ps at SS and hold -8.8 ps at FF.
+
+Not checked
+-----------
+
+- ``make handoff`` was not run on a build of its own commit. That run would rebuild both levels from the clock tree and take hours.
+- The SDC files were read back at FF only, and at SS and TT only in the views sessions (``func``) and in release-2's sign-off.
+- The bank's ``shift`` hold at FF differs between the read-back (+10.0 ps) and sign-off (+7.3 ps), for a cause that was not found.
+- The LEF views were read as libraries, and no chip-level floorplan placed them. The GDS was compared with the LEF only by its outline and label count, and no DRC or LVS was run on the hand-off copies beyond release-2's sign-off.
+- The pin orders of the filter engine and the aggregation engine were not available, so no comparison with either neighbor was made.
