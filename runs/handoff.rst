@@ -6,7 +6,7 @@ handoff-1: ``make handoff`` on the routed outputs of release-2
 
 The build folder held copies of both levels' routed outputs of run release-2 (a clean checkout of commit 1f9766a): final databases, DEF, GDS, netlists, SPEF, the bank's views and every stage key.
 The flow's inputs changed after 1f9766a, so a plain ``make handoff`` would have rebuilt both levels from the clock tree on.
-The target was therefore run on commit 2a0cfbd, tree clean, with the routed stages taken as they stood:
+The target was therefore run on commit 73abd92, tree clean, with the routed stages taken as they stood:
 
 .. code-block:: text
 
@@ -15,7 +15,7 @@ The target was therefore run on commit 2a0cfbd, tree clean, with the routed stag
 This ran only the new stage ``top-routed-views`` (``flow/hju_top.views.tcl``), one corner a session at 2 threads: 93 s at SS, 79 s at TT and 77 s at FF, 4 min 9 s in all with a peak of 2.5 GB.
 Each session reads the top's final database, the kit and the bank's view of its own corner, and the top's SPEF.
 The bank's GDS, LEF, Liberty, netlist and SPEF, and the top's GDS, netlist and SPEF, are release-2's own files.
-The manifest therefore names commit 2a0cfbd, while its stage keys are those of release-2, so the files are release-2's and not a build of that commit.
+The manifest therefore names commit 73abd92, while its stage keys are those of release-2, so the files are release-2's and not a build of that commit.
 
 The slacks that each session printed before it wrote its timing view agree with the top's sign-off in release-2, so each view was written with its own corner's delays and the fast view keeps the hold miss at FF:
 
@@ -49,12 +49,12 @@ The sessions time on the final stage's SPEF and sign-off on its own extraction f
 
 .. code-block:: text
 
-   # Ballito-HJU hand-off, written by make handoff at commit 2a0cfbdf9f44ce1e6e087822490c12e55d2c5a1d, tree clean
+   # Ballito-HJU hand-off, written by make handoff at commit 73abd92446f0d500c5de1535837cb8293a133ce1, tree clean
    # Each SDC sources /opt/signoff/sdc.tcl, which sets the port delays against the mean clock arrival of the netlist that it is read with; set ::clock_tree_built 1 before read_sdc on the routed netlist and its SPEF
    file,level,view,corner,mode,bytes,sha256,source
    hju_bank.gds,hju_bank,GDS,all,all,53944976,1ac3ecbc...,"build/hju_bank/final.gds of stage 6_gds, key f5872a7da3927fb1, in /var/cache/hju/h-handoff/hju_bank"
 
-For each level these are the GDS, the LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of the ``func`` and ``shift`` modes, and for the top also the three pin order files.
+For each level these are the GDS, the LEF, Liberty at SS, TT and FF, the final netlist, the SPEF, and the SDC of the ``func`` and ``shift`` modes, and for the top also the three pin order files, which the target writes from the build's own routed top with ``scripts/pin_order.tcl`` and compares with ``doc/pins/`` (all three equal).
 The SDC files are the repository's ``constraints/LEVEL.MODE.sdc``, the files that the flow and sign-off read.
 Sign-off's effective SDC was not taken, because it is written once for each corner and names a register clock pin of that corner as the reference of every port delay (3,801 lines for the top's ``func`` mode at SS).
 The repository's files source ``/opt/signoff/sdc.tcl``, which sets the port delays against the mean clock arrival of the netlist that they are read with, and the manifest says so.
