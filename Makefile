@@ -21,7 +21,7 @@ synth_inputs := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/coun
 stage_inputs := flow/platform.tcl flow/read_design.tcl
 
 .PHONY: all bank top bank-synth bank-count bank-floorplan bank-pdn bank-place bank-views bank-check-floorplan bank-check-floorplan-fault \
-  top-synth top-count top-floorplan top-pdn top-place top-check-floorplan clean-bank clean-top
+  top-synth top-count top-floorplan top-pdn top-place top-check-floorplan top-check-floorplan-fault clean-bank clean-top
 
 all: bank top
 bank: bank-place bank-check-floorplan
@@ -105,6 +105,18 @@ top-place: top-pdn
 # hju_top placed design against the floorplan and scan targets
 top-check-floorplan:
 	env LEVEL=hju_top DATABASE=build/hju_top/3_place.odb $(openroad) scripts/check_floorplan.tcl
+
+# The same check on a faulty copy of the placed top, which it must fail
+top-check-floorplan-fault:
+	env DATABASE=build/hju_top/3_place.odb FAULT_DATABASE=build/hju_top/check_fault.odb $(openroad) \
+	  scripts/check_floorplan_fault.tcl
+	if env LEVEL=hju_top DATABASE=build/hju_top/check_fault.odb $(openroad) scripts/check_floorplan.tcl \
+	  > build/hju_top/logs/check_fault.log 2>&1; then cat build/hju_top/logs/check_fault.log; \
+	  echo "check: the faulty floorplan passed"; exit 1; fi
+	grep "^check:" build/hju_top/logs/check_fault.log
+	grep -q "bank scan inputs: FAIL" build/hju_top/logs/check_fault.log
+	grep -q "scan coverage: FAIL" build/hju_top/logs/check_fault.log
+	@echo "check: the faulty floorplan failed as it must"
 
 # hju_top cell count by module
 top-count:

@@ -198,8 +198,9 @@ Scan
 
 Every flop of the unit is on a chain.
 In each bank, core chains 0 and 1 hold 2,754 and 2,755 flops and the ring chain 193.
-Core chain ``k`` runs through a share of the top's flops and then core chain ``k mod 2`` of bank ``k/2``.
-The ring chain runs through the top's ring flops and all eight banks in order.
+Core chain ``k`` runs through core chain ``k mod 2`` of bank ``k/2`` and then through a share of the top's flops.
+The ring chain runs through all eight banks in order and then through the top's ring flops.
+Each bank's scan inputs are joined to the unit's scan input ports as in the RTL, and each scan output port is driven by a buffer beside its pin from the top flop nearest that port.
 While ``scan_en`` is high the SRAM chip enables are held low, so the memories are neither read nor written during shift.
 
 Open items

@@ -445,7 +445,7 @@ Test
 ----
 
 Every flop is a scan flop, and the unit has the modes ``func`` and ``shift``.
-Scan insertion in the flow adds the top's own flops in front of each bank chain.
+Scan insertion in the flow adds the top's own flops behind each bank chain, so every bank scan input keeps the connection of the RTL and only the top's scan outputs are rewired.
 
 .. list-table::
    :header-rows: 1
@@ -454,15 +454,19 @@ Scan insertion in the flow adds the top's own flops in front of each bank chain.
      - Path
      - Shift clock
    * - core chain ``k`` (0 to 15)
-     - ``scan_in[k]``, a share of the top's core flops, chain ``k mod 2`` of bank ``k/2``, ``scan_out[k]``
+     - ``scan_in[k]``, chain ``k mod 2`` of bank ``k/2``, a share of the top's core flops, ``scan_out[k]``
      - ``clk``, 100 MHz
    * - ring chain
-     - ``ring_scan_in``, the top's ring flops, banks 0 to 7, ``ring_scan_out``
+     - ``ring_scan_in``, banks 0 to 7, the top's ring flops, ``ring_scan_out``
      - ``ring_clk``, 100 MHz
 
 Every clock gate (``clock_gate``) takes ``scan_en`` on its test enable.
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the SRAM chip enables low during shift.
 Chain lengths are known only after scan insertion.
+
+The flow splits the top's flops of each clock into slices by location, one for each chain in the order of the banks' scan outputs, and walks each slice from its end nearer the bank's scan output.
+Each chain then ends on the top flop nearest its port at the mouth of the middle channel, because most slices lie far from the ports and functional mode times the path from the last flop to ``scan_out``.
+No chain ends on a synchronizer's first stage, which shifts straight into its second stage.
 
 Budgets
 -------

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # Find the clock port behind a net, through clock gates and buffers
 set roots {}
@@ -74,7 +73,6 @@ proc serpentine {flops direction} {
 }
 
 # Walk out through the north half of the flops and back through the south half
-# A chain then starts and ends near its pins in the middle of the south edge.
 set column_width [expr {round(8.0 * $dbu)}]
 proc chain_order {flops outward} {
   set by_y [lsort -integer -index 0 [lmap inst $flops {list [lindex [$inst getLocation] 1] $inst}]]
@@ -97,38 +95,26 @@ proc safe_tail {chain} {
   return $chain
 }
 
-# Location of a chain's end, a port or an instance pin
-proc end_x {sink} {
+# Location of a chain's source or end, a port or an instance pin
+proc terminal_location {terminal} {
   set block [ord::get_db_block]
-  lassign [split $sink :] kind name
+  lassign [split $terminal :] kind name
   if {$kind eq "port"} {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    return [expr {([$box xMin] + [$box xMax]) / 2}]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "scan: no port $name"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "scan: no pin $name"
+  if {$kind eq "pin"} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "scan: no pin $name"
+    }
+    return [lrange [$iterm getAvgXY] 1 2]
   }
-  return [lindex [$iterm getAvgXY] 1]
-}
-
-# Split the flops of each clock into slices by x, one a chain, in the order of the chains' ends
-# A slice is walked away from the die's middle and back, so a chain starts and ends near the middle.
-set chains {}
-foreach root [dict keys $flops_of] {
-  set members [lmap chain $scan_chains {expr {[lindex $chain 1] eq $root ? $chain : [continue]}}]
-  set members [lsort -integer -index 0 [lmap chain $members {list [end_x [lindex $chain 3]] $chain}]]
-  set by_x [lsort -integer -index 0 [lmap inst [dict get $flops_of $root] {list [lindex [$inst getLocation] 0] $inst}]]
-  set count [llength $members]
-  set total [llength $by_x]
-  for {set index 0} {$index < $count} {incr index} {
-    set slice [lrange $by_x [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-    set slice [lmap entry $slice {lindex $entry 1}]
-    set center [lindex [lindex $by_x [expr {(2 * $index + 1) * $total / (2 * $count)}]] 0]
-    set outward [expr {$center < $middle ? "west" : "east"}]
-    lassign [lindex $members $index 1] name clock source sink
-    lappend chains [list $name $source $sink [safe_tail [chain_order $slice $outward]]]
-  }
+  error "scan: $terminal is neither port:NAME nor pin:INSTANCE/PIN"
 }
 
 # Find the flop that a synchronizer's first stage feeds, directly or through its reset gate
@@ -154,21 +140,83 @@ proc second_stage {first} {
   return ""
 }
 
-# Shift each synchronizer's first stage straight into its second stage
-# The first stage then feeds its second stage and nothing else in shift too, and no chain ends on it.
+# Find every synchronizer's two stages
 set firsts {}
-foreach chain $chains {
-  foreach inst [lindex $chain 3] {
-    if {[regexp {(^|\.)first(\$|\\|$)} [$inst getName]]} {
-      lappend firsts $inst
+set stages {}
+foreach root [dict keys $flops_of] {
+  foreach inst [dict get $flops_of $root] {
+    if {![regexp {(^|\.)first(\$|\\|$)} [$inst getName]]} continue
+    set second [second_stage $inst]
+    if {$second eq ""} {
+      error "scan: no second stage found behind [$inst getName]"
     }
+    lappend firsts $inst
+    lappend stages $inst $second
   }
 }
-foreach first $firsts {
-  set second [second_stage $first]
-  if {$second eq ""} {
-    error "scan: no second stage found behind [$first getName]"
+
+# Take for each chain's end the flop nearest its end port, where the settings ask for it
+# The top's scan ports sit at the mouth of the middle channel, far from most slices, so a chain that ended in its
+# slice would reach its port through a long wire that functional mode times. Synchronizer stages are left out,
+# since the first stage must not end a chain and the second is moved behind the first below.
+proc end_flops {members pool} {
+  global stages
+  set ends {}
+  foreach member $members {
+    lassign [terminal_location [lindex $member 1 3]] end_x end_y
+    set best ""
+    foreach inst $pool {
+      if {$inst in $stages || $inst in $ends} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
   }
+  return $ends
+}
+
+# Split the flops of each clock into slices by x, one a chain, in the order of the chains' sources
+# A slice is walked from its end nearer the chain's source to the far end and back. A chain that takes an end
+# flop walks its slice first and then ends on it.
+if {![info exists scan_end_near_port]} {
+  set scan_end_near_port 0
+}
+set chains {}
+foreach root [dict keys $flops_of] {
+  set members [lmap chain $scan_chains {expr {[lindex $chain 1] eq $root ? $chain : [continue]}}]
+  set members [lsort -integer -index 0 [lmap chain $members {list [lindex [terminal_location [lindex $chain 2]] 0] $chain}]]
+  set pool [dict get $flops_of $root]
+  set ends {}
+  if {$scan_end_near_port} {
+    set ends [end_flops $members $pool]
+    set pool [lmap inst $pool {expr {$inst in $ends ? [continue] : $inst}}]
+  }
+  set by_x [lsort -integer -index 0 [lmap inst $pool {list [lindex [$inst getLocation] 0] $inst}]]
+  set count [llength $members]
+  set total [llength $by_x]
+  for {set index 0} {$index < $count} {incr index} {
+    set slice [lrange $by_x [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set west_x [lindex $slice 0 0]
+    set east_x [lindex $slice end 0]
+    set slice [lmap entry $slice {lindex $entry 1}]
+    lassign [lindex $members $index] source_x member
+    lassign $member name clock source sink
+    set outward [expr {$east_x - $source_x < $source_x - $west_x ? "west" : "east"}]
+    set flops [safe_tail [chain_order $slice $outward]]
+    if {[llength $ends]} {
+      lappend flops [lindex $ends $index]
+    }
+    lappend chains [list $name $source $sink $flops]
+  }
+}
+
+# Shift each synchronizer's first stage straight into its second stage
+# The first stage then feeds its second stage and nothing else in shift too, and no chain ends on it.
+foreach {first second} $stages {
   for {set index 0} {$index < [llength $chains]} {incr index} {
     set flops [lindex $chains $index 3]
     set at [lsearch -exact $flops $second]
@@ -187,7 +235,8 @@ foreach first $firsts {
 puts "scan: [llength $firsts] synchronizer first stages shift into their second stages"
 
 # Give an output port a net of its own with the port's name
-# A scan output starts tied low, on a net that other tied pins share, so it always gets a new net.
+# A scan output starts on a net that other pins share (tie cells in a bank, the bank's scan output at the top), so
+# it always gets a new net.
 proc port_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -214,19 +263,46 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Stitch each chain: scan input, every flop's SI from the QN before it, then the chain's end
-# A port end gets a buffer beside its pin. An instance pin end (a bank's scan input at the top) is moved from the
-# scan input's net to the chain's last flop, so the top's flops come in front of the bank's chain.
+# Distance in microns from a terminal to a flop
+proc distance_to {terminal inst} {
+  global dbu
+  lassign [terminal_location $terminal] x y
+  set box [$inst getBBox]
+  set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [format %.1f [expr {double(abs($x - $flop_x) + abs($y - $flop_y)) / $dbu}]]
+}
+
+# Stitch each chain: the source's net, every flop's SI from the QN before it, then a buffer beside the end port
+# A pin source (a bank's scan output at the top) keeps the net that the RTL gives it, renamed after the pin, and the
+# port takes a net of its own. The top's flops then follow the bank's chain, and every bank input keeps its RTL net.
 set buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
 set declaration [open $build/scan_chains.tcl w]
 puts $declaration "# Scan chains of $level, written by flow/scan_stitch.tcl"
-puts $declaration "# Each entry: scan input, end, flop count, flops from the input. Every SDFH stage inverts (QN)."
+puts $declaration "# Each entry: source, end, flop count, flops from the source. Every SDFH stage inverts (QN)."
 foreach chain [lsort -dictionary -index 0 $chains] {
   lassign $chain name source sink flops
   if {![llength $flops]} {
     error "scan: chain $name has no flops"
   }
-  set source_net [[$block findBTerm $source] getNet]
+  lassign [split $source :] source_kind source_name
+  lassign [split $sink :] sink_kind sink_name
+  if {$sink_kind ne "port"} {
+    error "scan: chain $name ends on $sink, which is no port"
+  }
+  if {$source_kind eq "port"} {
+    set source_net [[$block findBTerm $source_name] getNet]
+  } else {
+    set source_net [[$block findITerm $source_name] getNet]
+  }
+  if {$source_net eq "NULL"} {
+    error "scan: chain $name starts on $source, which has no net"
+  }
+  if {$source_kind eq "pin"} {
+    $source_net rename [string map {/ _} $source_name]
+  }
+
+  # Connect the flops in order
   set previous $source_net
   foreach inst $flops {
     set si [$inst findITerm SI]
@@ -236,23 +312,20 @@ foreach chain [lsort -dictionary -index 0 $chains] {
     $si connect $previous
     set previous [output_net $inst QN]
   }
-  lassign [split $sink :] kind sink_name
-  if {$kind eq "port"} {
-    set out_net [port_net $sink_name]
-    set buffer [odb::dbInst_create $block $buffer_master "${name}_scan_out_buffer"]
-    [$buffer findITerm [lindex $buffer_cell 1]] connect $previous
-    [$buffer findITerm [lindex $buffer_cell 2]] connect $out_net
-    set pin_box [[lindex [[$block findBTerm $sink_name] getBPins] 0] getBBox]
-    set y [expr {[$pin_box yMin] == [$die yMin] ? [$pin_box yMax] + round(1.08 * $dbu) : [$pin_box yMin] - round(1.08 * $dbu)}]
-    $buffer setLocation [$pin_box xMin] $y
-    $buffer setPlacementStatus PLACED
-  } else {
-    set iterm [$block findITerm $sink_name]
-    $iterm disconnect
-    $iterm connect $previous
-  }
-  puts $declaration "set scan_chain($name) {$source $sink_name [llength $flops] {[lmap inst $flops {$inst getName}]}}"
-  puts "scan: chain $name from $source to $sink_name, [llength $flops] flops, last [[lindex $flops end] getName]"
+
+  # Drive the end port through a buffer beside its pin
+  set out_net [port_net $sink_name]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_scan_out_buffer"]
+  [$buffer findITerm [lindex $buffer_cell 1]] connect $previous
+  [$buffer findITerm [lindex $buffer_cell 2]] connect $out_net
+  set pin_box [[lindex [[$block findBTerm $sink_name] getBPins] 0] getBBox]
+  set y [expr {[$pin_box yMin] == [$die yMin] ? [$pin_box yMax] + round(1.08 * $dbu) : [$pin_box yMin] - round(1.08 * $dbu)}]
+  $buffer setLocation [$pin_box xMin] $y
+  $buffer setPlacementStatus PLACED
+
+  puts $declaration "set scan_chain($name) {$source_name $sink_name [llength $flops] {[lmap inst $flops {$inst getName}]}}"
+  puts "scan: chain $name from $source_name to $sink_name, [llength $flops] flops, last [[lindex $flops end] getName],\
+    first flop [distance_to $source [lindex $flops 0]] um from the source, last [distance_to $sink [lindex $flops end]] um from the port"
 }
 close $declaration
 

@@ -20,6 +20,7 @@ switch $level {
     set required_supply_layer M6
     set routing_layers {M3 M4 M5 M6}
     set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {ring_scan_in ring_scan_out}}
+    set bank_scan_inputs {}
 
     # Requests on the west half, results on the east half, clock, ring and scan in the middle
     proc pin_rule {name} {
@@ -72,11 +73,22 @@ switch $level {
     set required_top_layer M7
     set required_supply_layer M9
     set routing_layers {M4 M5 M6 M7}
+    # Core chain k from scan_out[k mod 2] of bank k/2 to port scan_out[k], the ring chain from the last bank
     set scan_chains {}
     for {set chain 0} {$chain < 16} {incr chain} {
-      lappend scan_chains [list scan_in\[$chain\] u_bank[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]]
+      lappend scan_chains [list u_bank[expr {$chain / 2}]/scan_out\[[expr {$chain % 2}]\] scan_out\[$chain\]]
     }
-    lappend scan_chains {ring_scan_in u_bank0/ring_scan_in}
+    lappend scan_chains {u_bank7/ring_scan_out ring_scan_out}
+
+    # Bank scan inputs on the nets of the RTL: scan_in[2n + k] into scan_in[k] of bank n, the ring scan in bank order
+    set bank_scan_inputs {}
+    for {set bank 0} {$bank < 8} {incr bank} {
+      foreach k {0 1} {
+        lappend bank_scan_inputs [list u_bank$bank/scan_in\[$k\] port:scan_in\[[expr {2 * $bank + $k}]\]]
+      }
+      set ring_source [expr {$bank == 0 ? "port:ring_scan_in" : "u_bank[expr {$bank - 1}]/ring_scan_out"}]
+      lappend bank_scan_inputs [list u_bank$bank/ring_scan_in $ring_source]
+    }
 
     # Input lanes west and result lanes east at the spine's height, the rest at the middle channel's mouth
     proc pin_rule {name} {
@@ -283,10 +295,36 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# Driver of a net, back through the buffers and inverters that repair put on it
+proc driver_through_buffers {net} {
+  if {$net eq "NULL"} {
+    return "nothing"
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return "port:[$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return [driver_through_buffers [[$inst findITerm A] getNet]]
+    }
+    return "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  return "nothing"
+}
+
+# Trace each chain from its source, a scan input port or a bank's scan output pin, to the port that ends it
 set visited {}
 foreach chain $scan_chains {
   lassign $chain scan_in scan_out
-  set net [[$block findBTerm $scan_in] getNet]
+  if {[string first / $scan_in] >= 0} {
+    set net [[$block findITerm $scan_in] getNet]
+  } else {
+    set net [[$block findBTerm $scan_in] getNet]
+  }
   set length 0
   set last ""
   set problem ""
@@ -312,22 +350,31 @@ foreach chain $scan_chains {
     set last $next
     set net [[$next findITerm QN] getNet]
   }
-  set reaches 0
-  foreach load $loads {
-    if {$load eq "port:$scan_out"} {
-      set reaches 1
-    } elseif {![string match port:* $load] && "[[$load getInst] getName]/[[$load getMTerm] getName]" eq $scan_out} {
-      set reaches 1
-    }
-  }
-  if {!$reaches && $problem eq ""} {
-    set problem "the chain does not reach $scan_out"
+  set driver [driver_through_buffers [[$block findBTerm $scan_out] getNet]]
+  if {$problem eq "" && ($last eq "" || $driver ne "[$last getName]/QN")} {
+    set problem "$scan_out is driven from $driver, not from the chain's last flop"
   }
   if {$last ne "" && [regexp {(^|\.)first(\$|\\|$)} [$last getName]]} {
     set problem "it ends on the synchronizer stage [$last getName]"
   }
   result "scan chain $scan_in" [expr {$problem eq "" && $length > 0}] "$length flops to $scan_out $problem"
 }
+
+# Bank scan inputs on the nets that the RTL gives them
+if {[llength $bank_scan_inputs]} {
+  set moved {}
+  foreach pair $bank_scan_inputs {
+    lassign $pair pin expected
+    set iterm [$block findITerm $pin]
+    set driver [expr {$iterm eq "NULL" ? "no pin" : [driver_through_buffers [$iterm getNet]]}]
+    if {$driver ne $expected} {
+      lappend moved "$pin from $driver"
+    }
+  }
+  result "bank scan inputs" [expr {[llength $moved] == 0}] \
+    "[llength $bank_scan_inputs] pins, [llength $moved] off the RTL's net [lrange $moved 0 2]"
+}
+
 # Every synchronizer's first stage shifts into its own second stage
 set firsts 0
 set astray {}

@@ -22,4 +22,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move a bank's scan input onto a flop's output, as a stitch that puts the top's flops in front of the bank would
+set bank_input [$block findITerm {u_bank3/scan_in[1]}]
+if {$bank_input ne "NULL"} {
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      $bank_input disconnect
+      $bank_input connect [[$inst findITerm QN] getNet]
+      puts "fault: u_bank3/scan_in\[1\] moved onto the output of [$inst getName]"
+      break
+    }
+  }
+}
+
 write_db $::env(FAULT_DATABASE)

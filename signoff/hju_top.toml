@@ -32,9 +32,9 @@ lib = { slow = "build/hju_bank/views/hju_bank_slow.lib", typical = "build/hju_ba
 # Scan added by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
+ports = ["scan_out*", "ring_scan_out"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop after floorplan and stitches the chains after global placement"
+reason = "the flow swaps every flop for a scan flop after floorplan and stitches the chains after global placement; each chain leaves its bank's scan output through the top's flops, so the scan output ports take new drivers, while the scan input ports and every bank pin keep the nets of the RTL"
 
 # Crossings between clk and ring_clk
 [[crossing]]

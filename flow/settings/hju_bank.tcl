@@ -30,9 +30,9 @@ set min_clock_layer M4
 set image_size {600 720}
 set max_route_layer M6
 
-# Scan chains: name, clock, scan input, end
+# Scan chains: name, clock, source, end
 set scan_chains {
-  {core0 clk scan_in[0] port:scan_out[0]}
-  {core1 clk scan_in[1] port:scan_out[1]}
-  {ring ring_clk ring_scan_in port:ring_scan_out}
+  {core0 clk port:scan_in[0] port:scan_out[0]}
+  {core1 clk port:scan_in[1] port:scan_out[1]}
+  {ring ring_clk port:ring_scan_in port:ring_scan_out}
 }

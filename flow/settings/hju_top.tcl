@@ -33,11 +33,13 @@ set min_clock_layer M4
 set image_size {720 520}
 set max_route_layer M7
 
-# Scan chains: name, clock, scan input, end
-# Top core chain k runs through a share of the top's core flops and then into chain k mod 2 of bank k/2, and
-# the ring chain runs through the top's ring flops into bank 0.
+# Scan chains: name, clock, source, end
+# Core chain k leaves chain k mod 2 of bank k/2 on the bank's scan output, runs through a share of the top's core
+# flops and ends on scan_out[k]. The ring chain leaves the last bank and runs through the top's ring flops.
 set scan_chains {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  lappend scan_chains [list core$chain clk scan_in\[$chain\] pin:u_bank[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]]
+  lappend scan_chains [list core$chain clk pin:u_bank[expr {$chain / 2}]/scan_out\[[expr {$chain % 2}]\] port:scan_out\[$chain\]]
 }
-lappend scan_chains {ring ring_clk ring_scan_in pin:u_bank0/ring_scan_in}
+lappend scan_chains {ring ring_clk pin:u_bank7/ring_scan_out port:ring_scan_out}
+# End every chain on the flop nearest its port, because the ports lie far from most slices
+set scan_end_near_port 1
