@@ -25,3 +25,5 @@ bank-grt-sram-1,81e40f4,hju_bank,global route trial with the SRAM clocks placed 
 bank-route-sram-1,81e40f4,hju_bank,routed bank with the SRAM clocks placed at the slow corner; signoff run (FAIL: hold at FF),SS setup / FF hold,2.7,0,-7.4,0,0,4415,bank-route.rst
 bank-route-sram-2,99d0b57,hju_bank,routed bank with the SRAM clocks placed at the slow corner and the SRAM hold uncertainty; signoff slack and clocks only,SS setup / FF hold,-0.8,-0.8,5.1,0,,,bank-route.rst
 release-2,1f9766a,both,make signoff from a clean checkout beside the lock (bank PASS; top FAIL on two stale pending rows; own checks run on its outputs),SS setup / FF hold,-45.9,-1293,-8.8,0,0,10982,release.rst
+top-place-scan-0,7d1021b,hju_top,global placement (4 threads) with the old scan order,SS,-109.2,-820.8,,0,,,top-scan.rst
+top-place-scan-1,55c5486,hju_top,global placement (4 threads) with the chains leaving the banks,SS,-34.6,-282.1,,0,,,top-scan.rst
