@@ -274,27 +274,26 @@ foreach net [$block getNets] {
 }
 
 # Find the tap whose arrival, with a given delay to the SRAM, lies nearest the target
-proc nearest_tap {root delay} {
+proc ranked_taps {root delay count} {
   global taps target
-  set best ""
-  set best_cost 1e30
+  set ranked {}
   foreach tap $taps {
     lassign $tap net tap_root arrival tap_x tap_y
     if {$tap_root ne $root} continue
-    set cost [expr {abs($arrival + $delay - $target)}]
-    if {$cost < $best_cost} {
-      set best [list $net $arrival [list [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}]]]
-      set best_cost $cost
-    }
+    lappend ranked [list [expr {abs($arrival + $delay - $target)}] $net $arrival \
+      [list [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}]]]
   }
-  return $best
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lrange $entry 1 end}]
+}
+proc nearest_tap {root delay} {
+  return [lindex [ranked_taps $root $delay 1] 0]
 }
 
 # Drive each SRAM's clock pins through two buffers of their own from the tap nearest the target arrival
 # The first buffer stands beside the tap's driver, so the long wire up the pin channel loads no trunk of the
 # register tree, and the second one beside the pins, so that wire drives one input. The delay from the tap to the
 # pins is first the setting's estimate; once the buffers stand, each SRAM's own delay is measured, and an SRAM
-# that misses the target by more than the tolerance moves once to the tap that this delay calls for.
+# that misses the target by more than the tolerance is placed again, as below.
 proc add_buffer {name master location input output} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -333,6 +332,13 @@ dict for {name pairs} $sram_pins {
 }
 estimate_parasitics -placement
 report_worst_slack -max
+# Try the taps that the measured delay calls for, one at a time, and keep the SRAM on the one nearest the target
+# The delay from a tap to the pins changes with the tap's place, so each candidate is measured where it stands.
+proc move_sram_buffer {buffer net location} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[lmap value $location {expr {round($value * 1000)}}]
+}
 set moved 0
 dict for {name entry} $sram_buffers {
   lassign $entry buffer_name root tap_arrival iterm
@@ -346,20 +352,29 @@ dict for {name entry} $sram_buffers {
     puts [format "clock: %s at %.1f ps at slow, %.1f ps from its tap" $name $arrival $delay]
     continue
   }
-  lassign [nearest_tap $root $delay] net new_arrival location
   set buffer [$block findInst $buffer_name]
-  if {[[[$buffer findITerm A] getNet] getName] eq [$net getName]} {
-    puts [format "clock: %s at %.1f ps at slow, %.1f ps from its tap, which is the nearest" $name $arrival $delay]
-    continue
+  set best [list [[$buffer findITerm A] getNet] [$buffer getLocation] $arrival]
+  foreach candidate [ranked_taps $root $delay $sram_tap_trials] {
+    lassign $candidate net new_arrival location
+    if {[$net getName] eq [[lindex $best 0] getName]} continue
+    move_sram_buffer $buffer $net $location
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set trial [late_arrival $pin]
+    puts [format "clock: %s tried on %s: %.1f ps at slow" $name [$net getName] $trial]
+    if {abs($trial - $target) < abs([lindex $best 2] - $target)} {
+      set best [list $net [lmap value $location {expr {round($value * 1000)}}] $trial]
+    }
   }
+  lassign $best net location best_arrival
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $net
-  $buffer setLocation {*}[lmap value $location {expr {round($value * 1000)}}]
+  $buffer setLocation {*}$location
+  estimate_parasitics -placement
   incr moved
-  puts [format "clock: %s at %.1f ps at slow, %.1f ps from its tap, moved to %s at %.1f ps" $name $arrival $delay \
-    [$net getName] $new_arrival]
+  puts [format "clock: %s at %.1f ps at slow, placed on %s at %.1f ps" $name $arrival [$net getName] $best_arrival]
 }
-puts "clock: $moved SRAMs moved to another tap"
+puts "clock: $moved SRAMs placed again"
 
 # Tie the new buffers to the supplies and legalize the tree buffers
 global_connect

@@ -12,6 +12,8 @@ set sink_cluster_diameter 50
 set sram_clock_lead 25
 set sram_path_delay 110
 set sram_clock_tolerance 10
+# Taps tried, each measured, for an SRAM that misses the target by more than the tolerance
+set sram_tap_trials 8
 # Hold uncertainty at the SRAM clock pins during hold repair: the constraints' 10 ps and 20 ps more
 set sram_hold_uncertainty 30
 set hold_margin 12
