@@ -234,6 +234,7 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
 proc early_arrival {pin} {
+  sta::worst_slack_cmd max
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
   if {$path eq "NULL"} {
     return ""
@@ -241,6 +242,7 @@ proc early_arrival {pin} {
   return [sta::time_sta_ui [$path arrival]]
 }
 proc late_arrival {pin} {
+  sta::worst_slack_cmd max
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     return ""
@@ -359,7 +361,6 @@ dict for {name entry} $sram_buffers {
     if {[$net getName] eq [[lindex $best 0] getName]} continue
     move_sram_buffer $buffer $net $location
     estimate_parasitics -placement
-    sta::worst_slack_cmd max
     set trial [late_arrival $pin]
     puts [format "clock: %s tried on %s: %.1f ps at slow" $name [$net getName] $trial]
     if {abs($trial - $target) < abs([lindex $best 2] - $target)} {
