@@ -1,0 +1,101 @@
+Closure of the sign-off misses
+==============================
+
+This record follows each class of miss that release-2 (``make signoff`` on commit 1f9766a) left at the top and over both levels: the tool's own lines, the cause that was read, the fix, and the figures before and after.
+Unless a table says otherwise, the trials ran at 4 threads from the stage named, on the routed bank of run bank-route-sram-2 (commit 99d0b57) for the top.
+
+Hold buffers
+------------
+
+Release-2's tree stage inserted 13,199 hold buffers into the top, and its global route 7,380 more, for 13,073 registers.
+The bank's tree stage inserted 6,465 for 5,702 flops (run bank-route-sram-2).
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 12845 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13199 hold buffers.
+
+The endpoints were classified on release-2's built tree before repair (``4_1_tree.odb``), with the fast corner alone loaded, the functional constraints, clocks propagated and placement parasitics.
+Each path below the 12 ps repair margin was sorted by its endpoint pin and by the clock nets of its launch and capture flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint pin
+     - Launch and capture clocks
+     - Endpoints
+   * - SI
+     - flops under two different clock gates
+     - 6,902
+   * - D
+     - launched from a port or a bank pin
+     - 2,378
+   * - D
+     - flops under two different clock gates
+     - 103
+   * - SI
+     - ungated flops on two leaf nets
+     - 71
+   * - D
+     - ungated flops on two leaf nets
+     - 2
+
+The scan inputs are timed in the functional mode as well, since the scan flop's hold check on SI has no condition on SE.
+In the shift mode OpenSTA passes no clock through a clock gate whose SE is held at 1, so the flow's shift-mode repair sees only the ungated flops (75 endpoints) and the functional repair carries the rest.
+A typical scan link, from ``g_landing[0].u_landing.g_entry[1].data[49]`` to ``landing_data[48]``, left the common path at ``clkbuf_0_clk`` (78 ps at FF): the launch clock then passed six balancing buffers and its own gate, the capture clock another leaf and gate, and the link missed hold by 37.4 ps with 10.8 ps of reconvergence credit.
+The tree's depth alone is not the cause: 73% of the repaired endpoints are scan links that the stitch had laid between flops of different gates, because it ordered the chains by location only.
+
+The stitch now keeps the flops of one clock gate together along each chain, in the order of their mean place on the walk (commit 21458af), so that a link between gates occurs only once per gate and chain.
+The tree itself is unchanged: about 16 cells and 500 ps at SS from the clock pin to a top register, with the common path ending at the first or second level (78 to 118 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Before
+     - After
+   * - top: endpoints below the hold margin
+     - 12,845 (release-2)
+     - 5,634 (top-cts-gate)
+   * - top: hold buffers of the tree stage
+     - 13,199 (release-2)
+     - 6,077 (top-cts-gate)
+   * - bank: endpoints below the hold margin
+     - 4,563 (bank-route-sram-2)
+     - 1,422 (bank-cts-gate)
+   * - bank: hold buffers of the tree stage
+     - 6,465 (bank-route-sram-2)
+     - 2,337 (bank-cts-gate)
+
+Run top-cts-gate is ``make -o bank-routed-views top-cts top_threads=4`` on commit 0e28cea, run bank-cts-gate ``make bank-cts`` on the same commit (6 threads).
+The data pins fed from the input ports stay: the ports' minimum input delay is 0 from the mean register arrival, and the lane registers that capture them arrive up to 58 ps later at FF.
+
+Top setup at SS
+---------------
+
+Release-2 missed setup at SS by 45.9 ps on 117 of 27,483 endpoints, all from the lane windows into the request registers.
+Its worst path, as sign-off printed it (abridged):
+
+.. code-block:: text
+
+   Startpoint: g_lane[2].u_window.g_slot[0].bank[2]$_DFF_P_
+   Endpoint: req_data[1046]$_DFF_P_
+     0.5377 ^ g_lane[2].u_window.g_slot[0].bank[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.8827 ^ _63246_/Y (NAND2x1_ASAP7_75t_L)
+     0.9336 ^ place12231/Y (BUFx3_ASAP7_75t_L)      13 loads
+     1.0216 ^ place12228/Y (BUFx3_ASAP7_75t_SL)     24 loads
+     1.1120 ^ place12226/Y (BUFx5_ASAP7_75t_L)      32 loads
+     1.2564 ^ place12225/Y (BUFx3_ASAP7_75t_L)      17 loads
+     1.4667 v req_data[1046]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     1.4537 ^ req_data[1046]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.0210    clock reconvergence pessimism
+    -0.0459    slack (VIOLATED)
+
+Of the 929 ps from clock to D, the arbitration (bank decode, credit, rotating priority and the one-hot select) takes 345 ps in seven gates, the select's fan-out to the 146 AND-OR inputs of one bank takes 374 ps in a chain of four small buffers that global placement's repair left, and the AND-OR tree with the register's input wire takes 210 ps.
+The cells and the window lie within 100 um of the request registers, so the flight that the bank's budget assumes (a request register at the crossbar, 450 um of wire to the bank inside the 700 ps outside the bank) is not in this cycle.
+The capture clock arrived 84 ps ahead of the launch clock: 34 ps of nominal skew between the two balancing units, and 50 ps of derate on the 370 ps of clock path that the two do not share, of which 21 ps comes back as reconvergence credit.
+Flat timing over both levels gives the request group of every bank at least +218.8 ps of setup at SS in release-2.
+
+The request registers' clock gates now take one delay step (30 ps) after the balancing target (setting ``clock_unit_offsets``, commit 0e28cea), which moves the slack from the window cycle into the request register's path to the bank pin.
+At the tree stage neither run shows the miss: after the stage's repair, release-2 and run top-cts-gate both leave only the bank-to-``scan_out`` port paths below zero (4 endpoints, -30.9 ps, and 5 endpoints, -59.9 ps), which the new chain order removes (below).
+The window paths fail once global routing gives the select nets their real length, so the offset is judged at global route.
