@@ -10,6 +10,8 @@ set groups {
   res {res_valid res_data[*]}
   res_credit {res_credit}
   ring {ring_in[*] ring_out[*]}
+  resets {rst_n ring_rst_n}
+  scan {scan_en test_mode scan_in[*] scan_out[*] ring_scan_in ring_scan_out}
 }
 
 # Find the pins of a port group, on one bank instance or on the bank's own ports
