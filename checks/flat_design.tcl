@@ -47,6 +47,30 @@ lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib
 foreach lib $libs {
   require $lib
 }
+
+# Copy the sequential Liberty with the falling CLK to GCLK arc of every clock gate unconditional
+# In the kit's Liberty that arc holds only when (ENA) + (!ENA * SE), and with scan_en held at 1 sta then carries no
+# rising clock through a clock gate, so every register behind one goes untimed in the shift mode. Sign-off reads
+# its own copies with the same condition left out.
+set liberty_dir build/checks/liberty
+file mkdir $liberty_dir
+set gate_arc {(timing_type : combinational_fall;)\s*\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+foreach index [lsearch -all $libs */asap7sc7p5t_SEQ_*] {
+  set source [lindex $libs $index]
+  set file [open $source]
+  set text [read $file]
+  close $file
+  set count [regsub -all $gate_arc $text {\1} text]
+  if {$count == 0} {
+    fail "no conditional clock-gate arc found in $source"
+  }
+  set copy [file join $liberty_dir [file tail $source]]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  lset libs $index $copy
+}
 if {[info commands suppress_message] ne ""} {
   suppress_message STA 1212
 } else {
