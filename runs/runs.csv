@@ -25,3 +25,4 @@ bank-grt-sram-1,81e40f4,hju_bank,global route trial with the SRAM clocks placed 
 bank-route-sram-1,81e40f4,hju_bank,routed bank with the SRAM clocks placed at the slow corner; signoff run (FAIL: hold at FF),SS setup / FF hold,2.7,0,-7.4,0,0,4415,bank-route.rst
 bank-route-sram-2,99d0b57,hju_bank,routed bank with the SRAM clocks placed at the slow corner and the SRAM hold uncertainty; signoff slack and clocks only,SS setup / FF hold,-0.8,-0.8,5.1,0,,,bank-route.rst
 release-2,1f9766a,both,make signoff from a clean checkout beside the lock (bank PASS; top FAIL on two stale pending rows; own checks run on its outputs),SS setup / FF hold,-45.9,-1293,-8.8,0,0,10982,release.rst
+release-2-flat,1f9766a,both,flat timing over both levels of release-2 with all seven bank port groups (checks of 693a6a0; func fails on the scan group) and the bench on both final netlists together,SS setup / FF hold,-38.2,,3.5,,,,flat-release-2.rst

@@ -24,8 +24,8 @@ Commits after 1f9766a change the bank's SRAM clock placement and hold repair and
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload` in both levels' runs |
-| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks | bench run `test=latency` |
-| Bench | every run passes | 16 of 16 at both levels, on the RTL and on the synthesized and final netlists (gatesim 24 of 24 at each level) | release-2 |
+| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL, on each level's netlists and on both final netlists together | bench run `test=latency` in release-2 and `runs/flat-release-2.rst` |
+| Bench | every run passes | 12 of 12 at both levels on the RTL; gate simulation 48 of 48 on each of the synthesized and final netlists of each level; 12 of 12 on both final netlists together | release-2; `runs/flat-release-2.rst` |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 100% | release-2 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-2 |
 | Bank setup at SS, both modes | WNS 0 | +9.3 ps (func), +856.3 ps (shift) | release-2 |
@@ -37,7 +37,7 @@ Commits after 1f9766a change the bank's SRAM clock placement and hold repair and
 | Top clock latency and clock pins | 295 ps share to the bank pins | bank pins 233.5 to 241.5 ps at SS; top registers 497.5 to 552.9 ps (mean 527.1 ps), sign-off latency 492.6 ps and skew 50.1 ps; clock-pin slew missed at TT (115.1 ps against 60 ps on 30 of 13,073 pins) | release-2 |
 | Insertion over both levels | 595 ps | 552.9 ps at SS, 355.4 ps at FF (latest, top registers) | `checks/clock_insertion.tcl` on release-2 |
 | Skew over both levels | 100 ps | missed: 178.4 ps at SS, 113.5 ps at FF, from a bank's match-store SRAM clock (374.5 ps at SS) to the top's registers (up to 552.9 ps); with the SRAM clocks of commit 81e40f4 in the bank (run bank-route-sram-1): 117.4 ps at SS and 71.9 ps at FF against this top, 93.3 ps and 61.3 ps against the top of 42d2121 | same |
-| Flat timing across the bank ports | no negative slack, every group timed or deselected by scan_en | func: SS setup +218.8 ps, hold +18.6 ps; FF setup +464.4 ps, hold +3.5 ps. shift: SS hold +18.6 ps, FF hold +3.5 ps, each bank's result group deselected by scan_en (161 scan flop D ends) | `checks/flat_timing.tcl` of 2435c74 on release-2 |
+| Flat timing across the bank ports | no negative slack, every group timed | missed in func at SS on the scan group: -38.2 ps (u_bank7 scan_out[0] to the scan_out[14] port) and -9.8 ps (u_bank3); every other group of func: SS setup +218.8 ps, hold +18.6 ps, FF hold +3.5 ps; shift: SS setup +5,061.2 ps, hold +18.6 ps, FF hold +3.5 ps, every group timed | `checks/flat_timing.tcl` of 693a6a0 on release-2 (`runs/flat-release-2.rst`) |
 | Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.68% (4.8 mV); top VDD 1.64% (11.5 mV), VSS 1.56% (10.9 mV) | release-2 |
 | Slew, capacitance, port buffers | no miss | bank none; top slew missed on 114 pins at SS (worst 437.0 ps against 320 ps), 1 at TT and 1 at FF (wire9906/A, 409.8 ps); capacitance and port buffers clean | release-2 |
 | DRC and LVS | no marker beyond a stock block's | bank DRC 0, LVS pass; top LVS pass, DRC 0 (243,029 markers in 17 rules that stock blocks break too; the deck ran on 403 of 2,014 windows) | release-2 |
@@ -56,7 +56,7 @@ Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
 - the bank, routed with GDS and views, SIGNOFF PASS from a clean checkout with the lock compared;
-- both levels routed with GDS, `make signoff` from a clean checkout, scan shift on both levels' final netlists, flat timing across the bank ports in both modes, and the RTL freeze;
+- both levels routed with GDS, `make signoff` from a clean checkout, scan shift on both levels' final netlists, and the RTL freeze;
 - the top's register comparison with the RTL, once synthesis kept the register copies, and its static IR drop on the new grid (VDD 1.64%, VSS 1.56%), both in release-2.
 
 Open:
@@ -66,7 +66,8 @@ Open:
 - skew over both levels (178.4 ps at SS): the bank's SRAM clocks led its registers by about 100 ps at SS, which commit 81e40f4 moves to about 50 ps, and the top's registers came out about 20 ps behind the banks' once routed; the bank with the new SRAM clocks missed hold at FF by 7.4 ps on 31 SRAM write pins, which the hold repair of commit 3a2decb addresses, not yet measured routed;
 - the top's clock balancing of commit c22e8b3, which removes the slow clock pins of the balancing buffers on a tree of the placed top, not yet routed;
 - about 20,000 hold buffers in the top's tree and global-route repair (13,199 and 7,380 in release-2), not yet analysed;
-- four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
+- four bank mutants that no test from the specification can observe (`runs/mutants.rst`);
+- flat timing on the scan group in func (-38.2 ps at SS), since every core chain ends in a bank whose scan_out reaches the unit's port through the top's wire; the chain order that ends each chain on the top's flops removes the cause.
 
 ## Building and testing
 
