@@ -107,17 +107,92 @@ The insertion delay from the unit's ``clk`` pin to any flop or SRAM is at most 5
 Both neighbors are clocked from the same root, so the chip's tree balances their insertion against these 595 ps.
 The unit is timed with 30 ps of setup uncertainty and 10 ps of hold uncertainty.
 
+The insertion below was read over both levels by the project's clock insertion check on the final netlists and SPEF of run release-2 (``make signoff`` on commit 1f9766a).
+It is the late arrival of a rising ``clk`` edge at every register and SRAM clock pin, measured from the unit's ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest sink
+     - Latest sink
+     - Skew
+     - Mean at the top's registers
+   * - SS
+     - 374.5 ps, the match-store SRAM of ``u_bank1``
+     - 552.9 ps, a top register
+     - 178.4 ps, over the 100 ps limit
+     - 492.6 ps
+   * - FF
+     - 241.9 ps, the same SRAM
+     - 355.4 ps, a top register
+     - 113.5 ps, over the 100 ps limit
+     - 310.4 ps
+
+The mean at the top's registers is sign-off's clock latency of the top in release-2, the mean clock arrival at the top's own registers.
+The earliest sinks are the banks' SRAM clock pins, from 374.5 ps to 404.1 ps at SS, and the top's registers lie from 497.5 ps to 552.9 ps.
+Balance the chip's tree to the unit's ``clk`` pin with the latest insertion of 552.9 ps at SS and 355.4 ps at FF.
+``ring_clk`` reaches the top's ring registers at a mean of 401.7 ps at SS and 260.3 ps at FF, which matters little at 100 MHz.
+
 Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring.
 Both are asynchronous and active low at the pins, and the unit synchronizes each in its own clock domain.
-Hold each reset low for at least four cycles of its own clock, with that clock running.
-You can assert either reset alone, and *Ballito-HJU interface*, Resets, gives what each does.
+Keep both clocks running while a reset is low.
 
-After ``rst_n`` rises each bank clears its table, which takes about 260 cycles, and no row reaches a bank until then.
-Rows that the filter engine offers in that time wait in the unit or at the lanes.
-In test mode (``test_mode`` high) the synchronizers are bypassed and the reset pins act directly.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After it rises
+   * - ``rst_n``
+     - 40 ns and at least 4 cycles of ``clk``
+     - ``inN_ready`` rises within 8 cycles of ``clk``; each bank clears its table in about 260 cycles, and rows offered meanwhile wait in the unit or at the lanes
+   * - ``ring_rst_n``
+     - 4 cycles of ``ring_clk``
+     - the ring nodes leave reset within 3 cycles of ``ring_clk``, so send the first frame 4 cycles or more after the edge
+
+The 40 ns of ``rst_n`` span four cycles of ``ring_clk``, so that a snapshot acknowledge from before the reset reaches the ring side before the status can change.
+The two resets need no order.
+You can assert either one alone, and *Ballito-HJU interface*, Resets, gives what each does.
+At power-on, hold both low for their minimum with both clocks running and release them in either order.
+In test mode (``test_mode`` high) the synchronizers are bypassed and the reset pins act on the first edge.
+Hold both reset pins high while the chains shift.
+
+Latency
+-------
+
+A row taken at a west lane gives its first result at an east lane 11 cycles later when nothing else competes for the path, for every bank, against the specification's bound of 15 cycles.
+The testbench's latency run sends one probe row into an idle unit for each bank in turn and prints the cycles from the input transfer edge to the first result edge.
+The keys are chosen with the reference model's hash, so that the row for bank ``N`` goes to ``u_bankN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - RTL
+     - Top netlist, bank RTL
+     - Bank netlist, top RTL
+     - Both netlists
+     - Bound
+   * - 0 to 7, each
+     - 11
+     - 11
+     - 11
+     - 11
+     - 15
+
+The runs are these, all with ``+test=latency``.
+
+* RTL: sign-off's bench run of release-2 at both levels.
+* Top netlist with the bank as RTL: sign-off's gate simulation of release-2 at the top, on the synthesized and on the final netlist, each from three random starts and from all ones.
+* Bank netlist with the top as RTL: sign-off's gate simulation of release-2 at the bank, in the same eight runs, with all eight banks on the netlist.
+* Both netlists: the final netlists of both levels of release-2 together, built as sign-off builds its gate simulation and run from the same four starts (run record *Flat timing and gate simulation of release-2*).
+
+Every run printed 11 cycles for each of the eight banks, and the largest, ``FIGURE latency_cycles 11``, passed sign-off's goal of at most 15.
+An RTL run with a monitor on each bank's request port, made for this table only, saw the eight rows reach ``u_bank0`` to ``u_bank7`` in that order.
 
 Host ring procedure
 -------------------
@@ -166,13 +241,97 @@ A bank's status is read the same way at nodes 1 to 8, with ``SNAPSHOT`` at addre
 After a core reset the unit fetches the ring-side seed by itself, so you need not write it again.
 A ring reset returns ``SEED`` to zero while the core keeps the seed that it applies, so write ``SEED`` again after a ring reset to have it restored by a later core reset.
 
+A bank's error injection and its clear command are programmed the same way, as *Ballito-HJU interface*, Bank registers, gives.
+Frames that are in flight when ``ring_rst_n`` falls are lost, so read back any register that you wrote just before a ring reset.
+
+Bank budgets
+------------
+
+The timing of every bank port is shared between the two levels by a budget.
+You need the budgets only for a flat analysis or a rebuild of either level.
+They are given with their reconciliation against flat timing of both levels in *Ballito-HJU bank budgets*.
+Flat timing closes on every group except the scan outputs of two banks in the functional mode (-38.2 ps at SS), and two hold groups keep only 3.5 ps and 8.0 ps at FF.
+
 Power
 -----
 
 The unit has one supply, ``VDD``, and one ground, ``VSS``.
-Its power mesh is on M8 and M9 and is fed from bump sites on M9 every 50 um for each rail, which is about 70 sites for each rail on the estimated outline.
-The static IR-drop budget inside the unit is 3% for each rail, shared as 2.0% for the top level and 1.0% for the banks.
-The 40 SRAMs are estimated at 108 mW together (3 mW for each 256x128 and 1.5 mW for each 64x64).
+The top's grid is shown below, as ``flow/hju_top.pdn.tcl`` builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+   * - M9
+     - vertical
+     - 2.0 um wide, one ``VSS`` and one ``VDD`` strap every 50 um, 25 um apart; these are the unit's supply pins
+   * - M8
+     - horizontal
+     - 2.0 um wide, one pair every 10 um, 1.6 um apart
+   * - M7
+     - vertical
+     - 0.544 um wide, a pair every twelfth of the bank pitch, with a pair over the middle of every bank
+   * - M6
+     - horizontal
+     - 0.288 um wide, a pair every 10.8 um for the top's own cells
+   * - M5
+     - vertical
+     - 0.12 um wide, a pair every 10.8 um for the top's own cells
+
+Each bank brings its supply out as M6 pins, which the grid joins to the M7 straps above them.
+
+Connect the chip's bumps or grid to the M9 straps at the bump sites below.
+Each site is a pad 16 um across on a strap of its own rail, and the pads of the two rails are staggered by 25 um along the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sites
+     - x of the straps (um)
+     - y of the pad centres (um)
+   * - ``VDD``
+     - 70
+     - 36.08 to 486.08, every 50
+     - 25 to 325, every 50
+   * - ``VSS``
+     - 77
+     - 11.08 to 511.08, every 50
+     - 50 to 350, every 50
+
+``make top-bumps`` writes the sites with ``flow/hju_top.bumps.tcl`` from the grid into ``signoff/hju_top.bumps.toml``, which sign-off uses to feed its static IR-drop analysis.
+The drops below hold only when the unit is fed at these sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Static IR drop in release-2
+   * - top
+     - 2.0%
+     - ``VDD`` 1.64% (11.5 mV, near ``u_bank3``), ``VSS`` 1.56% (10.9 mV, near ``u_bank6``)
+   * - bank
+     - 1.0%
+     - 0.68% (4.8 mV)
+
+The unit draws 322.7 mW at TT over the testbench's workload run (6,249.5 ns, uniform probe keys at 3,911 rows per 1,000 cycles), in sign-off's power analysis of release-2 with the activity of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT
+   * - eight banks
+     - 284.8 mW (35.6 mW each, of which 30.3 mW is the SRAMs)
+   * - the top's own cells
+     - 37.9 mW (11.1 mW of it the clock network)
+   * - unit
+     - 322.7 mW
+
+The SRAMs have only a typical model, and their power rests on the specification's estimates of 3 mW for each 256x128 and 1.5 mW for each 64x64, so every power figure here is an estimate.
 
 Scan
 ----
@@ -196,16 +355,39 @@ Scan
      - 1, 1
      - ring chain, shifted on ``ring_clk`` at 100 MHz
 
-Every flop of the unit is on a chain.
-In each bank, core chains 0 and 1 hold 2,754 and 2,755 flops and the ring chain 193.
-Core chain ``k`` runs through a share of the top's flops and then core chain ``k mod 2`` of bank ``k/2``.
-The ring chain runs through the top's ring flops and all eight banks in order.
+Every flop of the unit is on one of 17 chains: 58,689 flops, 13,073 of the top and 5,702 in each bank.
+The lengths below were measured by the project's scan shift check on the final netlists of release-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+     - Shift clock
+   * - core ``k`` (0 to 15)
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 805 to 807 of the top and chain ``k mod 2`` of bank ``k/2`` (2,754 for even ``k``, 2,755 for odd ``k``), 3,559 to 3,562 in all
+     - ``clk``, 100 MHz
+   * - ring
+     - ``ring_scan_in``, ``ring_scan_out``
+     - 180 of the top and 193 of each bank, 1,724 in all
+     - ``ring_clk``, 100 MHz
+
+The order of the flops within each chain is set by scan stitching and written to ``build/hju_top/scan_chains.tcl`` for each build.
+In release-2 each chain runs through the top's flops first and then its bank chain; the order is being changed so that each chain runs through its bank chain first and then the top's flops, which keeps the counts and the ports above.
+Take the order of a build from its own ``scan_chains.tcl``.
+
+To shift, set ``test_mode`` and ``scan_en`` high and hold both reset pins high.
+One load of the longest chain takes 3,562 cycles, 35.6 us at 100 MHz.
 While ``scan_en`` is high the SRAM chip enables are held low, so the memories are neither read nor written during shift.
+No test patterns or fault coverage have been produced for the chains.
 
 Open items
 ----------
 
-These items are not decided yet.
+These items are open in release-2, each with its figure.
+``signoff/pending`` holds the sign-off misses with their causes.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +396,29 @@ These items are not decided yet.
      - State
    * - lane pin order on the west and east edges
      - set by the flow's pin files, to be agreed with both neighbors
-   * - total power
-     - the bank gives 35.6 mW on the workload (30.3 mW of it the SRAM estimate); the top has not been measured
-   * - sign-off
-     - the bank is signed off (SIGNOFF PASS); the top is routed but misses setup and hold, and the skew over both levels is 154 ps
+   * - sign-off of the top
+     - not signed off (SIGNOFF FAIL on two pending rows that it closed, the other misses pending); the bank is signed off (SIGNOFF PASS)
+   * - top setup at SS, func
+     - -45.9 ps on 117 of 27,483 endpoints, TNS -1.29 ns, on request crossbar paths to the banks' request registers
+   * - scan outputs in func
+     - the top's sign-off reads -25.9 ps on ``scan_out[14]``, flat timing -38.2 ps (``u_bank7``) and -9.8 ps (``u_bank3``), because each core chain ends in a bank and reaches its port through the top's wire
+   * - top hold
+     - -8.8 ps at FF on 3 endpoints and -3.5 ps at TT on 2, all direct scan connections in the top's ring node
+   * - clock pin slew at TT
+     - 115.1 ps against 60 ps on 30 of 13,073 clock pins of the top
+   * - signal slew
+     - 114 pins over 320 ps at SS (worst 437.0 ps), one at TT and one at FF (409.8 ps), on long request and scan wires
+   * - skew over both levels
+     - 178.4 ps at SS and 113.5 ps at FF against 100 ps, from a bank's match-store SRAM clock to the top's registers
+   * - flat hold margin
+     - ``req_credit`` keeps 3.5 ps and ``res`` 8.0 ps at FF, out of margin that the bank keeps for itself (*Ballito-HJU bank budgets*)
+   * - equivalence of the bank scan inputs
+     - 17 bank scan inputs that scan stitching rewires cannot be declared to sign-off's equivalence check (a ``tool:`` row); the bank's own proof and the scan shift check stand in
+   * - hold buffers
+     - about 20,000 hold buffers in the top's tree and global-route repair (13,199 and 7,380), not yet analysed
+   * - mutants
+     - four bank mutants that no test from the specification can observe
+   * - latency check in the testbench
+     - the testbench prints each bank's latency but holds none of them to 15 cycles itself; sign-off's goal holds the largest
+   * - SRAM models
+     - only a typical timing view with a 10% derate, so every figure on an SRAM path, and all power, is an estimate
