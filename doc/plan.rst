@@ -464,6 +464,108 @@ Every clock gate (``clock_gate``) takes ``scan_en`` on its test enable.
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` holds the SRAM chip enables low during shift.
 Chain lengths are known only after scan insertion.
 
+Test plan
+---------
+
+The self-checking testbench ``tb/hju_top_tb.sv`` drives the unit from its ports and checks every result against the reference model's expected results.
+Each of its runs reads a case from ``tests/cases/``, which the reference model's generator writes.
+Sign-off runs the twelve runs below at both levels, named by their plusargs, on the RTL and, in its gate simulation, on the synthesized and the final netlist of the level, with the other level as RTL, from three random starts and from all ones.
+The table maps each test that the specification asks for to the run that carries it, and says plainly where no run covers a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - Requirement
+     - Run
+     - On netlists
+     - What the run does
+   * - each reset alone: ``rst_n``
+     - ``test=resets``
+     - yes
+     - a core reset alone in mid-build, in mid-probe with the senders carrying on, during the scan, and between the lanes' end-of-build markers; every later join must match the model, and no transfer may happen from edge 4 of the reset
+   * - each reset alone: ``ring_rst_n``
+     - ``test=resets``
+     - yes
+     - a ring reset alone in mid-probe after an odd number of seed updates, and in mid-build; the join under way must still match the model, and ``ring_out`` must read 0x00 from edge 4 of the reset
+   * - resets in mid-traffic
+     - ``test=resets``
+     - yes
+     - the resets above, and both resets together, with rows in flight and 20% random back-pressure on the result lanes
+   * - an access in the first cycle after each reset ends
+     - ``test=resets``
+     - yes
+     - rows waiting at the lanes when ``rst_n`` rises, and a snapshot frame sent in the first ``ring_clk`` cycle after it; a read of ``SEED`` sent in the first ``ring_clk`` cycle after ``ring_rst_n`` rises, which the interface lets the ring lose within 4 cycles, so the testbench accepts its loss and sends it again
+   * - the same with the synchronizers bypassed
+     - ``test=resets +test_mode``
+     - yes
+     - the resets run with ``test_mode`` high, where both resets act on the first edge
+   * - resets at their minimum length, alone
+     - ``test=sweep_core``, ``test=sweep_ring``
+     - yes
+     - ``rst_n`` held for 40 ns and ``ring_rst_n`` for 4 cycles of ``ring_clk``, each alone; ``test=resets`` uses the same lengths
+   * - resets at their minimum length, together
+     - ``test=sweep_core``
+     - yes
+     - both resets at those lengths, started together; ``test=resets`` has one more in mid-traffic
+   * - from a random start state
+     - ``test=sweep_core``, ``test=sweep_ring``
+     - yes
+     - before each reset a short join starts and runs for a random 0 to 119 cycles, so the reset meets a random state of the traffic; in gate simulation every run also starts from random register and memory values; not covered: the first reset after those random values is the testbench's power-on reset, which holds ``ring_rst_n`` for 6 cycles and ``rst_n`` for about 63 ns, longer than the minimum
+   * - in each cycle of a transfer between clocks
+     - ``test=sweep_core``, ``test=sweep_ring``
+     - yes
+     - the reset starts 10 to 178 ns after the first byte of a ring frame enters, in 8 ns steps (22 positions), over a seed offer, a bank command and a status snapshot, for the core reset, the ring reset and both; every handshake must then complete, the next join must match the model, and after a ring reset over an offer the applied seed must be the old or the new one; not covered: the 8 ns step places a reset start in every ``ring_clk`` cycle of the transfer but not in every ``clk`` cycle
+   * - the sustained workload
+     - ``test=workload``
+     - yes
+     - uniform probe keys on all four lanes; prints ``FIGURE probe_rows_per_kcycle`` (3,911 in release-2, at least 3,500 required), and its activity gives the power figure
+   * - each bank's latency
+     - ``test=latency``
+     - yes
+     - one probe row into an idle unit for each bank in turn; prints the cycles of each bank and the largest as ``FIGURE latency_cycles``; the testbench holds none of them to 15 cycles itself, and sign-off's goal holds the largest (11 in release-2)
+   * - DR-1, SR-4
+     - ``test=backpressure``
+     - yes
+     - random and held ``out_ready`` across the end results and the scan, the last overflow from the farthest bank, early probes and end-of-build under sustained back-pressure
+   * - DR-2, DR-12
+     - ``test=hotkey``
+     - yes
+     - at least 32 back-to-back probes of a hot key to one match word in every bank, checking that no match bit is lost; not covered: the bank assertion on an issue stall while the queue has room is not written
+   * - DR-3, DR-11
+     - ``test=workload``, ``test=latency``
+     - yes
+     - the sustained rate, and a lane whose second row must pass a row blocked by a flooded bank
+   * - DR-4, SR-5
+     - ``test=seed``
+     - yes
+     - seeds written during the probe phase, during the scan with next-join rows queued, and while idle, each checked against the model
+   * - DR-5
+     - ``test=resets``
+     - yes; the reset check runs on the RTL only
+     - a ring reset alone in mid-probe after an odd number of updates; the four-state simulation with a row in the first cycle after both resets is the project's reset check (``checks/xcheck``, RTL in Icarus), not a testbench run
+   * - DR-6, SR-2, SR-3
+     - ``test=resets``
+     - yes
+     - a core reset in mid-probe and between the end-of-build markers with the senders carrying on, and a non-default seed with rows waiting when the reset ends
+   * - DR-7
+     - ``test=ecc``
+     - yes
+     - single and double errors planted through the error-injection registers in bucket and match words of every bank, checked in the results and the scan
+   * - DR-8
+     - none
+     - no run
+     - a synthesis figure, settled by the first synthesis of ``hju_top``; no testbench run applies
+   * - DR-9, DR-10, SR-1
+     - ``test=join``
+     - yes
+     - a join, its scan and a second join with other keys, builds into one SRAM at gaps of 2 to 6 cycles, and one bucket built forty times
+
+``test=random +seed=2`` runs five joins of random rows, gaps, seeds and back-pressure, and covers no single requirement of its own.
+In release-2 all twelve runs passed on the RTL, and 48 of 48 gate simulations passed on each of the synthesized and final netlists of both levels.
+The final netlists of both levels together, which sign-off never simulates as one, passed all twelve runs from one random start, and ``test=latency`` from all four (run record *Flat timing and gate simulation of release-2*).
+The scan chains are tested apart from the testbench, by the project's scan shift check on the final netlists.
+
 Budgets
 -------
 
