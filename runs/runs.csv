@@ -28,3 +28,4 @@ release-2,1f9766a,both,make signoff from a clean checkout beside the lock (bank 
 handoff-1,1f9766a,both,make handoff on the routed outputs of release-2: top views at SS TT FF (2 threads) and the hand-off folder,SS setup / FF hold,-45.9,,-8.8,,,,handoff.rst
 top-place-scan-0,7d1021b,hju_top,global placement (4 threads) with the old scan order,SS,-109.2,-820.8,,0,,,top-scan.rst
 top-place-scan-1,55c5486,hju_top,global placement (4 threads) with the chains leaving the banks,SS,-34.6,-282.1,,0,,,top-scan.rst
+release-2-flat,1f9766a,both,flat timing over both levels of release-2 with all seven bank port groups (checks of 693a6a0; func fails on the scan group) and the bench on both final netlists together,SS setup / FF hold,-38.2,,3.5,,,,flat-release-2.rst
