@@ -99,3 +99,25 @@ Flat timing over both levels gives the request group of every bank at least +218
 The request registers' clock gates now take one delay step (30 ps) after the balancing target (setting ``clock_unit_offsets``, commit 0e28cea), which moves the slack from the window cycle into the request register's path to the bank pin.
 At the tree stage neither run shows the miss: after the stage's repair, release-2 and run top-cts-gate both leave only the bank-to-``scan_out`` port paths below zero (4 endpoints, -30.9 ps, and 5 endpoints, -59.9 ps), which the new chain order removes (below).
 The window paths fail once global routing gives the select nets their real length, so the offset is judged at global route.
+
+Skew and insertion over both levels
+-----------------------------------
+
+``checks/clock_insertion.tcl`` takes the late arrival of ``clk`` at every register and SRAM clock pin of the flat design.
+On release-2 it read 178.4 ps of skew at SS and 113.5 ps at FF, and on the bank of run bank-route-sram-2 with release-2's top 128.0 ps and 80.4 ps:
+
+.. code-block:: text
+
+   clock_insertion: earliest 424.8 ps at u_bank1/g_sram[3].u_sram.u_macro/clk
+   clock_insertion: latest 552.9 ps at a top register
+
+The bank alone used most of the limit.
+Its routed registers spread from 198.5 to 278.7 ps at SS (final clock report of bank-route-sram-2), because the tree builder balances gated branches only coarsely and the bank, unlike the top, had no balancing of its own: the mean arrivals of its 61 units lay between 251.8 ps (``u_build_words``) and 295.0 ps.
+Its SRAM clocks were aimed 50 ps ahead of the registers' mean, and a single correction move left them between 174.7 and 218.8 ps.
+The top's registers spread over 55 ps (497.5 to 552.9 ps) and arrived about 20 ps after the bank's registers once routed, since the top balanced itself against a bank latency of 269 ps from the settings while the routed bank's mean was 263.8 ps.
+
+Three changes followed (commits 0e28cea, dca34b0 and 9c5948c):
+
+- the bank balances its units as the top does, so its unit means after the tree stage lie between 275.1 and 299.8 ps;
+- the SRAM clocks are aimed 25 ps ahead of the registers' mean, and each SRAM that misses the target by more than 10 ps tries the eight taps that its measured delay calls for, each measured where it stands (after the tree stage the SRAM clock pins lie between 256.7 and 265.6 ps against a target of 260.0 ps, where the single move had left them between 214.0 and 241.5 ps);
+- the top takes the bank's latency from the routed bank's final clock report, which now gives the registers' mean late arrival.
