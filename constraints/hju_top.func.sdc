@@ -42,9 +42,9 @@ set_input_delay {*}$core_clock -max 500 [get_ports {rst_n scan_en test_mode scan
 set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
 
 # Leave the scan inputs' setup to the shift mode
-# Each scan input drives its bank's chain directly. With scan_en held low every scan flop takes its D input, so no
-# scan input is read in this mode, which the bank's equivalence check proves with scan_en and test_mode low. The
-# hold check stays.
+# Every load of a scan input is the SI pin of a scan flop in its bank's chain, and with scan_en held low every scan
+# flop takes its D input, so no scan input is read in this mode. The bank's equivalence check proves it with scan_en
+# and test_mode low. The hold check stays.
 set_false_path -setup -from [get_ports scan_in*]
 
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
