@@ -151,3 +151,110 @@ The table says which run covers each finding, not whether that run passes.
 
 The review also recomputed these figures of the plan and found them consistent: the latency of 11 cycles, the request width of 146 bits and the result width of 160 bits, the ECC codes, the credit loops, the spine's wire count against the M2, M4 and M6 tracks in 70 um, the bank pins, the die of 520 um by 371 um at 1.40:1, the one-cycle flights of about 450 um, the SRAM read path and the IR-drop split.
 The clock insertion budget fits only with the top's clock trunk on M6 and M7, because the clock pins of the 256x128 SRAMs lie at the outer end of their pin edge.
+
+Closure review
+--------------
+
+The first full sign-off of both levels (release-2) left the misses below at the top and over both levels.
+Each is entered as a case of the closure review, with the change that answers it and the run that covers it.
+The clock and scan changes were then reviewed against the requirements and the specification alone, and findings CR-1 to CR-10 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 24 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Run
+   * - CL-1
+     - The lane windows' arbitration and the select fan-out to 146 AND-OR inputs fill the cycle into the request registers, and the capture clock arrives 84 ps ahead of the launch clock: setup at SS misses by 45.9 ps on 117 endpoints.
+     - high
+     - The request registers are balanced 30 ps after the tree's target, taking the time from their path to the bank pins, which keeps about 200 ps in flat timing.
+       A repair stage on the routed database mends what global routing leaves.
+     - Sign-off setup at SS in both modes, and flat timing of the request group.
+     - ``make signoff``
+   * - CL-2
+     - The scan stitch moves 17 bank scan inputs off their RTL nets, so equivalence fails on them, and chain 14 ends on the bank's 405 to 460 ps clock-to-``scan_out`` arc 340 um from its port (output setup -25.9 ps).
+     - medium
+     - Each chain runs through its bank chain first and ends on the top flop nearest its port, so every bank input keeps its RTL net and only the top's scan ports are inserted.
+     - Sign-off equiv, rtl and output setup, the floorplan check of the chains, and the scan shift check.
+     - ``make signoff``
+   * - CL-3
+     - Hold repair puts 20,579 buffers into the top for 13,073 registers, and global routing takes 4,695 s; 6,902 of the endpoints below the hold margin are scan links between flops under different clock gates.
+     - medium
+     - The stitch keeps the flops of each clock gate together along every chain.
+     - Hold buffer counts of the tree and global-route stages, and sign-off hold at FF and TT.
+     - ``make signoff``
+   * - CL-4
+     - Skew over both levels reads 178.4 ps at SS against 100 ps: the bank's registers spread over 80 ps and its SRAM clocks lead them by up to 104 ps, and the top's registers arrive about 20 ps after the bank's.
+     - high
+     - The bank balances its clock gates and leaf nets, aims its SRAM clocks 25 ps ahead of the registers' mean and measures each candidate tap, and the top balances against the routed bank's measured mean.
+     - ``checks/clock_insertion.tcl`` at SS and FF on the flat design.
+     - ``make signoff``
+   * - CR-1
+     - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
+       With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.
+     - high
+     - The insertion is judged on the routed flat design, where the top's registers of release-2 arrived at 497.5 to 552.9 ps with the bank pins at 233.5 to 241.5 ps, well inside the 295 ps share.
+       The request registers must stay at or under 595 ps, and the offset is taken back if they do not.
+     - ``checks/clock_insertion.tcl`` at SS and FF.
+     - ``make signoff``
+   * - CR-2
+     - The top's 295 ps share is not derived for the clock route to the far banks (up to 418 um from the clock pin).
+     - medium
+     - None in the specification: the routed trunks of release-2 reach all eight bank pins at 233.5 to 241.5 ps at SS, and the check above measures every build.
+     - ``checks/clock_insertion.tcl``, and the bank pin arrivals in the top's clock report.
+     - release-2
+   * - CR-3
+     - The request path to the bank pins of banks 3 and 7 keeps less than 200 ps once OCV and the 30 ps late launch are counted.
+     - medium
+     - The 200 ps figure is flat timing with OCV (+218.8 ps at SS on the request group in release-2), less the offset about 189 ps; the bank budgets record that the request group's flat slack carries the offset.
+     - ``checks/flat_timing.tcl``, request group.
+     - ``make signoff``
+   * - CR-4
+     - The SRAM lead adds to the bank's spread, and a tap moves the SRAM clock in steps.
+     - medium
+     - The lead counts in the skew over both levels, which the check measures.
+       Each SRAM tries the candidate taps and keeps the one nearest the target (within 6 ps of it after the tree stage).
+     - ``checks/clock_insertion.tcl``; SRAM write hold at FF in the bank's sign-off.
+     - ``make signoff``
+   * - CR-5
+     - The 100 ps skew budget over both levels is not derived from its parts.
+     - medium
+     - The check takes the late arrival at one corner for every register and SRAM clock pin, so the derates apply to every sink alike, and the parts (bank spread, SRAM lead, top spread, request offset) are given with each run in the closure record.
+     - ``checks/clock_insertion.tcl`` at SS and FF.
+     - ``make signoff``
+   * - CR-6
+     - The arbitration's own loops (window pop, credit count, rotating priority) start and end at registers on the target and borrow nothing from the offset.
+     - medium
+     - None needed: in release-2 every setup miss ends at a request register, and these loops meet setup.
+     - Sign-off setup at SS.
+     - release-2
+   * - CR-7
+     - Hold into the request registers at FF needs about 30 ps more delay on their inputs.
+     - low
+     - Hold repair adds it; the count is read at the tree and global-route stages.
+     - Hold buffer counts and sign-off hold at FF.
+     - ``make signoff``
+   * - CR-8
+     - A delay step larger than the 15 ps tolerance leaves a unit either below or above the window.
+     - low
+     - The step is 28 ps at SS; a unit may end up to 28 ps from the target, which the measured spread carries.
+     - The tree stage's balancing lines.
+     - ``make signoff``
+   * - CR-9
+     - The scan links from a bank's chain into the top's flops cross two clock trees and have no hold budget at FF.
+     - low
+     - The bank's clock-to-``scan_out`` arc is 405 to 460 ps at SS, so these links start late; hold repair covers both modes at FF.
+     - Sign-off hold at FF and TT in both modes.
+     - ``make signoff``
+   * - CR-10
+     - The functional-mode setup exception on ``scan_in`` gave the chain order as its reason, while what makes it hold is that every load is a scan flop's SI pin with ``scan_en`` low.
+     - low
+     - The reason in the constraints now says so.
+       The chain ends also leave out the request registers, so that no register clocked apart ends a chain on a port path.
+     - Sign-off exceptions and equiv.
+     - ``make signoff``

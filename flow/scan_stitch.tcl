@@ -192,13 +192,21 @@ foreach root [dict keys $flops_of] {
 # slice would reach its port through a long wire that functional mode times. Synchronizer stages are left out,
 # since the first stage must not end a chain and the second is moved behind the first below.
 proc end_flops {members pool} {
-  global stages
+  global stages scan_end_exclude
   set ends {}
   foreach member $members {
     lassign [terminal_location [lindex $member 1 3]] end_x end_y
     set best ""
     foreach inst $pool {
       if {$inst in $stages || $inst in $ends} continue
+      set name [string map {\\ {}} [$inst getName]]
+      set excluded 0
+      foreach pattern $scan_end_exclude {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {$excluded} continue
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -216,6 +224,9 @@ proc end_flops {members pool} {
 # flop walks its slice first and then ends on it.
 if {![info exists scan_end_near_port]} {
   set scan_end_near_port 0
+}
+if {![info exists scan_end_exclude]} {
+  set scan_end_exclude {}
 }
 set chains {}
 foreach root [dict keys $flops_of] {
