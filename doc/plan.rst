@@ -293,7 +293,7 @@ The SRAMs have only a typical timing view and take a 10% derate.
 
 Each level builds its own register tree and then balances it by units, where a unit is a clock gate or the ungated registers of one leaf net.
 Delay buffers go ahead of every unit whose registers' mean arrival lies more than 15 ps before a target near the latest units, and a unit that overshoots loses one again.
-In the bank each SRAM's clock pins are then driven from the tap of the register tree whose arrival puts them 25 ps ahead of the registers' mean at the slow corner, which gives the SRAM read paths that much more time without using more of the skew budget than the registers' own spread.
+In the bank each SRAM's clock pins are then driven from the tap of the register tree whose arrival puts them at the registers' mean on the placement estimate at the slow corner, and routing brings them about 25 to 50 ps ahead of it, which gives the SRAM read paths that much more time.
 The top's request registers are balanced 30 ps after the target, because the request crossbar's arbitration and select fan-out fill the cycle from the lane windows, while their own path to the bank pins keeps about 200 ps of its budget.
 The top's tree drives the eight bank clock pins from trunks of their own and delays either the banks or its own registers, so that its registers' mean arrival meets the routed bank's registers' mean arrival at the slow corner.
 The skew budget of 100 ps over both levels then holds the spread of the bank's registers and SRAMs, the spread of the top's registers and the request registers' 30 ps.

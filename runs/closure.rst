@@ -68,6 +68,31 @@ The tree itself is unchanged: about 16 cells and 500 ps at SS from the clock pin
      - 2,337 (bank-cts-gate)
 
 Run top-cts-gate is ``make -o bank-routed-views top-cts top_threads=4`` on commit 0e28cea, run bank-cts-gate ``make bank-cts`` on the same commit (6 threads).
+Run top-grt-gate took the top of commit dca34b0 (the new chain order as well) from placement through global route at 4 threads on the same bank, and run bank-route-gate the bank of commit 9c5948c through routing at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree and global route
+     - Release-2 (12 threads)
+     - top-grt-gate (4 threads)
+   * - hold buffers of the tree stage
+     - 13,199 and 42
+     - 6,112
+   * - hold buffers of global route, and delay cells of the mending rounds
+     - 7,380
+     - 437 and 0
+   * - tree stage time
+     - 1,254 s
+     - 1,258 s
+   * - global route time
+     - 4,695 s
+     - 2,387 s
+   * - cell area after global route
+     - 10,981.7 um2 (final)
+     - 10,472.6 um2
+
+The bank of run bank-route-gate took 2,337 hold buffers in its tree stage and 103 in global route (6,465 and 125 in bank-route-sram-2).
 The data pins fed from the input ports stay: the ports' minimum input delay is 0 from the mean register arrival, and the lane registers that capture them arrive up to 58 ps later at FF.
 
 Top setup at SS
@@ -121,3 +146,46 @@ Three changes followed (commits 0e28cea, dca34b0 and 9c5948c):
 - the bank balances its units as the top does, so its unit means after the tree stage lie between 275.1 and 299.8 ps;
 - the SRAM clocks are aimed 25 ps ahead of the registers' mean, and each SRAM that misses the target by more than 10 ps tries the eight taps that its measured delay calls for, each measured where it stands (after the tree stage the SRAM clock pins lie between 256.7 and 265.6 ps against a target of 260.0 ps, where the single move had left them between 214.0 and 241.5 ps);
 - the top takes the bank's latency from the routed bank's final clock report, which now gives the registers' mean late arrival.
+
+Global route of run top-grt-gate, after its repair:
+
+.. code-block:: text
+
+       final |       1 |     285 |      103 |      0 |    52 |    +0.0% |    0.021 |    -2114.0 |        0.0 |      0 | g_lane\[3\].u_hash.stage_folded\[17\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 437 hold buffers.
+   worst slack max -8.81
+   worst slack min 11.80
+   tns max -157.27
+
+The setup repair left no endpoint below zero, and the legalization and incremental route after the hold repair took 8.8 ps back (TNS -157.3 ps); release-2 stood at -44.5 ps at the same point, with its misses on the request registers.
+The request registers arrive 30 ps late as intended: the top's registers spread from 551.2 to 618.6 ps at SS on the global-route estimate (mean 576.5 ps), where release-2's spread from 556.9 to 609.6 ps; release-2's routed registers then came out 58.5 ps earlier on average (497.5 to 552.9 ps).
+
+The routed bank of run bank-route-gate (commit 9c5948c) gives its registers a mean late arrival of 271.0 ps at SS, and sign-off's parasitics of that bank were read with release-2's routed top by ``checks/clock_insertion.tcl`` (``TOP_OUT`` release-2, ``BANK_OUT`` the bank's own sign-off folder):
+
+.. code-block:: text
+
+   clock_insertion: earliest 455.5 ps at u_bank1/g_sram[3].u_sram.u_macro/clk
+   clock_insertion: latest 552.9 ps at g_lane[3].u_hash.hashed_row[37]$_DFF_P_/CLK
+   clock_insertion: latest at an SRAM 489.1 ps
+   CLOCK_INSERTION PASS: insertion 552.9 ps, skew 97.4 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 355.4 ps, skew 62.4 ps at FF (flat)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew over both levels
+     - SS
+     - FF
+   * - release-2 (both levels of 1f9766a)
+     - 178.4 ps
+     - 113.5 ps
+   * - bank-route-sram-2 with release-2's top
+     - 128.0 ps
+     - 80.4 ps
+   * - bank-route-gate with release-2's top
+     - 97.4 ps
+     - 62.4 ps
+
+The bank's SRAMs now arrive 33.6 ps apart (455.5 to 489.1 ps) and the bank adds no sink outside the top's registers' span at the late end.
+The margin is 2.6 ps against a top that was balanced to another bank and has no request offset.
+The top of run top-grt-gate puts its request registers 30 ps after its other registers, which by itself would take this pair past 100 ps unless its registers' mean lands on the bank's, so the routed top of the next full run decides whether the offset stays.

@@ -9,7 +9,9 @@ set sink_cluster_size 20
 set sink_cluster_diameter 50
 # SRAM clock pins: their lead on the mean register arrival, the estimated delay from a tap of the register tree
 # to the pins, and the miss that moves an SRAM to another tap, all late arrivals at the slow corner
-set sram_clock_lead 25
+# The SRAMs are aimed at the registers' mean on the placement estimate, because routing brought them 25 to 50 ps
+# ahead of it (run bank-route-gate: mean 271.0 ps, SRAMs from 218 ps at SS).
+set sram_clock_lead 0
 set sram_path_delay 110
 set sram_clock_tolerance 10
 # Taps tried, each measured, for an SRAM that misses the target by more than the tolerance
