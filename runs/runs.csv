@@ -29,3 +29,7 @@ handoff-1,1f9766a,both,make handoff on the routed outputs of release-2: top view
 top-place-scan-0,7d1021b,hju_top,global placement (4 threads) with the old scan order,SS,-109.2,-820.8,,0,,,top-scan.rst
 top-place-scan-1,55c5486,hju_top,global placement (4 threads) with the chains leaving the banks,SS,-34.6,-282.1,,0,,,top-scan.rst
 release-2-flat,1f9766a,both,flat timing over both levels of release-2 with all seven bank port groups (checks of 693a6a0; func fails on the scan group) and the bench on both final netlists together,SS setup / FF hold,-38.2,,3.5,,,,flat-release-2.rst
+bank-cts-gate,0e28cea,hju_bank,clock tree with chains kept by clock gate and the bank's units balanced (6 threads; killed in routing),SS setup / FF hold,,,,,,,closure.rst
+top-cts-gate,0e28cea,hju_top,clock tree with chains kept by clock gate and the request offset (4 threads) on the bank of bank-route-sram-2,SS setup / FF hold,-59.9,-234.9,11.9,,,,closure.rst
+top-grt-gate,dca34b0,hju_top,global route with the new chain order (4 threads) on the bank of bank-route-sram-2,SS setup / FF hold,-8.8,-157.3,11.8,0,,10473,closure.rst
+bank-route-gate,9c5948c,hju_bank,routed bank with balanced units and measured SRAM taps (6 threads); signoff without GDS (slack fails by 0.14 ps),SS setup / FF hold,-0.14,-0.14,9.7,0,,4169,closure.rst
