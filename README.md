@@ -19,7 +19,9 @@ It built both levels from their sources to GDS and ran the sign-off command at b
 The project checks were run on that run's outputs with the scripts of commit 2435c74 on, as `runs/release.rst` says; skew over both levels fails, and every other check passes.
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
 Each open miss stands in `signoff/pending` with its figure and cause.
-Commits after 1f9766a change the bank's SRAM clock placement and hold repair and the top's clock balancing; they have been run only as trials (`runs/bank-route.rst`, `runs/top-route.rst`), and no figure of the table comes from them unless its row says so.
+Commits after 1f9766a change the scan chain order, the clock trees of both levels and the bank's SRAM clocks (`runs/closure.rst`, `runs/top-scan.rst`).
+They have been run only as trials, from placement through global route at the top and through routing in the bank, and no figure of the table comes from them unless its row says so.
+In those trials the top's hold buffers fell from 20,621 to 6,549 and its global route from 4,695 s to 2,387 s, global route left setup at -8.8 ps (was -44.5 ps), and equivalence and the RTL comparison pass every item on the placed top; no `make signoff` has run on them yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -57,17 +59,17 @@ Closed:
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
 - the bank, routed with GDS and views, SIGNOFF PASS from a clean checkout with the lock compared;
 - both levels routed with GDS, `make signoff` from a clean checkout, scan shift on both levels' final netlists, and the RTL freeze;
-- the top's register comparison with the RTL, once synthesis kept the register copies, and its static IR drop on the new grid (VDD 1.64%, VSS 1.56%), both in release-2.
+- the top's register comparison with the RTL, once synthesis kept the register copies, and its static IR drop on the new grid (VDD 1.64%, VSS 1.56%), both in release-2;
+- `make handoff` and the pin orders of the three edges (`doc/pins/`), built and read back on release-2's outputs, the bank budgets with their flat reconciliation (`doc/budgets.rst`) and the test plan (`doc/plan.rst`).
 
 Open:
-- the top's sign-off: setup (-45.9 ps at SS) and the scan_out port path (-25.9 ps), hold (-8.8 ps at FF), signal slew (114 pins at SS), and clock-pin slew at TT (115.1 ps), each with its cause in `signoff/pending`;
-- `flow/hju_top.eco_route.tcl`, whose repair on the routed top of 42d2121 clears the slew misses and brings setup to -29.8 ps and hold to +5.1 ps before rerouting; its route stopped on DRT-1231, rerouted the scan-enable net and started again, and was stopped at 80% of its first pass (10,678 violations) after 27 minutes at 5 threads, so it is not yet a stage;
-- equiv and rtl on the 17 bank scan inputs: `[[inserted]]` takes the top's ports only, so the row is a `tool:` row, with the bank's rtl proof and the scan shift check standing in;
-- skew over both levels (178.4 ps at SS): the bank's SRAM clocks led its registers by about 100 ps at SS, which commit 81e40f4 moves to about 50 ps, and the top's registers came out about 20 ps behind the banks' once routed; the bank with the new SRAM clocks missed hold at FF by 7.4 ps on 31 SRAM write pins, which the hold repair of commit 3a2decb addresses, not yet measured routed;
-- the top's clock balancing of commit c22e8b3, which removes the slow clock pins of the balancing buffers on a tree of the placed top, not yet routed;
-- about 20,000 hold buffers in the top's tree and global-route repair (13,199 and 7,380 in release-2), not yet analysed;
-- four bank mutants that no test from the specification can observe (`runs/mutants.rst`);
-- flat timing on the scan group in func (-38.2 ps at SS), since every core chain ends in a bank whose scan_out reaches the unit's port through the top's wire; the chain order that ends each chain on the top's flops removes the cause.
+- the top's sign-off: setup (-45.9 ps at SS), the scan_out port path (-25.9 ps), hold (-8.8 ps at FF), signal slew (114 pins at SS) and clock-pin slew at TT (115.1 ps) in release-2, each with its cause and the trial figure in `signoff/pending`;
+- skew over both levels: 178.4 ps at SS in release-2; the bank of run bank-route-gate reads 97.4 ps against release-2's top, and its SRAM clocks are now aimed at the registers' mean, which a routed bank has yet to show;
+- the request registers' 30 ps clock offset, which clears the window-to-request setup miss at global route but adds to the skew over both levels, so a routed top must show both;
+- the bank's setup at SS in run bank-route-gate (-0.14 ps on one endpoint), for the post-route repair stage;
+- the post-route repair as a stage of its own on both levels, which is being built (`runs/top-route.rst`);
+- flat timing on the scan group in func (-38.2 ps at SS in release-2), which the new chain order removes, not yet run routed;
+- four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
 ## Building and testing
 
@@ -82,6 +84,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make bank-gds`, `make bank-routed-views` | clock tree, routing, the repair stage, GDS and the bank's LEF, Liberty, netlist and SPEF |
 | `make top-gds` | the top's clock tree, routing, repair stage and GDS, with the bank GDS merged; `make top-bumps` writes the bump sites that sign-off feeds the top's grid from |
 | `make checks` | the project's own checks in `checks/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
+| `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
 | `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 17 min (run release-1) |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
