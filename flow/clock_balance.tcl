@@ -173,7 +173,9 @@ proc unit_arrivals {clock} {
 }
 
 # Take out a balancing buffer that drives a unit's pins, if there is one, and reconnect its loads above it
-# Where the buffer at the pins is the only load of a balancing buffer above it, the one above goes instead, and
+# Where a balancing buffer of the unit stands above the one at the pins, the one above goes instead, so that a leaf
+# split into groups keeps each group on its own buffer beside it (a group left on the unit's delay chain at the
+# leaf's centre drove registers 245 um apart and missed the clock-pin slew at TT by 106 ps), and
 # where a delay buffer is left driving a leaf's registers, it takes the trunk buffer's size, so that no register is
 # driven by a delay buffer.
 proc net_driver {net} {
@@ -194,8 +196,7 @@ proc remove_trim_buffer {pins} {
   }
   set upstream [[$driver findITerm A] getNet]
   set above [net_driver $upstream]
-  set above_loads [llength [lsearch -all -inline -not [lmap iterm [$upstream getITerms] {$iterm isInputSignal}] 0]]
-  if {$above ne "" && [string match clkbuf_*_trim_* [$above getName]] && $above_loads == 1} {
+  if {$above ne "" && [string match clkbuf_*_trim_* [$above getName]]} {
     set driver $above
     set net $upstream
     set upstream [[$driver findITerm A] getNet]
