@@ -189,3 +189,19 @@ The routed bank of run bank-route-gate (commit 9c5948c) gives its registers a me
 The bank's SRAMs now arrive 33.6 ps apart (455.5 to 489.1 ps) and the bank adds no sink outside the top's registers' span at the late end.
 The margin is 2.6 ps against a top that was balanced to another bank and has no request offset.
 The top of run top-grt-gate puts its request registers 30 ps after its other registers, which by itself would take this pair past 100 ps unless its registers' mean lands on the bank's, so the routed top of the next full run decides whether the offset stays.
+
+Clock-pin slew at TT
+--------------------
+
+Release-2 missed the clock-pin slew limit at TT (60 ps) on 30 of 13,073 pins, worst 115.1 ps at ``u_reset.bank_ring_register[1]``.
+On the global-routed top of run top-grt-gate, which has the leaf split of commit c22e8b3, the same registers still missed (OpenSTA at the typical corner alone, global-route parasitics, every register clock pin):
+
+.. code-block:: text
+
+   clkslew: 165.8 ps u_reset.bank_ring_register[4]$_DFF_P_/CLK net clknet_ring_clk_trim_545 driver clkbuf_ring_clk_trim_545/Y (BUFx16f_ASAP7_75t_L) loads 4
+   clkslew: 112.4 ps u_reset.bank_ring_register[2]$_DFF_P_/CLK net clknet_ring_clk_trim_545 driver clkbuf_ring_clk_trim_545/Y (BUFx16f_ASAP7_75t_L) loads 4
+
+The buffer stands at x = 237.3 um and its registers at x = 79.3 and 324.6 um.
+The leaf had been split into groups with a buffer each, and a delay buffer above them drove the groups; when the balancing later took a step back, it removed one group's buffer and left that group on the delay buffer at the leaf's centre.
+The balancing now removes the unit's delay buffer above the groups instead (commit 2917792).
+On the tree stage of that commit (run top-cts-trim, 3 threads, placement parasitics) no register clock pin exceeds 60 ps at TT, and the worst clock pin is a bank's ``ring_clk`` at 57.0 ps; the five request registers at 61 ps on a leaf of the tree builder in run top-grt-gate show that global route adds a few ps to this estimate, so the routed top must confirm it.

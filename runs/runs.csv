@@ -33,3 +33,4 @@ bank-cts-gate,0e28cea,hju_bank,clock tree with chains kept by clock gate and the
 top-cts-gate,0e28cea,hju_top,clock tree with chains kept by clock gate and the request offset (4 threads) on the bank of bank-route-sram-2,SS setup / FF hold,-59.9,-234.9,11.9,,,,closure.rst
 top-grt-gate,dca34b0,hju_top,global route with the new chain order (4 threads) on the bank of bank-route-sram-2,SS setup / FF hold,-8.8,-157.3,11.8,0,,10473,closure.rst
 bank-route-gate,9c5948c,hju_bank,routed bank with balanced units and measured SRAM taps (6 threads); signoff without GDS (slack fails by 0.14 ps),SS setup / FF hold,-0.14,-0.14,9.7,0,,4169,closure.rst
+top-cts-trim,2917792,hju_top,clock tree (3 threads) with the delay buffer taken out above split groups,TT clock-pin slew,-0.13,-0.15,11.9,,,,closure.rst
