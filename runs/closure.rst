@@ -185,6 +185,9 @@ The routed bank of run bank-route-gate (commit 9c5948c) gives its registers a me
    * - bank-route-gate with release-2's top
      - 97.4 ps
      - 62.4 ps
+   * - bank-route-lead0 with release-2's top
+     - 90.0 ps
+     - 58.6 ps
 
 The bank's SRAMs now arrive 33.6 ps apart (455.5 to 489.1 ps) and the bank adds no sink outside the top's registers' span at the late end.
 The margin is 2.6 ps against a top that was balanced to another bank and has no request offset.
@@ -205,3 +208,18 @@ The buffer stands at x = 237.3 um and its registers at x = 79.3 and 324.6 um.
 The leaf had been split into groups with a buffer each, and a delay buffer above them drove the groups; when the balancing later took a step back, it removed one group's buffer and left that group on the delay buffer at the leaf's centre.
 The balancing now removes the unit's delay buffer above the groups instead (commit 2917792).
 On the tree stage of that commit (run top-cts-trim, 3 threads, placement parasitics) no register clock pin exceeds 60 ps at TT, and the worst clock pin is a bank's ``ring_clk`` at 57.0 ps; the five request registers at 61 ps on a leaf of the tree builder in run top-grt-gate show that global route adds a few ps to this estimate, so the routed top must confirm it.
+
+The SRAMs were then aimed at the registers' mean on the placement estimate (commit 83822db) and the bank routed again (run bank-route-lead0, 6 threads).
+Its registers' mean late arrival is 269.8 ps at SS, and against release-2's top the check reads 90.0 ps at SS and 58.6 ps at FF; the earliest sink at SS is now a bank register (``u_bank1/g_sram[1].u_sram.write_data[43]`` at 462.9 ps), and the latest SRAM clock arrives at 505.4 ps.
+``signoff run signoff/hju_bank.toml --only parasitics,slack,clocks,electrical,lvs`` on that bank:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 55 s
+   FAIL  slack        35 of 36 items passed, 124 s
+         fail setup/func/SS: -0.001888 ns (at least 0), decode_bucket[0]$_DFF_P_/QN to u_result_queue.entry[1565]$_DFF_P_/D; 3 of 12045 endpoints miss, by 0.003195 ns in all
+   PASS  clocks       16 of 16 items passed, 226 s
+   figures: period_ns=1 setup_slack_ns=-0.001888 hold_slack_ns=0.006298
+
+The setup miss is the ECC decode path into the result queue, the bank's critical path in every run (+9.3 ps in release-2, -0.8 ps in bank-route-sram-2, -0.14 ps in bank-route-gate), which the post-route repair stage is to mend.
+The bank's other sign-off checks were not run on bank-route-lead0; on bank-route-gate every check but slack passed, apart from drc and lvs, which read a GDS of an earlier build.

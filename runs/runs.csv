@@ -34,3 +34,4 @@ top-cts-gate,0e28cea,hju_top,clock tree with chains kept by clock gate and the r
 top-grt-gate,dca34b0,hju_top,global route with the new chain order (4 threads) on the bank of bank-route-sram-2,SS setup / FF hold,-8.8,-157.3,11.8,0,,10473,closure.rst
 bank-route-gate,9c5948c,hju_bank,routed bank with balanced units and measured SRAM taps (6 threads); signoff without GDS (slack fails by 0.14 ps),SS setup / FF hold,-0.14,-0.14,9.7,0,,4169,closure.rst
 top-cts-trim,2917792,hju_top,clock tree (3 threads) with the delay buffer taken out above split groups,TT clock-pin slew,-0.13,-0.15,11.9,,,,closure.rst
+bank-route-lead0,83822db,hju_bank,routed bank with the SRAM clocks aimed at the registers' mean (6 threads); signoff parasitics slack clocks electrical lvs,SS setup / FF hold,-1.9,-3.2,6.3,0,,,closure.rst
