@@ -64,9 +64,9 @@ Closed:
 
 Open:
 - the top's sign-off: setup (-45.9 ps at SS), the scan_out port path (-25.9 ps), hold (-8.8 ps at FF), signal slew (114 pins at SS) and clock-pin slew at TT (115.1 ps) in release-2, each with its cause and the trial figure in `signoff/pending`;
-- skew over both levels: 178.4 ps at SS in release-2; the bank of run bank-route-gate reads 97.4 ps against release-2's top, and its SRAM clocks are now aimed at the registers' mean, which a routed bank has yet to show;
+- skew over both levels: 178.4 ps at SS in release-2; the routed bank of run bank-route-lead0 (units balanced, SRAM clocks aimed at the registers' mean) reads 90.0 ps at SS and 58.6 ps at FF against release-2's top;
 - the request registers' 30 ps clock offset, which clears the window-to-request setup miss at global route but adds to the skew over both levels, so a routed top must show both;
-- the bank's setup at SS in run bank-route-gate (-0.14 ps on one endpoint), for the post-route repair stage;
+- the bank's setup at SS on the new clock tree: -1.9 ps on three ECC decode endpoints in run bank-route-lead0 (LVS and clocks pass), for the post-route repair stage;
 - the post-route repair as a stage of its own on both levels, which is being built (`runs/top-route.rst`);
 - flat timing on the scan group in func (-38.2 ps at SS in release-2), which the new chain order removes, not yet run routed;
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
