@@ -223,3 +223,15 @@ Its registers' mean late arrival is 269.8 ps at SS, and against release-2's top 
 
 The setup miss is the ECC decode path into the result queue, the bank's critical path in every run (+9.3 ps in release-2, -0.8 ps in bank-route-sram-2, -0.14 ps in bank-route-gate), which the post-route repair stage is to mend.
 The bank's other sign-off checks were not run on bank-route-lead0; on bank-route-gate every check but slack passed, apart from drc and lvs, which read a GDS of an earlier build.
+
+Outline, output setup, equivalence and signal slew
+--------------------------------------------------
+
+The locked limits now hold the outlines of the RTL freeze as goals on ``die_area_um2`` (bank at most 17,642 um2, top at most 198,620 um2), and ``signoff/`` carries them unchanged.
+Both floorplans are unchanged: the bank's die is 17,641.8 um2 (``die_area_um2=17642`` in the figures of the bank's sign-off run on bank-route-gate) and the top's 198,619 um2 (release-2).
+
+The output setup miss on ``scan_out[14]`` and the equiv and rtl rows on the 17 bank scan inputs share one cause, the chain order, and ``runs/top-scan.rst`` records the change and its placed runs: equiv passes 6 of 6 items and rtl every item on the placed top, and the paths to the scan ports read +202.7 ps or more.
+The equiv and rtl rows are removed on that evidence, and the output setup row stays until a routed run shows it.
+
+The signal slew misses (114 pins over 320 ps at SS in release-2) lie on long request and scan wires whose extracted slew exceeds the global-route estimate that repair used.
+They are left to the post-route repair stage, which is being built and is not part of this record.
