@@ -31,12 +31,19 @@ bank-route: bank-grt
 	  flow/detail_route.tcl flow/settings/backend_hju_bank.tcl#Routing -- \
 	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/detail_route.tcl
 
-# hju_bank repair of slew on the extracted routed design, by threshold flavour
+# Repair of slew, setup and hold on the extracted routed design, then the changed nets routed again
+# Arguments: level, thread count, OpenROAD command. The route session exits with 3 when it stops on a pin without
+# an access point, and is run again from the repaired placement, at most three times.
+backend_eco = env LEVEL=$(1) THREADS=$(2) ECO_STEP=extract $(3) flow/eco.tcl && \
+  env LEVEL=$(1) THREADS=$(2) ECO_STEP=repair $(3) flow/eco.tcl && \
+  for attempt in 1 2 3; do env LEVEL=$(1) THREADS=$(2) ECO_STEP=route $(3) flow/eco.tcl && exit 0; \
+  [ $$? -eq 3 ] || exit 1; done; exit 1
+
+# hju_bank repair on the routed design
 bank-eco: bank-route
 	$(backend_stage) hju_bank 5_3_eco build/hju_bank/5_3_eco.odb build/hju_bank/5_2_route.key $(backend_inputs) \
-	  flow/eco.tcl flow/settings/backend_hju_bank.tcl#Repair -- \
-	  sh -c 'env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/eco.tcl && \
-	  env LEVEL=hju_bank THREADS=$(backend_threads) ECO_APPLY=1 $(backend_openroad) flow/eco.tcl'
+	  flow/eco.tcl flow/settings/backend_hju_bank.tcl#Routing flow/settings/backend_hju_bank.tcl#Repair -- \
+	  sh -c '$(call backend_eco,hju_bank,$(backend_threads),$(backend_openroad))'
 
 # hju_bank fill, final database, DEF, netlist and parasitics
 bank-final: bank-eco
@@ -96,12 +103,11 @@ top-route: top-grt
 	  flow/detail_route.tcl flow/settings/backend_hju_top.tcl#Routing -- \
 	  env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/detail_route.tcl
 
-# hju_top repair of slew on the extracted routed design, by threshold flavour
+# hju_top repair on the routed design
 top-eco: top-route
 	$(backend_stage) hju_top 5_3_eco build/hju_top/5_3_eco.odb build/hju_top/5_2_route.key $(top_backend_inputs) \
-	  flow/eco.tcl flow/settings/backend_hju_top.tcl#Repair -- \
-	  sh -c 'env LEVEL=hju_top THREADS=$(top_threads) $(top_openroad) flow/eco.tcl && \
-	  env LEVEL=hju_top THREADS=$(top_threads) ECO_APPLY=1 $(top_openroad) flow/eco.tcl'
+	  flow/eco.tcl flow/settings/backend_hju_top.tcl#Routing flow/settings/backend_hju_top.tcl#Repair -- \
+	  sh -c '$(call backend_eco,hju_top,$(top_threads),$(top_openroad))'
 
 # hju_top fill, final database, DEF, netlist and parasitics
 top-final: top-eco

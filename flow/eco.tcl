@@ -1,37 +1,157 @@
 # Routed-design repair
 
-# The repair takes two sessions. The first extracts the routed wires and lists the drivers to swap, and the second
-# swaps them on a fresh copy of the routed database, since extraction drops the router's patches from the wires.
-set start_db 5_2_route.odb
+# The stage runs in three sessions, named by ECO_STEP. The first extracts the routed wires, since extraction drops
+# the router's patches from the wires of its own session. The second repairs on that extraction and writes the
+# legalized placement with the changed nets unrouted, and the third routes those nets.
+set step $::env(ECO_STEP)
+set start_db [dict get {extract 5_2_route.odb repair 5_2_route.odb route 5_3_eco_placed.odb} $step]
 set ::clock_tree_built 1
 source flow/read_corners.tcl
 set block [ord::get_db_block]
-set swap_list $build/reports/eco_swaps.txt
+set db [ord::get_db]
+set spef $build/eco.spef
+set changed_list $build/reports/eco_nets.txt
+set blocked_list $build/reports/eco_blocked_pins.txt
 
-# Swap the listed drivers and save the repaired database
-if {[info exists ::env(ECO_APPLY)]} {
-  set file [open $swap_list]
-  set count 0
-  foreach line [split [read $file] \n] {
-    if {[llength $line] != 2} continue
-    lassign $line name master
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-    incr count
+# Report setup and hold at each corner and the pins over their limits
+proc report_corners {label} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
+  puts "eco: $label, [sta::max_slew_violation_count] pins over the slew limit,\
+    [sta::max_capacitance_violation_count] over the capacitance limit"
+}
+
+# Extract the routed wires
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  report_corners "routed"
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
+
+# Route the changed nets
+if {$step eq "route"} {
+  # Remove the wires of the nets on pins that an earlier attempt could not reach
+  # The router can stop on a pin of an untouched net for want of an access point (DRT-1231). Routing that net
+  # afresh gets past it, and each attempt starts from the saved placement in a new session, since a second
+  # detailed_route in one session routes every net again.
+  set nets {}
+  if {[file exists $blocked_list]} {
+    set file [open $blocked_list]
+    foreach name [split [string trim [read $file]] \n] {
+      set net [[$block findITerm $name] getNet]
+      dict set nets [$net getName] $net
+    }
+    close $file
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      puts "eco: $name routed afresh for a pin without access"
+    }
+  }
+
+  set file [open $changed_list]
+  set changed [llength [split [string trim [read $file]] \n]]
   close $file
-  puts "eco: $count drivers swapped"
+
+  # Take the non-default rules off the clock nets for the route
+  # The router reads the tapered pin connections of a routed clock net back as violations of the rule's double
+  # spacing (411 on M1 and M2 of the unchanged routed bank, all on clock nets) and reroutes hundreds of nets to clear
+  # them. The rules widen no wire, so the clock wires stay as they are, and the rules are put back afterwards.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  if {$changed == 0 && [dict size $nets] == 0} {
+    puts "eco: no net changed, the routing stands"
+  } else {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/eco_route_drc.rpt \
+      -output_maze $build/logs/eco_route_maze.log -droute_end_iter $router_iterations -drc_report_iter_step 8 \
+      -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+      set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+      if {[llength $blocked] == 0} {
+        error $message
+      }
+      set file [open $blocked_list a]
+      foreach {- name} $blocked {
+        puts $file $name
+        puts "eco: no access point on $name"
+      }
+      close $file
+      exit 3
+    }
+    set file [open $build/reports/eco_route_drc.rpt]
+    puts "eco: [regexp -all -line {^violation type} [read $file]] router violations"
+    close $file
+  }
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  check_antennas -report_file $build/reports/eco_route_antennas.rpt
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  report_design_area
   write_db $build/5_3_eco.odb
   exit
 }
 
-# Time the routed wires on extracted parasitics, as the final stage does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
+# Time the routed wires on the extraction
 foreach corner $corners {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $spef
 }
-report_check_types -max_slew -max_capacitance -violators
+est::set_parasitics_src detailed_routing
+file delete -force $blocked_list
+report_corners "before repair"
+
+# Record each cell's footprint and place, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc cell_place {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [cell_place $inst]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins [$net getName] [net_pins $net]
+}
+set cells_before [dict size $places]
+
+# Load the nets into the global router, which routes each net that the repair makes or changes for its timing
+global_route -start_incremental
 
 # List the pins whose slew comes within the margin of its limit
 proc near_slew_limit {limit} {
@@ -40,18 +160,18 @@ proc near_slew_limit {limit} {
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set_max_transition 1e6 [current_design]
-  set pins {}
+  set found {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
+      lappend found $name
     }
   }
-  return $pins
+  return $found
 }
 
-# List the driver of each such pin with the SLVT cell of the same size
-# The threshold flavours share one footprint and pin layout, so the routing stands as it is and only the GDS changes.
-set swaps {}
+# Swap the drivers of those pins to the SLVT cell of the same size
+# The threshold flavours share one footprint and pin layout, so these drivers keep their wires.
+set swapped 0
 foreach name [near_slew_limit $eco_max_slew] {
   set net [get_nets -of_objects [get_pins $name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -59,14 +179,109 @@ foreach name [near_slew_limit $eco_max_slew] {
     if {$inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} continue
-    if {[dict exists $swaps [$inst getName]]} continue
-    dict set swaps [$inst getName] $faster
-    puts "eco: $name is driven by [$inst getName], to become $faster (now $master)"
+    $inst swapMaster [$db findMaster $faster]
+    incr swapped
+    puts "eco: $name is driven by [$inst getName], now $faster (was $master)"
   }
 }
-set file [open $swap_list w]
-dict for {name master} $swaps {
-  puts $file [list $name $master]
+puts "eco: $swapped drivers swapped to SLVT for slew"
+report_corners "after SLVT swaps"
+
+# Buffer the nets still over the slew or capacitance limit
+# The unchanged nets have no global routes in this session, so repeaters are planned on Steiner trees of the pins
+# with the wire load of the extracted design, heavier than the placement estimate. The setup and hold repairs
+# below time the nets that they make on global routes again.
+est::set_parasitics_src placement
+set_wire_rc -signal -resistance [lindex $eco_wire_rc 0] -capacitance [lindex $eco_wire_rc 1]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+report_corners "after slew repair"
+
+# Repair setup by threshold swaps, which keep every pin in place, then by sizing
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
+report_corners "after threshold swaps"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+report_corners "after sizing"
+
+# Repair hold in both modes with the repair stage's margin and buffer budget
+set hold_margin $eco_hold_margin
+set hold_buffer_percent $eco_hold_buffer_percent
+set sram_hold_uncertainty $eco_sram_hold_uncertainty
+source flow/repair_hold.tcl
+report_corners "after hold repair"
+
+# Legalize the new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+  if {[lindex [dict get $places $name] 0] ne [lindex [cell_place $inst] 0]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets whose pins changed, moved or were resized
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    incr added
+    continue
+  }
+  set place [cell_place $inst]
+  set before [dict get $places $name]
+  if {$place eq $before} continue
+  if {[lindex $place 0] ne [lindex $before 0]} {
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more ($added added), $resized resized,\
+  [dict size $changed] nets to route again"
+
+# Remove the wires of those nets
+set file [open $changed_list w]
+foreach name [dict keys $changed] {
+  puts $file $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
 close $file
-puts "eco: [dict size $swaps] drivers to swap, listed in $swap_list"
+
+# Route the changed nets globally, with the wires of every other net held aside
+# The global router removes the wires of each net whose pins it saw change, and a threshold swap counts as such a
+# change, so the other nets' wires are detached while it runs.
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    lappend held $net $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+foreach {net wire} $held {
+  $wire attach $net
+}
+write_db $build/5_3_eco_placed.odb

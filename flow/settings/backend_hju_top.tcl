@@ -40,12 +40,18 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Repair
-# Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing.
+# Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing, and the nets still
+# above it are buffered.
 set eco_max_slew 288
+set eco_slew_margin 10
+set eco_cap_margin 10
 # The routed repair plans repeaters with the wire load of the extracted spine buses, in kohm and fF per um, about
 # 1.6 times the placement estimate's capacitance.
 set eco_wire_rc {0.0323 0.28}
-set eco_slew_margin 15
-set eco_cap_margin 10
-set eco_setup_margin 10
+# The stage's extraction equals sign-off's, so the margins cover only the new nets, which are timed on their global
+# routes.
+set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_hold_buffer_percent 1
+# Hold uncertainty at the SRAM clock pins: the constraints' own, since their routed clocks are timed here
+set eco_sram_hold_uncertainty 10
