@@ -31,13 +31,16 @@ bank-route: bank-grt
 	  flow/detail_route.tcl flow/settings/backend_hju_bank.tcl#Routing -- \
 	  env LEVEL=hju_bank THREADS=$(backend_threads) $(backend_openroad) flow/detail_route.tcl
 
-# Repair of slew, setup and hold on the extracted routed design, then the changed nets routed again
+# Repair of slew, setup and hold on the extracted routed design, the changed nets routed again, and threshold swaps
+# on the extracted result
 # Arguments: level, thread count, OpenROAD command. The route session exits with 3 when it stops on a pin without
 # an access point, and is run again from the repaired placement, at most three times.
 backend_eco = env LEVEL=$(1) THREADS=$(2) ECO_STEP=extract $(3) flow/eco.tcl && \
   env LEVEL=$(1) THREADS=$(2) ECO_STEP=repair $(3) flow/eco.tcl && \
-  for attempt in 1 2 3; do env LEVEL=$(1) THREADS=$(2) ECO_STEP=route $(3) flow/eco.tcl && exit 0; \
-  [ $$? -eq 3 ] || exit 1; done; exit 1
+  for attempt in 1 2 3; do env LEVEL=$(1) THREADS=$(2) ECO_STEP=route $(3) flow/eco.tcl && break; \
+  [ $$? -eq 3 ] || exit 1; done && \
+  env LEVEL=$(1) THREADS=$(2) ECO_STEP=recheck $(3) flow/eco.tcl && \
+  env LEVEL=$(1) THREADS=$(2) ECO_STEP=swap $(3) flow/eco.tcl
 
 # hju_bank repair on the routed design
 bank-eco: bank-route

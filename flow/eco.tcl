@@ -1,15 +1,22 @@
 # Routed-design repair
 
-# The stage runs in three sessions, named by ECO_STEP. The first extracts the routed wires, since extraction drops
-# the router's patches from the wires of its own session. The second repairs on that extraction and writes the
-# legalized placement with the changed nets unrouted, and the third routes those nets.
+# The stage runs in five sessions, named by ECO_STEP, since extraction drops the router's patches from the wires of
+# its own session:
+#   extract   extracts the routed wires of 5_2_route.odb
+#   repair    repairs slew, setup and hold on that extraction and writes the legalized placement, with the wires of
+#             the changed nets removed
+#   route     routes those nets
+#   recheck   extracts the routed result
+#   swap      swaps cells of the setup paths still short of the margin to SLVT, which needs no routing
 set step $::env(ECO_STEP)
-set start_db [dict get {extract 5_2_route.odb repair 5_2_route.odb route 5_3_eco_placed.odb} $step]
+set start_db [dict get {extract 5_2_route.odb repair 5_2_route.odb route 5_3_eco_placed.odb
+  recheck 5_3_eco_routed.odb swap 5_3_eco_routed.odb} $step]
 set ::clock_tree_built 1
 source flow/read_corners.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set spef $build/eco.spef
+set spef [dict get {extract eco.spef repair eco.spef recheck eco_routed.spef swap eco_routed.spef route {}} $step]
+set spef $build/$spef
 set changed_list $build/reports/eco_nets.txt
 set blocked_list $build/reports/eco_blocked_pins.txt
 
@@ -26,16 +33,60 @@ proc report_corners {label} {
     [sta::max_capacitance_violation_count] over the capacitance limit"
 }
 
+# Swap the slowest cell of each path short of the setup margin to SLVT, a round at a time
+# A swap keeps every pin and wire in place, so the extraction still times the design exactly. The resizer's own
+# threshold swaps time the nets of each swapped cell on global routes instead, which read 5 ps optimistic on a
+# 44-load net of the bank.
+proc swap_setup_paths {margin rounds} {
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set slowest ""
+      set slowest_delay 0
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set master [[$inst getMaster] getName]
+          if {[regexp {_ASAP7_75t_[LR]$} $master] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]
+            && $arrival - $previous > $slowest_delay} {
+            set slowest $inst
+            set slowest_delay [expr {$arrival - $previous}]
+          }
+        }
+        set previous $arrival
+      }
+      if {$slowest ne ""} {
+        dict set cells [$slowest getName] $slowest
+      }
+    }
+    puts "eco: setup round $round, [dict size $cells] cells to SLVT"
+    if {[dict size $cells] == 0} break
+    dict for {name inst} $cells {
+      regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] _ASAP7_75t_SL faster
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 # Extract the routed wires
-if {$step eq "extract"} {
+if {$step in {extract recheck}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
-  report_corners "routed"
-  report_check_types -max_slew -max_capacitance -violators
+  if {$step eq "extract"} {
+    report_corners "routed"
+    report_check_types -max_slew -max_capacitance -violators
+  }
   exit
 }
 
@@ -112,6 +163,18 @@ if {$step eq "route"} {
     error "eco: the design has unrouted nets"
   }
   report_design_area
+  write_db $build/5_3_eco_routed.odb
+  exit
+}
+
+# Swap cells of the setup paths still short of the margin on the routed extraction
+if {$step eq "swap"} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  report_corners "after routing"
+  puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
+  report_corners "after final swaps"
   write_db $build/5_3_eco.odb
   exit
 }
@@ -121,7 +184,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 est::set_parasitics_src detailed_routing
-file delete -force $blocked_list
+file delete -force $blocked_list $build/5_3_eco_routed.odb $build/5_3_eco.odb
 report_corners "before repair"
 
 # Record each cell's footprint and place, and each net's pins
@@ -196,11 +259,13 @@ set_wire_rc -signal -resistance [lindex $eco_wire_rc 0] -capacitance [lindex $ec
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 report_corners "after slew repair"
 
-# Repair setup by threshold swaps, which keep every pin in place, then by sizing
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
+# Swap cells of the paths short of the setup margin to SLVT
+puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
 report_corners "after threshold swaps"
+
+# Size the cells of the paths still short of the margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+  -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 report_corners "after sizing"
 
 # Repair hold in both modes with the repair stage's margin and buffer budget

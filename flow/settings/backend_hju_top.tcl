@@ -51,6 +51,7 @@ set eco_wire_rc {0.0323 0.28}
 # The stage's extraction equals sign-off's, so the margins cover only the new nets, which are timed on their global
 # routes.
 set eco_setup_margin 5
+set eco_swap_rounds 20
 set eco_hold_margin 5
 set eco_hold_buffer_percent 1
 # Hold uncertainty at the SRAM clock pins: the constraints' own, since their routed clocks are timed here
