@@ -213,7 +213,9 @@ foreach net [$block getNets] {
 }
 set cells_before [dict size $places]
 
-# Load the nets into the global router, which routes each net that the repair makes or changes for its timing
+# Route every net globally, so that the repair can time and buffer the nets that it changes on global routes
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $global_route_adjustment
+global_route -congestion_report_file $build/reports/eco_grt_congestion.rpt
 global_route -start_incremental
 
 # List the pins whose slew comes within the margin of its limit
@@ -251,21 +253,24 @@ puts "eco: $swapped drivers swapped to SLVT for slew"
 report_corners "after SLVT swaps"
 
 # Buffer the nets still over the slew or capacitance limit
-# The unchanged nets have no global routes in this session, so repeaters are planned on Steiner trees of the pins
-# with the wire load of the extracted design, heavier than the placement estimate. The setup and hold repairs
-# below time the nets that they make on global routes again.
-est::set_parasitics_src placement
-set_wire_rc -signal -resistance [lindex $eco_wire_rc 0] -capacitance [lindex $eco_wire_rc 1]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-report_corners "after slew repair"
+# Repeaters are planned on Steiner trees of the pins with the wire load of the extracted design, heavier than the
+# placement estimate. The setup and hold repairs below time the nets that they make on global routes again.
+proc repair_slew {label} {
+  global eco_wire_rc eco_slew_margin eco_cap_margin
+  est::set_parasitics_src placement
+  set_wire_rc -signal -resistance [lindex $eco_wire_rc 0] -capacitance [lindex $eco_wire_rc 1]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  report_corners $label
+}
+repair_slew "after slew repair"
 
 # Swap cells of the paths short of the setup margin to SLVT
 puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
 report_corners "after threshold swaps"
 
-# Size the cells of the paths still short of the margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+# Size and buffer the paths still short of the margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffer_removal \
+  -skip_vt_swap -skip_crit_vt_swap -verbose
 report_corners "after sizing"
 
 # Repair hold in both modes with the repair stage's margin and buffer budget
@@ -274,6 +279,9 @@ set hold_buffer_percent $eco_hold_buffer_percent
 set sram_hold_uncertainty $eco_sram_hold_uncertainty
 source flow/repair_hold.tcl
 report_corners "after hold repair"
+
+# Buffer the nets that the hold buffers took over the slew limit
+repair_slew "after the second slew repair"
 
 # Legalize the new and resized cells with every other cell locked
 set locked {}
