@@ -280,8 +280,11 @@ set sram_hold_uncertainty $eco_sram_hold_uncertainty
 source flow/repair_hold.tcl
 report_corners "after hold repair"
 
-# Buffer the nets that the hold buffers took over the slew limit
+# Buffer the nets that the hold buffers took over the slew limit, and repair hold once more
+# Such a repeater follows a slow hold buffer and takes back its delay (10 ps of hold at FF on the top).
 repair_slew "after the second slew repair"
+source flow/repair_hold.tcl
+report_corners "after the second hold repair"
 
 # Legalize the new and resized cells with every other cell locked
 set locked {}
