@@ -235,3 +235,42 @@ The equiv and rtl rows are removed on that evidence, and the output setup row st
 
 The signal slew misses (114 pins over 320 ps at SS in release-2) lie on long request and scan wires whose extracted slew exceeds the global-route estimate that repair used.
 They are left to the post-route repair stage, which is being built and is not part of this record.
+
+Post-route repair stage
+-----------------------
+
+The repair on the routed database is now one stage for both levels (``bank-eco``, ``top-eco``, merge of commits 060c648 to 1e17b14): it extracts the routed design, repairs slew by SLVT swaps and buffers, setup by threshold swaps and sizing, and hold in both modes, legalizes only new and resized cells, routes only the nets whose pins changed (again from the repaired placement if the router stops on a pin without an access point, at most three times), checks the result on extracted parasitics and swaps thresholds once more.
+It replaces ``flow/hju_top.eco_route.tcl``.
+
+On release-2's routed top, the stage as committed in ab90d03 ran in 3,437 s at 6 threads, and sign-off of the result (``--only slack,clocks,electrical``, own output folder) read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004013 ns (at least 0), g_landing[3].u_landing.queue_count[0]$_SDFF_PN0_/QN to out3_data[0]$_DFF_P_/D; 1 of 27483 endpoints miss
+   fail slew/func/SS: 1 pins over; worst _55675_/Y 0.3207 ns (at most 0.32)
+   fail slew/func/TT: 121.36 ps (at most 60), u_reset.bank_ring_register[1]$_DFF_P_/CLK; 30 of 13073 pins over
+   figures: period_ns=1 setup_slack_ns=-0.004013 hold_slack_ns=0.004148
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release-2's top
+     - Before the stage
+     - After
+   * - setup at SS
+     - -45.9 ps, 117 endpoints
+     - -4.0 ps, 1 endpoint
+   * - output setup at SS
+     - -25.9 ps
+     - met
+   * - hold, worst corner
+     - -8.8 ps at FF
+     - +4.1 ps
+   * - signal slew pins over 320 ps at SS
+     - 114
+     - 1 (320.7 ps)
+   * - clock-pin slew at TT
+     - 115.1 ps
+     - 121.4 ps (the tree is release-2's)
+
+The later commits 109f74b and 1e17b14 (global routing of every net before the repair, and one more hold repair after the second slew repair) were not measured when this record was written, and the stage's repeatability at its thread count has not been shown.

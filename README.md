@@ -67,7 +67,7 @@ Open:
 - skew over both levels: 178.4 ps at SS in release-2; the routed bank of run bank-route-lead0 (units balanced, SRAM clocks aimed at the registers' mean) reads 90.0 ps at SS and 58.6 ps at FF against release-2's top;
 - the request registers' 30 ps clock offset, which clears the window-to-request setup miss at global route but adds to the skew over both levels, so a routed top must show both;
 - the bank's setup at SS on the new clock tree: -1.9 ps on three ECC decode endpoints in run bank-route-lead0 (LVS and clocks pass), for the post-route repair stage;
-- the post-route repair as a stage of its own on both levels, which is being built (`runs/top-route.rst`);
+- the post-route repair stage of both levels (`runs/closure.rst`): on release-2's routed top an earlier version left setup at -4.0 ps on one endpoint, hold at +4.1 ps and one slew pin at 320.7 ps; its last two commits and its repeatability are not yet measured;
 - flat timing on the scan group in func (-38.2 ps at SS in release-2), which the new chain order removes, not yet run routed;
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
