@@ -198,3 +198,90 @@ The final clock report gives the SRAM clock pins at 174.7 to 218.8 ps at SS and 
 The other checks of sign-off were not run on this bank.
 
 ``checks/clock_insertion.tcl`` on this bank with the top of release-2 (commit 1f9766a) read 128.0 ps at SS (earliest 424.8 ps at ``u_bank1``'s ``g_sram[3]``, latest 552.9 ps at a top register) and passed at FF with 80.4 ps: the SRAMs now lead less, and the rest of the skew is the top's registers arriving after the banks'.
+
+Repair stage on the routed bank (run bank-eco-1)
+------------------------------------------------
+
+The repair stage (``make bank-eco``, ``flow/eco.tcl``) now repairs slew, setup and hold on the extracted routed
+bank and routes only the nets whose pins changed.
+It was run on the routed bank of run bank-route-sram-2 (commit 99d0b57) with commit 1e17b14 at 6 threads, then
+finished and timed by ``signoff run signoff/hju_bank.toml --only slack,clocks,electrical -j 4`` with its own output
+folder.
+The stage extracts the routed wires in a session of its own, swaps the drivers of pins above 288 ps to SLVT,
+buffers what is still above that, swaps the slowest cell of each setup path short of 5 ps to SLVT, sizes and
+repairs hold, legalizes only the new and resized cells, and routes the changed nets.
+It then extracts the routed result and swaps cells of any setup path still short of the margin.
+
+The first versions of the stage changed the wires of 209 nets to route 2, and took 31 minutes to route them.
+Two causes were found.
+The router reads the tapered pin connections of a routed clock net back as violations of its non-default rule's
+double spacing: a route of the unchanged bank found 411 violations on M1 and M2, every one on a clock net, and
+cleared them by rerouting neighbours and clock nets.
+The stage takes the clock nets' rules off for the route and puts them back afterwards; the rules widen no wire,
+so the clock wires keep their shapes.
+The global router also removed the wires of every net on a cell that was swapped to SLVT, since it counts a
+changed master as a changed pin, and 11 such nets were routed again.
+The stage now detaches the wires of every unchanged net while the global router runs.
+A third fault was in the timing: the resizer's own threshold swaps time the nets of each swapped cell on global
+routes instead of the extraction, which read a 44-load net 5 ps optimistic, so the stage swaps by database swaps,
+which keep the extraction valid.
+
+From the stage's log and the router::
+
+    eco: routed, slow: setup -0.8 ps (TNS -0.8 ps), hold 18.2 ps
+    eco: routed, fast: setup 145.4 ps (TNS 0.0 ps), hold 5.1 ps
+    eco: 4 cells swapped to SLVT for setup
+    eco: after threshold swaps, slow: setup 8.7 ps (TNS 0.0 ps), hold 18.2 ps
+    eco: 1 cells more (1 added), 0 resized, 2 nets to route again
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after routing, slow: setup 8.5 ps (TNS 0.0 ps), hold 18.4 ps
+
+From the sign-off run::
+
+    PASS  electrical   13 of 13 items passed, 111 s
+    PASS  slack        36 of 36 items passed, 111 s
+    PASS  clocks       16 of 16 items passed, 188 s
+    figures: period_ns=1 setup_slack_ns=0.008545 hold_slack_ns=0.005161
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed bank (bank-route-sram-2)
+     - After the repair stage (bank-eco-1)
+   * - setup WNS at SS, TT, FF (functional mode)
+     - -0.8 ps (one endpoint), not read, not read
+     - +8.5 ps, +105.7 ps, +140.2 ps
+   * - hold WNS at SS, TT, FF
+     - +18.2 ps, +13.9 ps, +5.1 ps
+     - +18.4 ps, +14.0 ps, +5.2 ps
+   * - setup WNS at SS, shift mode
+     - not read
+     - +856.1 ps
+   * - signal slew, worst at SS
+     - 0 pins over 320 ps (stage extraction)
+     - 0 pins over, worst 279.1 ps
+   * - clock latency, skew, clock-pin slew at TT
+     - 245.5 ps, 46.2 ps, not read
+     - 245.5 ps, 46.4 ps, 50.4 ps
+   * - cells changed
+     -
+     - 8 swapped to SLVT (4 for slew, 4 for setup), 1 buffer added
+   * - nets whose wires changed
+     -
+     - 2 (the clock nets' paths lose only their taper marks)
+   * - router violations
+     - 0
+     - 17 after the first pass, 0 after the second
+   * - stage time at 6 threads
+     -
+     - 1,001 s and 864 s (detailed route 9 min 38 s, 2 min 31 s of it pin access)
+
+The stage ran twice on the same routed bank at 6 threads (runs A and B), and both wrote a byte-identical
+``5_3_eco.odb`` (MD5 ``88f71377c3a4675488d1b48100e2e352``), the same DEF and the same list of changed nets.
+Other runs shared the machine.
+The geometry comparison was made on the DEF of the routed bank and of the result: only the repaired net and the
+new buffer's net differ, and the 85 nets with non-default rules differ only in their taper marks.
+The equivalence, DRC, LVS, antenna and power checks of sign-off were not run on this bank; the router's own
+antenna check found no violation.

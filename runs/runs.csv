@@ -25,3 +25,5 @@ bank-grt-sram-1,81e40f4,hju_bank,global route trial with the SRAM clocks placed 
 bank-route-sram-1,81e40f4,hju_bank,routed bank with the SRAM clocks placed at the slow corner; signoff run (FAIL: hold at FF),SS setup / FF hold,2.7,0,-7.4,0,0,4415,bank-route.rst
 bank-route-sram-2,99d0b57,hju_bank,routed bank with the SRAM clocks placed at the slow corner and the SRAM hold uncertainty; signoff slack and clocks only,SS setup / FF hold,-0.8,-0.8,5.1,0,,,bank-route.rst
 release-2,1f9766a,both,make signoff from a clean checkout beside the lock (bank PASS; top FAIL on two stale pending rows; own checks run on its outputs),SS setup / FF hold,-45.9,-1293,-8.8,0,0,10982,release.rst
+bank-eco-1,1e17b14,hju_bank,repair stage on the routed bank of run bank-route-sram-2 (6 threads); signoff slack clocks electrical (PASS),SS setup / FF hold,8.5,0,5.2,,,,bank-route.rst
+top-eco-1,1e17b14,hju_top,repair stage on the routed top of release-2 (6 threads); signoff slack clocks electrical (slack passes but for stale pending rows; 1 slew pin; clock-pin slew open),SS setup / FF hold,5.8,0,4.2,,,,top-route.rst

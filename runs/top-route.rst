@@ -160,3 +160,110 @@ Both trees below were built from the placed top of run top-grt-2 (commit 6d730aa
      - 128 from 544.5 to 569.9 ps, 17 from 456.5 to 473.9 ps
 
 The sign-off limit on clock pins is read at TT (60 ps), which these estimates at SS do not give; the tree has not been routed.
+
+Repair stage on the routed top (run top-eco-1)
+----------------------------------------------
+
+The repair stage (``make top-eco``, ``flow/eco.tcl``, the same script as the bank's) was run on the detailed-routed
+top of run release-2 (``5_2_route.odb`` of commit 1f9766a, with that run's bank views) with commit 1e17b14 at
+6 threads (``top_threads=6``; the make file pins the top at 12), then finished by ``make top-final`` and timed by
+``signoff run signoff/hju_top.toml --only slack,clocks,electrical -j 4`` with its own output folder.
+It replaces the earlier repair script, whose route stopped on DRT-1231 and then rerouted the whole top.
+Each route now starts in a fresh session from the saved placement, the clock nets' spacing rules are off during
+the route, and the wires of unchanged nets are held aside from the global router (``runs/bank-route.rst``,
+run bank-eco-1).
+The route stopped on no pin in this run, so the restart on DRT-1231 was not exercised.
+
+The SLVT swaps took the pins over the slew limit from 252 (both corners) to 114, and repeaters took them to 0.
+Database swaps to SLVT on the setup paths took setup at SS from -45.9 ps to -1.1 ps before routing, and the
+remaining path, from ``u_bank7/scan_out[0]`` to the ``scan_out[14]`` port, was left by sizing and buffering
+(RSZ-0062).
+Hold was repaired at FF from -8.8 ps to +5.0 ps.
+A second slew repair, for three nets that the hold buffers took over the limit, put fast repeaters behind slow
+hold buffers and took hold at FF back to -10.4 ps, so hold is repaired once more after it.
+
+From the stage's log and the router::
+
+    eco: routed, slow: setup -45.9 ps (TNS -1320.3 ps), hold 2.5 ps
+    eco: routed, fast: setup 105.9 ps (TNS 0.0 ps), hold -8.8 ps
+    eco: 89 cells swapped to SLVT for setup
+    eco: after the second hold repair, slow: setup -1.1 ps (TNS -1.1 ps), hold 10.4 ps
+    eco: after the second hold repair, fast: setup 120.9 ps (TNS 0.0 ps), hold 5.0 ps
+    eco: 214 cells more (214 added), 103 resized, 558 nets to route again
+    [INFO DRT-0199]   Number of violations = 7532.
+    [INFO DRT-0199]   Number of violations = 233.
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:59:03, elapsed time = 00:32:32, memory = 14411.82 (MB), peak = 16299.46 (MB)
+    eco: after routing, slow: setup -3.6 ps (TNS -4.3 ps), hold 9.1 ps
+
+From the sign-off run::
+
+    fail slew/func/SS: 1 pins over; worst _55675_/Y 0.3207 ns (at most 0.32)
+    setup/func/SS pass 0.005788 ns (at least 0), g_lane[1].u_window.slot_valid[1]$_SDFF_PN0_/QN to g_lane[2].u_lane.entry_data[192]$_DFF_P_/D
+    output_setup/func/SS pass 4.1e-05 ns (at least 0), u_bank7/scan_out[0] to scan_out[14]
+    hold/func/FF pass 0.004222 ns (at least 0), req_data[246]$_DFF_P_/QN to g_lane[2].u_window.g_slot[0].request[130]$_DFF_P_/SI
+    fail slew/func/TT: 121.36 ps (at most 60), u_reset.bank_ring_register[1]$_DFF_P_/CLK; 30 of 13073 pins over
+    SIGNOFF FAIL hju_top (not signed off): 0 passed; failed: slack; open: clocks, electrical
+
+The slack check fails only on the pending rows of setup, output setup and hold, under which nothing fails now.
+The stage's own session reads the ``scan_out[14]`` port path 3.6 ps short, where sign-off, one corner a run,
+reads +0.04 ps: the port's output delay is taken from a mean clock arrival that mixes the two corners loaded in the
+stage's session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release-2 sign-off
+     - After the repair stage (top-eco-1)
+   * - setup WNS at SS, functional mode
+     - -45.9 ps, 117 endpoints, TNS -1.29 ns
+     - +5.8 ps
+   * - output setup at SS (``scan_out[14]``)
+     - -25.9 ps
+     - +0.04 ps
+   * - setup WNS at TT, FF; shift mode at SS
+     - +55.8 ps, +105.1 ps; +847.7 ps
+     - +82.1 ps, +124.1 ps; +847.7 ps
+   * - hold WNS at SS, TT, FF
+     - +2.5 ps, -3.5 ps, -8.8 ps
+     - +9.1 ps, +9.8 ps, +4.2 ps
+   * - signal slew over 320 ps
+     - 114 pins at SS (worst 437.0 ps), 1 at TT, 1 at FF
+     - 1 pin at SS (``_55675_/Y``, 320.7 ps), none at TT or FF
+   * - clock-pin slew at TT
+     - 115.1 ps, 30 pins over 60 ps
+     - 121.4 ps, the same 30 pins
+   * - clock latency and skew (sign-off)
+     - 492.6 ps, 50.1 ps
+     - 493.3 ps, 49.1 ps
+   * - cells changed
+     -
+     - 297 swapped to SLVT, 103 resized, 214 added (156 slew repeaters, 58 hold buffers)
+   * - SLVT share, a count of the DEF's logic cells
+     - 1.35% (routed database, before the swaps)
+     - 1.74%
+   * - nets routed, other nets whose wires changed
+     -
+     - 558 (214 of them new), 57 (one of them a clock leaf net)
+   * - router violations
+     - 0
+     - 7,532 after the first pass, 0 after the fifth
+   * - stage time at 6 threads
+     -
+     - 3,121 s, of which the route session about 38 minutes (5 minutes of pin access)
+
+Two misses are left.
+The driver ``_55675_`` of ``u_bank3/req_data[25]`` was planned below 288 ps and reads 320.7 ps once routed, so its
+first repeater stands too far out; a larger slew margin at the top, or sizing the driver up, would take one more
+route.
+The clock-pin slew at TT comes from the balancing buffers of the tree stage and is not a repair target of this
+stage; it reads 6.3 ps more than in release-2 although the net ``clknet_ring_clk_trim_639`` and its driver are
+unchanged, which has not been analysed.
+Two earlier trials of the stage on the same database (commits 060c648 and ab90d03, before the global route and
+the second hold repair) also routed clean in 39 and 40 minutes; the first, with the resizer's threshold swaps,
+missed setup at SS by 4.0 ps in sign-off.
+The equivalence, DRC, LVS, IR and power checks were not run on this top, and no GDS was streamed for it.
+The stage was not run twice on the top, so its repeatability there rests on the bank's two runs.

@@ -61,7 +61,7 @@ Closed:
 
 Open:
 - the top's sign-off: setup (-45.9 ps at SS) and the scan_out port path (-25.9 ps), hold (-8.8 ps at FF), signal slew (114 pins at SS), and clock-pin slew at TT (115.1 ps), each with its cause in `signoff/pending`;
-- `flow/hju_top.eco_route.tcl`, whose repair on the routed top of 42d2121 clears the slew misses and brings setup to -29.8 ps and hold to +5.1 ps before rerouting; its route stopped on DRT-1231, rerouted the scan-enable net and started again, and was stopped at 80% of its first pass (10,678 violations) after 27 minutes at 5 threads, so it is not yet a stage;
+- the repair stage of `flow/eco.tcl`, which repairs slew, setup and hold on the extracted routed design and routes only the changed nets; on the routed top of release-2 it gave setup +5.8 ps at SS, hold +4.2 ps at FF and one slew pin at 320.7 ps in sign-off's slack, clocks and electrical checks (run top-eco-1, `runs/top-route.rst`), and on the bank of run bank-route-sram-2 it passed those checks (run bank-eco-1), but no `make signoff` has run with it yet;
 - equiv and rtl on the 17 bank scan inputs: `[[inserted]]` takes the top's ports only, so the row is a `tool:` row, with the bank's rtl proof and the scan shift check standing in;
 - skew over both levels (178.4 ps at SS): the bank's SRAM clocks led its registers by about 100 ps at SS, which commit 81e40f4 moves to about 50 ps, and the top's registers came out about 20 ps behind the banks' once routed; the bank with the new SRAM clocks missed hold at FF by 7.4 ps on 31 SRAM write pins, which the hold repair of commit 3a2decb addresses, not yet measured routed;
 - the top's clock balancing of commit c22e8b3, which removes the slow clock pins of the balancing buffers on a tree of the placed top, not yet routed;
