@@ -35,3 +35,5 @@ top-grt-gate,dca34b0,hju_top,global route with the new chain order (4 threads) o
 bank-route-gate,9c5948c,hju_bank,routed bank with balanced units and measured SRAM taps (6 threads); signoff without GDS (slack fails by 0.14 ps),SS setup / FF hold,-0.14,-0.14,9.7,0,,4169,closure.rst
 top-cts-trim,2917792,hju_top,clock tree (3 threads) with the delay buffer taken out above split groups,TT clock-pin slew,-0.13,-0.15,11.9,,,,closure.rst
 bank-route-lead0,83822db,hju_bank,routed bank with the SRAM clocks aimed at the registers' mean (6 threads); signoff parasitics slack clocks electrical lvs,SS setup / FF hold,-1.9,-3.2,6.3,0,,,closure.rst
+bank-eco-1,1e17b14,hju_bank,repair stage on the routed bank of run bank-route-sram-2 (6 threads); signoff slack clocks electrical (PASS),SS setup / FF hold,8.5,0,5.2,,,,bank-route.rst
+top-eco-1,1e17b14,hju_top,repair stage on the routed top of release-2 (6 threads); signoff slack clocks electrical (slack passes but for stale pending rows; 1 slew pin; clock-pin slew open),SS setup / FF hold,5.8,0,4.2,,,,top-route.rst
