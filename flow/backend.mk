@@ -34,10 +34,11 @@ bank-route: bank-grt
 # Repair of slew, setup and hold on the extracted routed design, the changed nets routed again, and threshold swaps
 # on the extracted result
 # Arguments: level, thread count, OpenROAD command. The route session exits with 3 when it stops on a pin without
-# an access point, and is run again from the repaired placement, at most three times.
+# an access point, and is run again from the repaired placement, at most six times, since each attempt can stop on
+# one more pin.
 backend_eco = env LEVEL=$(1) THREADS=$(2) ECO_STEP=extract $(3) flow/eco.tcl && \
   env LEVEL=$(1) THREADS=$(2) ECO_STEP=repair $(3) flow/eco.tcl && \
-  for attempt in 1 2 3; do env LEVEL=$(1) THREADS=$(2) ECO_STEP=route $(3) flow/eco.tcl && break; \
+  for attempt in 1 2 3 4 5 6; do env LEVEL=$(1) THREADS=$(2) ECO_STEP=route $(3) flow/eco.tcl && break; \
   [ $$? -eq 3 ] || exit 1; done && \
   env LEVEL=$(1) THREADS=$(2) ECO_STEP=recheck $(3) flow/eco.tcl && \
   env LEVEL=$(1) THREADS=$(2) ECO_STEP=swap $(3) flow/eco.tcl

@@ -11,14 +11,23 @@
 set step $::env(ECO_STEP)
 set start_db [dict get {extract 5_2_route.odb repair 5_2_route.odb route 5_3_eco_placed.odb
   recheck 5_3_eco_routed.odb swap 5_3_eco_routed.odb} $step]
+set spef build/$::env(LEVEL)/[dict get {extract eco.spef repair eco.spef recheck eco_routed.spef
+  swap eco_routed.spef route {}} $step]
+if {$step in {repair swap}} {
+  set parasitics_first $spef
+}
 set ::clock_tree_built 1
 source flow/read_corners.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set spef [dict get {extract eco.spef repair eco.spef recheck eco_routed.spef swap eco_routed.spef route {}} $step]
-set spef $build/$spef
 set changed_list $build/reports/eco_nets.txt
 set blocked_list $build/reports/eco_blocked_pins.txt
+
+# List the clock pins of registers, macros and clock gates
+proc clock_sinks {} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  return [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]]
+}
 
 # Report setup and hold at each corner and the pins over their limits
 proc report_corners {label} {
@@ -31,6 +40,18 @@ proc report_corners {label} {
   }
   puts "eco: $label, [sta::max_slew_violation_count] pins over the slew limit,\
     [sta::max_capacitance_violation_count] over the capacitance limit"
+  if {[info exists ::eco_clock_slew]} {
+    set over 0
+    set worst 0
+    foreach pin [clock_sinks] {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $::eco_clock_slew} {
+        incr over
+      }
+    }
+    puts [format "eco: %s, clock pin slew at most %.1f ps, %d pins over %s ps" $label $worst $over $::eco_clock_slew]
+  }
 }
 
 # Swap the slowest cell of each path short of the setup margin to SLVT, a round at a time
@@ -169,9 +190,6 @@ if {$step eq "route"} {
 
 # Swap cells of the setup paths still short of the margin on the routed extraction
 if {$step eq "swap"} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
   report_corners "after routing"
   puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
   report_corners "after final swaps"
@@ -179,10 +197,7 @@ if {$step eq "swap"} {
   exit
 }
 
-# Time the routed wires on the extraction
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+# Time the routed wires on the extraction, which read_corners.tcl read ahead of the constraints
 est::set_parasitics_src detailed_routing
 file delete -force $blocked_list $build/5_3_eco_routed.odb $build/5_3_eco.odb
 report_corners "before repair"
@@ -217,6 +232,77 @@ set cells_before [dict size $places]
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $global_route_adjustment
 global_route -congestion_report_file $build/reports/eco_grt_congestion.rpt
 global_route -start_incremental
+
+# Drive the clock pins with a slow edge from a buffer beside them
+# The tree is planned on M5 wire estimates, and a few leaf nets, among them the ring clock's nets that placement
+# buffered as wires, reach pins more than 100 um away on lower layers once routed. The slow pins of a net are
+# grouped by distance, each group gets a clock buffer at its centre, and the repairs below time the new latency.
+proc split_clock_nets {limit reach cell} {
+  global block
+  set slow {}
+  foreach pin [clock_sinks] {
+    if {[get_property $pin slew_max] > $limit} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+      dict lappend slow $net [list $pin [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  set added 0
+  dict for {net sinks} $slow {
+    set groups {}
+    foreach sink $sinks {
+      lassign $sink pin x y
+      set found -1
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] - first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+          set found $index
+          break
+        }
+      }
+      if {$found < 0} {
+        lappend groups [list $sink]
+      } else {
+        lset groups $found [concat [lindex $groups $found] [list $sink]]
+      }
+    }
+    foreach group $groups {
+      set pins {}
+      set x 0
+      set y 0
+      foreach sink $group {
+        lappend pins [lindex $sink 0]
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      incr added
+      # Build the buffer in the database, since insert_buffer stops in the detailed placer's macro test
+      # (signal 8) on this routed top
+      set master [$::db findMaster $cell]
+      set buffer [odb::dbInst_create $block $master clock_split_$added]
+      set split [odb::dbNet_create $block clock_split_net_$added]
+      $split setSigType CLOCK
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $split
+      }
+      [$buffer findITerm A] connect [$block findNet $net]
+      [$buffer findITerm Y] connect $split
+      $buffer setLocation [expr {round($x * 1000) - [$master getWidth] / 2}] \
+        [expr {round($y * 1000) - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      puts [format "eco: %d clock pins of %s from clock_split_%d at (%.1f, %.1f)" [llength $pins] $net $added $x $y]
+    }
+  }
+  return $added
+}
+if {[info exists eco_clock_slew]} {
+  puts "eco: [split_clock_nets $eco_clock_slew $eco_clock_reach $eco_clock_buffer] clock buffers added"
+  report_corners "after clock buffers"
+}
 
 # List the pins whose slew comes within the margin of its limit
 proc near_slew_limit {limit} {
@@ -260,6 +346,11 @@ proc repair_slew {label} {
   est::set_parasitics_src placement
   set_wire_rc -signal -resistance [lindex $eco_wire_rc 0] -capacitance [lindex $eco_wire_rc 1]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+
+  # Time the changed nets on global routes again
+  # Left on the planning estimate, every net that a later repair touches, even by a move that it undoes, takes the
+  # heavier wire load, which reads the hold of a long port net about 55 ps better than routed.
+  est::set_parasitics_src global_routing
   report_corners $label
 }
 repair_slew "after slew repair"

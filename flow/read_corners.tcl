@@ -31,8 +31,15 @@ foreach corner $corners {
   }
 }
 
-# Read the checkpoint and the functional constraints
+# Read the checkpoint, a step's extracted wires and the functional constraints
+# The port delays are taken at the register nearest the mean clock arrival, which the constraints pick as they are
+# read. Sign-off picks it on the extracted wires, so a step that has them reads them first.
 read_db $build/$start_db
+if {[info exists parasitics_first]} {
+  foreach corner $corners {
+    read_spef -corner $corner $parasitics_first
+  }
+}
 read_sdc constraints/$level.func.sdc
 set_dont_use $dont_use_cells
 

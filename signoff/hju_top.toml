@@ -76,6 +76,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, so the raw pins reach the reset logic directly; both pins are held high while the chains shift"
 
+# Scan inputs in the functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "each scan input reaches only SI pins of its bank's chain, and with scan_en held low in func every scan flop takes its D input, so the port is read by no register; its setup is left to the shift mode, where it is timed against clk"
+
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]

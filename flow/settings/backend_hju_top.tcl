@@ -64,3 +64,8 @@ set eco_hold_margin 5
 set eco_hold_buffer_percent 1
 # Hold uncertainty at the SRAM clock pins: the constraints' own, since their routed clocks are timed here
 set eco_sram_hold_uncertainty 10
+# Clock pins whose edge at SS is slower than the 60 ps that sign-off allows at TT get a clock buffer for each group
+# of such pins within 40 um of one another.
+set eco_clock_slew 60
+set eco_clock_reach 40
+set eco_clock_buffer BUFx12_ASAP7_75t_L
