@@ -269,3 +269,61 @@ The stage of commit 1e17b14 (run top-eco-1, 6 threads, 3,121 s) and sign-off of 
 
 On the bank of bank-route-sram-2 (run bank-eco-1) the stage brings setup at SS from -0.8 ps to +8.5 ps with 8 SLVT swaps and one buffer, and slack, clocks and electrical pass; two runs at 6 threads wrote the same database.
 ``runs/top-route.rst`` and ``runs/bank-route.rst`` give the tool's lines; the restart on DRT-1231 was not triggered in any run, the stage was not repeated on the top, and equivalence, DRC, LVS, IR and power were not run on either result.
+
+Release-3 and the repair stage on its routed top
+------------------------------------------------
+
+Before that run, the tree of run top-cts-trim was taken through global route alone (run top-grt-trim, commit 2917792, 6 threads, on the bank of bank-route-sram-2): 805 hold buffers at global route, 23 minutes, setup -1.0 ps (TNS -4.0 ps) and hold +12.0 ps after the final legalization, no overflow.
+
+``make signoff`` on commit cadc46e (release-3, ``runs/release.rst``) closed setup, output setup, equivalence, the RTL comparison and flat timing at the top, and the bank's setup.
+Its routed top left hold at FF (-3.4 ps on one scan link), the clock-pin slew at TT, five signal slew pins and the skew over both levels (108.4 ps at SS).
+Three faults of the repair stage were read on that routed top, each with OpenSTA at one corner on the stage's own extraction.
+
+The stage timed its routed design with port delays taken at the wrong register.
+``at_mean_arrival`` picks the register nearest the mean clock arrival as the constraints are read, and the stage read them before the extraction, so the ring clock's ports were timed from a register 106 ps earlier than the one that sign-off takes:
+
+.. code-block:: text
+
+   eco: routed, slow: setup -34.9 ps (TNS -594.3 ps), hold -38.0 ps
+   ring_rst_n (in) ... u_reset.u_ring_sync.first$_DFF_P_/D   -38.0 slack (VIOLATED)
+
+Sign-off reads no such path (its worst hold at SS is +5.5 ps).
+The repair and swap steps now read the extraction ahead of the constraints (commit 8c9e58a), and the stage's hold at SS before repair reads +0.6 ps.
+
+The stage's hold repair read the wrong wire load on nets that it touched.
+The slew repair sets the planning estimate (heavier wires) and nothing set it back, so a hold move that the repair tried and undid left the ``ring_rst_n`` net on that estimate: the stage read +8.8 ps of hold after repair where its routed result read -37.4 ps, and the same error left the FF hold miss that sign-off found.
+The changed nets are now timed on global routes again after each slew repair (commit 8c9e58a).
+
+The routed tree has slow clock pins that the placement estimate did not show.
+At TT on the routed top before the stage, 12 register and clock gate pins exceed 60 ps:
+
+.. code-block:: text
+
+   slew 154.3 ring_link[65]$_SDFF_PN0_/CLK      net17468 driven by wire17470 (BUFx16f) at (148.4, 162.0), pins at x = 62 to 67 um
+   slew 116.8 u_ring.address[6]$_DFFE_PP_/CLK   same net
+   slew  73.9 g_lane[2].u_window.g_slot[0].u_gate/CLK   clknet_leaf_7_clk driven at x = 80.0, gates at x = 137 um
+
+The ring clock's net was buffered as a wire by the placement stage's repair and never rebuilt by the tree, and the window clock gates hang 57 um from their leaf buffer.
+The stage now gives each group of clock pins over 60 ps at SS (within 40 um of one another) a clock buffer at the group's centre before its other repairs (commit 8c9e58a); the six buffers are built in the database, because ``insert_buffer`` stopped with signal 8 in the detailed placer's macro test on this routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release-3's routed top, repair step at 4 threads (run top-eco-2)
+     - Commit cadc46e (release-3)
+     - Commit 8c9e58a
+   * - hold at SS / FF before repair (stage's own view)
+     - -38.0 / -33.0 ps
+     - +0.6 / -11.4 ps
+   * - clock pins over 60 ps at SS, worst
+     - 15, 156.4 ps (no repair)
+     - 0, 50.9 ps (estimate after the six buffers)
+   * - hold at SS / FF after repair (stage's own view)
+     - +8.8 / +6.1 ps (routed: -37.4 / -17.2 ps)
+     - +12.0 / +5.4 ps
+   * - nets routed again
+     - 458
+     - 726
+
+A second split, for pins that the slew repair leaves over the limit, was tried and withdrawn: the report that it read also lists the bank inputs between 320 ps and their own limit, so it put 309 buffers at the banks' request pins and took hold at FF to -70 ps.
+The ring clock wire pin ``wire17467/A`` (413.8 ps) therefore stays open.

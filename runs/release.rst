@@ -111,3 +111,86 @@ The rtl and ir checks failed only on rows that no longer had a miss: every regis
 Other figures: setup +55.8 ps at TT and +105.1 ps at FF, shift setup +847.7 ps at SS, hold +2.5 ps at SS, sign-off latency 492.6 ps and skew 50.1 ps, power 322.7 mW, DRC 0 (243,029 markers in 17 rules that stock blocks break too), LVS pass, router violations 0, 49,662 synthesized cells, cell area 10,981.7 um2; the clock tree inserted 13,199 hold buffers and global route 7,380 more.
 ``runs/signoff.csv`` holds this run's record of both levels.
 The make target's own project checks started after this verdict and had not ended when this record was written.
+
+release-3: ``make signoff`` on commit cadc46e
+---------------------------------------------
+
+A fresh clone of commit cadc46e beside the lock folder, with an empty build folder, run as ``make signoff`` from 04:55 UTC on 2026-12-25.
+It is the first full build with the closure changes of ``runs/closure.rst``: the chain order that ends each chain on a top flop, the stitch that keeps each clock gate's flops together, the balanced bank units with the SRAM clocks aimed at the registers' mean, the request registers 30 ps after the tree's target, and the post-route repair stage at both levels.
+Stage times: bank detailed route 2,813 s and repair stage 786 s at 6 threads; top placement 322 s, clock tree 765 s, global route 890 s, detailed route 3,388 s and repair stage 2,708 s at 12 threads, GDS at 08:38.
+The top's repair stage stopped twice in its route step on a pin without an access point (DRT-1231) and routed on the third attempt, the last that the stage then allowed.
+
+The bank's sign-off, as printed:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 412 s
+           fail pending/setup/func/SS: nothing fails under the pending row hju_bank:slack:setup/func/SS: remove the row
+   figures: ... setup_slack_ns=0.00565 hold_slack_ns=0.006306 ...
+   SIGNOFF FAIL hju_bank (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the bank passes, and slack fails only on its pending row, which the repair stage made stale: setup at SS +5.6 ps (was -1.9 ps on run bank-route-lead0), hold +6.3 ps at FF.
+The row is removed, so the next run of this bank gives SIGNOFF PASS.
+Other bank figures: IR drop 0.67% and 0.69%, power 35.7 mW, 3,114 hold buffers in the final database.
+
+The top's sign-off, as printed (GDS at 08:38):
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed, 229 s
+           fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_bank7.scan_in[1] (clk).
+   OPEN  electrical   7 of 13 items passed, 1837 s
+           fail slew/func/SS: 5 pins over; worst wire17467/A 0.4138 ns (at most 0.32), place13984/Y 0.3483 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst wire17467/A 0.4096 ns (at most 0.32)
+   FAIL  slack        28 of 32 items passed, 1841 s
+           fail pending/setup/func/SS: nothing fails under the pending row hju_top:slack:setup/func/SS: remove the row
+           fail pending/output_setup/func/SS: nothing fails under the pending row hju_top:slack:output_setup/func/SS: remove the row
+           fail hold/func/FF: -0.003402 ns (at least 0), req_valid[0]$_SDFF_PN0_/QN to g_lane[3].u_lane.entry_valid[3]$_SDFF_PN0_/SI; 1 of 27483 endpoints miss
+   PASS  drc          3 of 3 items passed, 2563 s
+   PASS  ir           2 of 2 items passed, 3219 s
+   OPEN  clocks       14 of 16 items passed, 4139 s
+           fail slew/func/TT: 154.28 ps (at most 60), ring_link[65]$_SDFF_PN0_/CLK; 8 of 13073 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail hju_bank: build/signoff/hju_bank/report.json says FAIL
+   figures: ... cell_area_um2=10005 wire_length_um=9.4788e+05 power_mw=321.8 period_ns=1 setup_slack_ns=0.006405 hold_slack_ns=-0.003402 ...
+   SIGNOFF FAIL hju_top (not signed off): 24 passed; failed: crossings, slack, levels; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup now passes at the top: +6.4 ps at SS in func (was -45.9 ps in release-2), +847.2 ps in shift, and the output ports pass too.
+Hold reads +5.5 ps at SS, +9.5 ps at TT and -3.4 ps at FF on one scan link (was -8.8 ps on three), in both modes.
+Equivalence and the RTL comparison pass every item, and LVS, DRC (243,626 markers in 17 rules that stock blocks break too), IR drop (VDD 1.64%, VSS 1.56%), placement, routing and the mutants pass.
+The final database holds 6,996 hold buffers (20,621 in release-2).
+
+Three causes remain, each read on this run's outputs:
+
+- crossings: the functional constraints leave the scan inputs' setup to the shift mode (``set_false_path -setup``), so the check takes them as asynchronous. The scan inputs are now listed as a crossing of the functional mode with that reason (commit 8c9e58a); ``signoff run --only crossings`` with the entry on this run's outputs passes 11 of 11 items.
+- clock-pin slew: OpenSTA at TT on the routed top before the repair stage reads 12 register and clock gate pins over 60 ps, on three nets: ``ring_link[64]`` to ``ring_link[71]`` and ``u_ring.address[6]`` (154.3 ps) on a ring clock net that placement buffered as a wire and routed 145 um to the registers, and four window clock gates (73.9 ps) 57 um from their leaf buffer. The repair stage now puts a clock buffer beside each such group (commit 8c9e58a).
+- signal slew: ``wire17467/A`` (413.8 ps) lies on the same ring clock wire, which the slew repair leaves alone as a clock net; the other four pins (321 to 348 ps) are data nets that the stage planned 10% short of the limit.
+
+Skew over both levels (``checks/clock_insertion.tcl`` of this commit, run beside the make target on this run's outputs):
+
+.. code-block:: text
+
+   clock_insertion: earliest 454.1 ps at g_landing[5].u_landing.start_count[1]$_SDFFE_PN0N_/CLK
+   clock_insertion: latest 562.5 ps at req_data[182]$_DFF_P_/CLK
+   clock_insertion: latest at an SRAM 512.2 ps
+   CLOCK_INSERTION FAIL: skew 108.4 ps over 100 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 355.8 ps, skew 82.4 ps at FF (flat)
+
+Project checks of this commit on this run's outputs (``make -f checks/checks.mk`` in the clone, beside the make target, which ran them again after the top's verdict):
+
+.. code-block:: text
+
+   XCHECK PASS
+   OUTLINE PASS
+   VT_SHARE PASS: SLVT on 1.2% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 1.8% of the logic cells of hju_top, limit 25%
+   FLAT_TIMING PASS: worst setup 193.2 ps, worst hold 25.5 ps at SS, mode func (flat)
+   FLAT_TIMING PASS: worst setup 434.3 ps, worst hold 12.4 ps at FF, mode func (flat)
+   FLAT_TIMING PASS: worst setup 5059.9 ps, worst hold 25.5 ps at SS, mode shift (flat)
+   FLAT_TIMING PASS: worst setup 5414.2 ps, worst hold 12.4 ps at FF, mode shift (flat)
+
+Flat timing passes every port group of every bank in both modes; the worst setup is ``u_bank3``'s ``req`` group, and the scan group, which failed in release-2, reads +567.8 ps or more at SS in func.
+The flat timing row is removed from ``signoff/pending``.
+
+Both ends of the skew now lie in the top: the request registers, which the tree places 30 ps after its target, are the latest, and a few landing registers on early trim groups are the earliest; the banks' registers and SRAMs lie between them.
+Insertion passes at both corners (562.5 ps at SS, 355.8 ps at FF).

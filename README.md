@@ -8,67 +8,66 @@ The top (`hju_top`) places the bank eight times in two rows around a horizontal 
 
 ![Routed top (left, power mesh drawn) and routed bank (right)](doc/layout.png)
 
-The picture shows the routed top and the routed and filled bank of `make signoff` on commit 1f9766a (run release-2).
+The picture shows the routed top and the routed and filled bank of `make signoff` on commit cadc46e (run release-3).
 It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
 The unit is not signed off, because the top is not.
-The figures below come from one `make signoff` on a clean checkout of commit 1f9766a (run release-2, `runs/release.rst`), unless a row names another run.
-It built both levels from their sources to GDS and ran the sign-off command at both levels: the bank gives SIGNOFF PASS (27 checks passed, the lock compared), and the top SIGNOFF FAIL (23 passed; failed: rtl, ir; open: equiv, slack, clocks, electrical): rtl and ir failed only on their pending rows, since every register now matches the RTL and the drop is within its limit, so both rows are removed here, and every other miss is pending.
-The project checks were run on that run's outputs with the scripts of commit 2435c74 on, as `runs/release.rst` says; skew over both levels fails, and every other check passes.
+The figures below come from one `make signoff` on a clean checkout of commit cadc46e (run release-3, `runs/release.rst`), unless a row names another run.
+It built both levels from their sources to GDS, with the post-route repair stage at both levels, and ran the sign-off command at both levels with the lock compared.
+The bank passes every check and gives SIGNOFF FAIL only on its pending row, which this run made stale (setup +5.6 ps), so the row is removed.
+The top gives SIGNOFF FAIL (24 passed; failed: crossings, slack, levels; open: clocks, electrical): slack fails on hold at FF (-3.4 ps, one endpoint) and on two pending rows that this run made stale, crossings on the scan inputs that a new functional-mode false path made asynchronous, and levels only on the bank's verdict.
+The project checks of the same commit pass except the skew over both levels (108.4 ps at SS).
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
 Each open miss stands in `signoff/pending` with its figure and cause.
-Commits after 1f9766a change the scan chain order, the clock trees of both levels and the bank's SRAM clocks (`runs/closure.rst`, `runs/top-scan.rst`).
-They have been run only as trials, from placement through global route at the top and through routing in the bank, and no figure of the table comes from them unless its row says so.
-In those trials the top's hold buffers fell from 20,621 to 6,549 and its global route from 4,695 s to 2,387 s, global route left setup at -8.8 ps (was -44.5 ps), and equivalence and the RTL comparison pass every item on the placed top; no `make signoff` has run on them yet.
+Commit 8c9e58a, after the run, lists the scan inputs as a crossing (checked on release-3's outputs) and corrects the repair stage's timing and clock pins (`runs/closure.rst`); its repair stage has run only as a trial on release-3's routed top, and no `make signoff` has run on it yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload` in both levels' runs |
-| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL, on each level's netlists and on both final netlists together | bench run `test=latency` in release-2 and `runs/flat-release-2.rst` |
-| Bench | every run passes | 12 of 12 at both levels on the RTL; gate simulation 48 of 48 on each of the synthesized and final netlists of each level; 12 of 12 on both final netlists together | release-2; `runs/flat-release-2.rst` |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 100% | release-2 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-2 |
-| Bank setup at SS, both modes | WNS 0 | +9.3 ps (func), +856.3 ps (shift) | release-2 |
-| Bank hold, both modes | WNS 0 | +7.3 ps at FF, +10.8 ps at TT, +16.4 ps at SS | release-2 |
-| Top setup, functional mode | WNS 0 | missed at SS: -45.9 ps, 117 of 27,483 endpoints, TNS -1.29 ns; output ports -25.9 ps at SS (u_bank7 scan_out[0] to scan_out[14]); +55.8 ps at TT, +105.1 ps at FF | release-2 |
-| Top setup, shift mode | WNS 0 | +847.7 ps at SS | release-2 |
-| Top hold, both modes | WNS 0 | missed at FF (-8.8 ps, 3 endpoints in the ring node) and TT (-3.5 ps, 2 endpoints); +2.5 ps at SS | release-2 |
-| Bank clock latency and skew | 300 ps share of 595 ps, 100 ps | 250 ps mean, skew 48 ps at SS | release-2 |
-| Top clock latency and clock pins | 295 ps share to the bank pins | bank pins 233.5 to 241.5 ps at SS; top registers 497.5 to 552.9 ps (mean 527.1 ps), sign-off latency 492.6 ps and skew 50.1 ps; clock-pin slew missed at TT (115.1 ps against 60 ps on 30 of 13,073 pins) | release-2 |
-| Insertion over both levels | 595 ps | 552.9 ps at SS, 355.4 ps at FF (latest, top registers) | `checks/clock_insertion.tcl` on release-2 |
-| Skew over both levels | 100 ps | missed: 178.4 ps at SS, 113.5 ps at FF, from a bank's match-store SRAM clock (374.5 ps at SS) to the top's registers (up to 552.9 ps); with the SRAM clocks of commit 81e40f4 in the bank (run bank-route-sram-1): 117.4 ps at SS and 71.9 ps at FF against this top, 93.3 ps and 61.3 ps against the top of 42d2121 | same |
-| Flat timing across the bank ports | no negative slack, every group timed | missed in func at SS on the scan group: -38.2 ps (u_bank7 scan_out[0] to the scan_out[14] port) and -9.8 ps (u_bank3); every other group of func: SS setup +218.8 ps, hold +18.6 ps, FF hold +3.5 ps; shift: SS setup +5,061.2 ps, hold +18.6 ps, FF hold +3.5 ps, every group timed | `checks/flat_timing.tcl` of 693a6a0 on release-2 (`runs/flat-release-2.rst`) |
-| Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.68% (4.8 mV); top VDD 1.64% (11.5 mV), VSS 1.56% (10.9 mV) | release-2 |
-| Slew, capacitance, port buffers | no miss | bank none; top slew missed on 114 pins at SS (worst 437.0 ps against 320 ps), 1 at TT and 1 at FF (wire9906/A, 409.8 ps); capacitance and port buffers clean | release-2 |
-| DRC and LVS | no marker beyond a stock block's | bank DRC 0, LVS pass; top LVS pass, DRC 0 (243,029 markers in 17 rules that stock blocks break too; the deck ran on 403 of 2,014 windows) | release-2 |
-| Equivalence, RTL comparison, crossings | pass | bank pass; top: crossings pass, every register proved against the RTL; equiv and rtl open on the 17 bank scan inputs that scan stitching rewires (a `tool:` row) | release-2 |
+| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL, on each level's netlists, and on both final netlists together in release-2 | bench run `test=latency`; `runs/flat-release-2.rst` |
+| Bench | every run passes | 12 of 12 at both levels on the RTL; gate simulation 48 of 48 on each of the synthesized and final netlists of each level | release-3 |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 100% | release-3 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-3 |
+| Bank setup, both modes | WNS 0 at SS | +5.6 ps (func), +814.5 ps (shift) at SS | release-3 |
+| Bank hold, both modes | WNS 0 | +6.3 ps at FF, +15.9 ps at TT, +21.6 ps at SS | release-3 |
+| Top setup, functional mode | WNS 0 at SS | +6.4 ps at SS (output ports included), +141.0 ps at TT, +214.1 ps at FF | release-3 |
+| Top setup, shift mode | WNS 0 at SS | +847.2 ps at SS | release-3 |
+| Top hold, both modes | WNS 0 | missed at FF: -3.4 ps on one scan link (req_valid[0] to g_lane[3].u_lane.entry_valid[3]/SI); +9.5 ps at TT, +5.5 ps at SS | release-3 |
+| Bank clock latency | 300 ps share of 595 ps | registers 205.7 to 292.5 ps at SS (mean 269.9 ps), SRAM clocks 225.4 to 270.5 ps | release-3, the bank's final clock report |
+| Top clock latency and clock pins | 295 ps share to the bank pins, clock-pin slew at most 60 ps at TT | bank pins 228.1 to 246.3 ps at SS; top registers 454.1 to 562.5 ps (mean 498.6 ps, banks' mean register 498.0 to 516.2 ps); clock-pin slew missed at TT: 154.3 ps on 8 of 13,073 pins (ring_link[64..71], u_ring.address[6]) | release-3 |
+| Insertion over both levels | 595 ps | 562.5 ps at SS, 355.8 ps at FF (latest, top request registers) | `checks/clock_insertion.tcl` on release-3 |
+| Skew over both levels | 100 ps | missed at SS: 108.4 ps, from top landing registers (454.1 ps) to the top's request registers (562.5 ps); 82.4 ps at FF | same |
+| Flat timing across the bank ports | no negative slack, every group timed | func: SS setup +193.2 ps (u_bank3 req), hold +25.5 ps, FF hold +12.4 ps; shift: SS setup +5,059.9 ps, hold +25.5 ps, FF hold +12.4 ps; every group timed | `checks/flat_timing.tcl` on release-3 |
+| Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.67% and 0.69%; top VDD 1.64%, VSS 1.56% | release-3 |
+| Slew, capacitance, port buffers | no miss | bank none; top slew missed on 5 pins at SS (wire17467/A on a ring clock wire, 413.8 ps against 320 ps) and 1 at TT and FF; capacitance and port buffers clean | release-3 |
+| DRC and LVS | no marker beyond a stock block's | both levels DRC 0 (top: 243,626 markers in 17 rules that stock blocks break too; the deck ran on 403 of 2,014 windows) and LVS pass | release-3 |
+| Equivalence, RTL comparison, crossings | pass | bank pass; top equivalence and RTL comparison pass every item; crossings missed on the 16 scan inputs in func, listed with their reason in commit 8c9e58a (`--only crossings` on release-3's outputs: 11 of 11 pass) | release-3 |
 | Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,689 flops (both levels) on 17 chains | `checks/scan_shift` on release-2 |
-| SLVT share | at most 25% of cells | bank 0.9%, top 1.8% of logic cells | `checks/vt_share.tcl` on release-2 |
-| Unknown control outputs after reset | none | none | `checks/xcheck` on release-2 |
-| Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.6 mW a bank, 322.7 mW for the unit | release-2 |
-| Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 52.9% | `make bank-place`; `checks/outline.tcl` passes on release-2 |
-| Top outline | about 1.4:1, channels at most 12 um | die 523.206 x 379.620 um (198,619 um2, 1.38:1), core 196,674 um2, channels 12.0 um | release-2 |
-| Cells | bank 24,000 estimated, top 32,000 planned, 48,000 at most | bank 23,229 synthesized; top 49,662 synthesized, within the size check's bar | release-2 |
+| SLVT share | at most 25% of cells | bank 1.2%, top 1.8% of logic cells | `checks/vt_share.tcl` on release-3 |
+| Unknown control outputs after reset | none | none | `checks/xcheck` on release-3 |
+| Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.7 mW a bank, 321.8 mW for the unit | release-3 |
+| Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 53.7% | `checks/outline.tcl` on release-3 |
+| Top outline | about 1.4:1, channels at most 12 um | die 523.206 x 379.620 um (198,619 um2, 1.38:1), core 196,674 um2, channels 12.0 um | release-3 |
+| Cells | bank 24,000 estimated, top 32,000 planned, 48,000 at most | bank 23,229 synthesized; top 49,662 synthesized, within the size check's bar; hold buffers 3,114 in the bank and 6,996 in the top (20,621 in release-2) | release-3 |
 
 The SRAMs have only a typical timing view, so every figure that depends on their timing or power is an estimate.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
-- the bank, routed with GDS and views, SIGNOFF PASS from a clean checkout with the lock compared;
-- both levels routed with GDS, `make signoff` from a clean checkout, scan shift on both levels' final netlists, and the RTL freeze;
-- the top's register comparison with the RTL, once synthesis kept the register copies, and its static IR drop on the new grid (VDD 1.64%, VSS 1.56%), both in release-2;
+- the bank, routed with GDS and views, every sign-off check passing in release-3 from a clean checkout with the lock compared;
+- the top's setup in both modes, its output ports, its equivalence and RTL comparison, and flat timing over both levels in both modes, all in release-3;
 - `make handoff` and the pin orders of the three edges (`doc/pins/`), built and read back on release-2's outputs, the bank budgets with their flat reconciliation (`doc/budgets.rst`) and the test plan (`doc/plan.rst`).
 
 Open:
-- the top's sign-off: setup (-45.9 ps at SS), the scan_out port path (-25.9 ps), hold (-8.8 ps at FF), signal slew (114 pins at SS) and clock-pin slew at TT (115.1 ps) in release-2, each with its cause and the trial figure in `signoff/pending`;
-- skew over both levels: 178.4 ps at SS in release-2; the routed bank of run bank-route-lead0 (units balanced, SRAM clocks aimed at the registers' mean) reads 90.0 ps at SS and 58.6 ps at FF against release-2's top;
-- the request registers' 30 ps clock offset, which clears the window-to-request setup miss at global route but adds to the skew over both levels, so a routed top must show both;
-- the bank's setup at SS on the new clock tree: -1.9 ps on three ECC decode endpoints in run bank-route-lead0 (LVS and clocks pass), for the post-route repair stage;
-- the post-route repair stage of both levels (`runs/closure.rst`, `runs/top-route.rst`, `runs/bank-route.rst`): on release-2's routed top it leaves setup at +5.8 ps, hold at +4.2 ps at FF and one slew pin at 320.7 ps, and the clock-pin slew at TT (121.4 ps) to the tree; on a routed bank it closes slack, clocks and electrical and repeats exactly at 6 threads; it has not yet run in a full build;
-- flat timing on the scan group in func (-38.2 ps at SS in release-2), which the new chain order removes, not yet run routed;
+- the top's hold at FF (-3.4 ps on one scan link), which the repair stage read as met (+6.1 ps or more); the stage timed the nets that it had touched on a heavier wire estimate, which commit 8c9e58a corrects;
+- the top's clock-pin slew at TT (154.3 ps on 8 pins of a ring clock net that placement buffered as a wire) and one signal slew pin on the same wire (413.8 ps), for which the repair stage of commit 8c9e58a adds clock buffers beside the slow clock pins; the signal pin is not yet mended;
+- four data pins at 321 to 348 ps at SS that the repair stage planned on global routes;
+- skew over both levels at SS (108.4 ps), set by the request registers' 30 ps offset at the late end and a few early landing registers;
+- the crossings entry for the scan inputs and the repair stage of commit 8c9e58a, run only on release-3's outputs, not yet in a full `make signoff`;
+- the scan shift check was run on release-2's netlists, and `make handoff` on release-2's outputs;
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
 ## Building and testing
@@ -86,7 +85,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make checks` | the project's own checks in `checks/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
-| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 17 min (run release-1) |
+| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took about 5 h 20 min (run release-3: GDS of the top after 3 h 43 min, its sign-off 1 h 17 min, then the project checks) |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
 The run table is `runs/runs.csv`, with a record of each run that decided something beside it.
