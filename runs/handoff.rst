@@ -189,3 +189,14 @@ Not checked
 - The bank's ``shift`` hold at FF differs between the read-back (+10.0 ps) and sign-off (+7.3 ps), for a cause that was not found.
 - The LEF views were read as libraries, and no chip-level floorplan placed them. The GDS was compared with the LEF only by its outline and label count, and no DRC or LVS was run on the hand-off copies beyond release-2's sign-off.
 - The pin orders of the filter engine and the aggregation engine were not available, so no comparison with either neighbor was made.
+
+handoff-2: ``make handoff`` on the build of release-3
+------------------------------------------------------
+
+``make handoff`` ran in the clone of release-3 (commit cadc46e) after its ``make signoff``, with every stage of both levels up to date by content, so it ran only the top's three view sessions (110 s at SS, 96 s at TT and 113 s at FF, 2 threads) and the packing.
+It wrote 21 files into ``build/handoff/`` with the manifest, which names commit cadc46e and a tree with one changed path, ``runs/signoff.csv``, which the run's ``--record`` rewrote.
+The files were not read back into OpenROAD and KLayout in this run; handoff-1 did that on release-2's outputs.
+
+The view sessions printed setup slacks equal to the top's sign-off at SS (+6.4 ps) and FF (+215.3 ps against +214.1 ps); at TT they read +143.6 ps against +141.0 ps.
+Their hold figures (-37.4 ps at SS, -16.4 ps at TT, -17.2 ps at FF) are those of the ring clock's ports timed from the register that the constraints pick before the extraction is read, the fault that ``runs/closure.rst`` describes for the repair stage; sign-off reads +5.5, +9.5 and -3.4 ps.
+``flow/hju_top.views.tcl`` still reads the constraints first, so these printed hold figures are not the top's.

@@ -59,7 +59,7 @@ Closed:
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
 - the bank, routed with GDS and views, every sign-off check passing in release-3 from a clean checkout with the lock compared;
 - the top's setup in both modes, its output ports, its equivalence and RTL comparison, and flat timing over both levels in both modes, all in release-3;
-- `make handoff` and the pin orders of the three edges (`doc/pins/`), built and read back on release-2's outputs, the bank budgets with their flat reconciliation (`doc/budgets.rst`) and the test plan (`doc/plan.rst`).
+- `make handoff` and the pin orders of the three edges (`doc/pins/`), built and read back on release-2's outputs and built again on release-3's (`runs/handoff.rst`), the bank budgets with their flat reconciliation (`doc/budgets.rst`) and the test plan (`doc/plan.rst`).
 
 Open:
 - the top's hold at FF (-3.4 ps on one scan link), which the repair stage read as met (+6.1 ps or more); the stage timed the nets that it had touched on a heavier wire estimate, which commit 8c9e58a corrects;
@@ -67,7 +67,7 @@ Open:
 - four data pins at 321 to 348 ps at SS that the repair stage planned on global routes;
 - skew over both levels at SS (108.4 ps), set by the request registers' 30 ps offset at the late end and a few early landing registers;
 - the crossings entry for the scan inputs and the repair stage of commit 8c9e58a, run only on release-3's outputs, not yet in a full `make signoff`;
-- the scan shift check was run on release-2's netlists, and `make handoff` on release-2's outputs;
+- the views were not read back into OpenROAD and KLayout on release-3's outputs, and the view sessions print hold from the ring clock's ports against the wrong reference register (`runs/handoff.rst`);
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
 ## Building and testing
