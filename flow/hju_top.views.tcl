@@ -2,6 +2,8 @@
 
 set start_db 6_final.odb
 set ::clock_tree_built 1
+# Read the extraction ahead of the constraints, whose port delays take the register nearest the mean clock arrival
+set parasitics_first build/$::env(LEVEL)/final.spef
 source flow/read_corners.tcl
 set corner $::env(VIEW_CORNER)
 file mkdir $build/views
@@ -14,7 +16,6 @@ if {$corner eq "slow"} {
 }
 
 # Time the routed top on extracted parasitics, the banks by their views of this corner
-read_spef $build/final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
