@@ -199,5 +199,5 @@ The files were not read back into OpenROAD and KLayout in this run; handoff-1 di
 
 The view sessions printed setup slacks equal to the top's sign-off at SS (+6.4 ps) and FF (+215.3 ps against +214.1 ps); at TT they read +143.6 ps against +141.0 ps.
 Their hold figures (-37.4 ps at SS, -16.4 ps at TT, -17.2 ps at FF) are those of the ring clock's ports timed from the register that the constraints pick before the extraction is read, the fault that ``runs/closure.rst`` describes for the repair stage; sign-off reads +5.5, +9.5 and -3.4 ps.
-The top's view sessions now read the extraction ahead of the constraints (commit after 08817d4): on release-3's final top the session at SS then prints setup +6.4 ps and hold +5.5 ps, equal to sign-off, and writes a Liberty view identical to the one above.
+The top's view sessions now read the extraction ahead of the constraints (commit dab94e2): on release-3's final top the session at SS then prints setup +6.4 ps and hold +5.5 ps, equal to sign-off, and writes a Liberty view identical to the one above.
 The same order in the bank's view sessions moved the values of the bank's fast view by about 5.6 ps (for example 262.8 to 268.4 ps in one table), so the bank's views keep the old order until the cause is read; the bank's sign-off and flat timing, which use no view of the bank, are not affected.

@@ -115,7 +115,7 @@ The make target's own project checks started after this verdict and had not ende
 release-3: ``make signoff`` on commit cadc46e
 ---------------------------------------------
 
-A fresh clone of commit cadc46e beside the lock folder, with an empty build folder, run as ``make signoff`` from 04:55 UTC on 2026-12-25.
+A fresh clone of commit cadc46e beside the lock folder, with an empty build folder, run as ``make signoff`` from 04:55 to 10:26 UTC on 2026-12-25 (5 h 31 min).
 It is the first full build with the closure changes of ``runs/closure.rst``: the chain order that ends each chain on a top flop, the stitch that keeps each clock gate's flops together, the balanced bank units with the SRAM clocks aimed at the registers' mean, the request registers 30 ps after the tree's target, and the post-route repair stage at both levels.
 Stage times: bank detailed route 2,813 s and repair stage 786 s at 6 threads; top placement 322 s, clock tree 765 s, global route 890 s, detailed route 3,388 s and repair stage 2,708 s at 12 threads, GDS at 08:38.
 The top's repair stage stopped twice in its route step on a pin without an access point (DRT-1231) and routed on the third attempt, the last that the stage then allowed.
@@ -188,6 +188,22 @@ Project checks of this commit on this run's outputs (``make -f checks/checks.mk`
    FLAT_TIMING PASS: worst setup 434.3 ps, worst hold 12.4 ps at FF, mode func (flat)
    FLAT_TIMING PASS: worst setup 5059.9 ps, worst hold 25.5 ps at SS, mode shift (flat)
    FLAT_TIMING PASS: worst setup 5414.2 ps, worst hold 12.4 ps at FF, mode shift (flat)
+
+The make target ran the same checks after the top's verdict with the same results, and the scan shift check on both levels' final netlists:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   SCAN_SHIFT PASS: 17 chains of hju_top shift every one of 58689 scan flops
+
+The target's summary, ``build/signoff.status``:
+
+.. code-block:: text
+
+   levels: exit 2
+   hju_bank: FAIL
+   hju_top: FAIL
+   clock-insertion: exit 2
 
 Flat timing passes every port group of every bank in both modes; the worst setup is ``u_bank3``'s ``req`` group, and the scan group, which failed in release-2, reads +567.8 ps or more at SS in func.
 The flat timing row is removed from ``signoff/pending``.

@@ -18,7 +18,7 @@ The figures below come from one `make signoff` on a clean checkout of commit cad
 It built both levels from their sources to GDS, with the post-route repair stage at both levels, and ran the sign-off command at both levels with the lock compared.
 The bank passes every check and gives SIGNOFF FAIL only on its pending row, which this run made stale (setup +5.6 ps), so the row is removed.
 The top gives SIGNOFF FAIL (24 passed; failed: crossings, slack, levels; open: clocks, electrical): slack fails on hold at FF (-3.4 ps, one endpoint) and on two pending rows that this run made stale, crossings on the scan inputs that a new functional-mode false path made asynchronous, and levels only on the bank's verdict.
-The project checks of the same commit pass except the skew over both levels (108.4 ps at SS).
+The make target's project checks pass except the skew over both levels (108.4 ps at SS).
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
 Each open miss stands in `signoff/pending` with its figure and cause.
 Commit 8c9e58a, after the run, lists the scan inputs as a crossing (checked on release-3's outputs) and corrects the repair stage's timing and clock pins (`runs/closure.rst`); its repair stage has run only as a trial on release-3's routed top, and no `make signoff` has run on it yet.
@@ -44,7 +44,7 @@ Commit 8c9e58a, after the run, lists the scan inputs as a crossing (checked on r
 | Slew, capacitance, port buffers | no miss | bank none; top slew missed on 5 pins at SS (wire17467/A on a ring clock wire, 413.8 ps against 320 ps) and 1 at TT and FF; capacitance and port buffers clean | release-3 |
 | DRC and LVS | no marker beyond a stock block's | both levels DRC 0 (top: 243,626 markers in 17 rules that stock blocks break too; the deck ran on 403 of 2,014 windows) and LVS pass | release-3 |
 | Equivalence, RTL comparison, crossings | pass | bank pass; top equivalence and RTL comparison pass every item; crossings missed on the 16 scan inputs in func, listed with their reason in commit 8c9e58a (`--only crossings` on release-3's outputs: 11 of 11 pass) | release-3 |
-| Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,689 flops (both levels) on 17 chains | `checks/scan_shift` on release-2 |
+| Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,689 flops (both levels) on 17 chains | `checks/scan_shift` on release-3 |
 | SLVT share | at most 25% of cells | bank 1.2%, top 1.8% of logic cells | `checks/vt_share.tcl` on release-3 |
 | Unknown control outputs after reset | none | none | `checks/xcheck` on release-3 |
 | Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.7 mW a bank, 321.8 mW for the unit | release-3 |
@@ -85,7 +85,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make checks` | the project's own checks in `checks/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
-| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took about 5 h 20 min (run release-3: GDS of the top after 3 h 43 min, its sign-off 1 h 17 min, then the project checks) |
+| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 31 min (run release-3: GDS of the top after 3 h 43 min, its sign-off 1 h 7 min, then the project checks) |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
 The run table is `runs/runs.csv`, with a record of each run that decided something beside it.
