@@ -325,5 +325,18 @@ The stage now gives each group of clock pins over 60 ps at SS (within 40 um of o
      - 458
      - 726
 
+The whole stage of commit 8c9e58a then ran on release-3's routed top (run top-eco-2, 4 threads; the route step stopped once on DRT-1231 and routed on its second attempt with 0 violations) and timed its result on its own extraction:
+
+.. code-block:: text
+
+   eco: after routing, slow: setup -17.6 ps (TNS -390.8 ps), hold 12.6 ps
+   eco: after routing, fast: setup 216.0 ps (TNS 0.0 ps), hold -8.6 ps
+   eco: after routing, 15 pins over the slew limit, 0 over the capacitance limit
+   eco: after routing, clock pin slew at most 55.1 ps, 0 pins over 60 ps
+   eco: after final swaps, slow: setup 5.6 ps (TNS 0.0 ps), hold 12.6 ps
+
+The clock pins stay under 60 ps at SS once routed, and so under the TT limit, but the routed result misses hold at FF by 8.6 ps and has 15 slew pins over 320 ps, worse than release-3's own stage (-3.4 ps, 5 pins); the repair step's estimates of the nets it changed (726 nets routed again, against 458) still differ from their routes, and those paths were not read before landing.
+Sign-off did not run on this result.
+
 A second split, for pins that the slew repair leaves over the limit, was tried and withdrawn: the report that it read also lists the bank inputs between 320 ps and their own limit, so it put 309 buffers at the banks' request pins and took hold at FF to -70 ps.
 The ring clock wire pin ``wire17467/A`` (413.8 ps) therefore stays open.

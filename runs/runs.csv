@@ -40,3 +40,4 @@ top-eco-1,1e17b14,hju_top,repair stage on the routed top of release-2 (6 threads
 top-grt-trim,2917792,hju_top,global route (6 threads; 23 minutes; 805 hold buffers) of the tree of run top-cts-trim on the bank of bank-route-sram-2,SS setup / FF hold,-1.0,-4.0,12.0,0,,,closure.rst
 release-3,cadc46e,both,make signoff from a clean checkout beside the lock (bank fails only on its stale pending row; top FAIL on crossings and hold at FF with clocks and electrical open; skew over both levels 108.4 ps; flat timing passes),SS setup / FF hold,6.4,0,-3.4,0,0,10005,release.rst
 handoff-2,cadc46e,both,make handoff in the clone of release-3 after its make signoff (top views at SS TT FF at 2 threads; 21 files; not read back),SS setup / FF hold,6.4,,-3.4,,,,handoff.rst
+top-eco-2,8c9e58a,hju_top,repair stage of 8c9e58a on the routed top of release-3 (4 threads; stage's own extraction; no sign-off): clock pins at most 55.1 ps at SS; 15 slew pins,SS setup / FF hold,5.6,0,-8.6,,0,,closure.rst

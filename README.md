@@ -66,7 +66,7 @@ Open:
 - the top's clock-pin slew at TT (154.3 ps on 8 pins of a ring clock net that placement buffered as a wire) and one signal slew pin on the same wire (413.8 ps), for which the repair stage of commit 8c9e58a adds clock buffers beside the slow clock pins; the signal pin is not yet mended;
 - four data pins at 321 to 348 ps at SS that the repair stage planned on global routes;
 - skew over both levels at SS (108.4 ps), set by the request registers' 30 ps offset at the late end and a few early landing registers;
-- the crossings entry for the scan inputs and the repair stage of commit 8c9e58a, run only on release-3's outputs, not yet in a full `make signoff`;
+- the crossings entry for the scan inputs and the repair stage of commit 8c9e58a, run only on release-3's outputs, not yet in a full `make signoff`: that stage's routed check on release-3's top (run top-eco-2) keeps every clock pin under 60 ps at SS but reads hold -8.6 ps at FF and 15 slew pins, not yet read;
 - the views were not read back into OpenROAD and KLayout on release-3's outputs, and the view sessions print hold from the ring clock's ports against the wrong reference register (`runs/handoff.rst`);
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
