@@ -172,7 +172,7 @@ The clock and scan changes were then reviewed against the requirements and the s
    * - CL-1
      - The lane windows' arbitration and the select fan-out to 146 AND-OR inputs fill the cycle into the request registers, and the capture clock arrives 84 ps ahead of the launch clock: setup at SS misses by 45.9 ps on 117 endpoints.
      - high
-     - The request registers are balanced 30 ps after the tree's target, taking the time from their path to the bank pins, which keeps about 200 ps in flat timing.
+     - The request registers are balanced 30 ps after the tree's target (10 ps since CL-5), taking the time from their path to the bank pins, which keeps about 200 ps in flat timing.
        A repair stage on the routed database mends what global routing leaves.
      - Sign-off setup at SS in both modes, and flat timing of the request group.
      - ``make signoff``
@@ -194,6 +194,24 @@ The clock and scan changes were then reviewed against the requirements and the s
      - The bank balances its clock gates and leaf nets, aims its SRAM clocks 25 ps ahead of the registers' mean and measures each candidate tap, and the top balances against the routed bank's measured mean.
      - ``checks/clock_insertion.tcl`` at SS and FF on the flat design.
      - ``make signoff``
+   * - CL-5
+     - Skew over both levels still reads 108.4 ps at SS in release-3: the top's request registers, clocked 30 ps after the tree's target, arrive latest (562.5 ps), while the banks' registers span 457.3 to 534.2 ps and a few landing registers arrive at 454.1 ps.
+     - high
+     - The request registers' offset drops to 10 ps; their setup paths kept at least 10 ps in release-3, and the global-route repair takes up the rest.
+     - ``checks/clock_insertion.tcl`` at SS and FF; sign-off setup at SS.
+     - ``make signoff``; global route of the tree in run top-grt-offset10
+   * - CL-6
+     - The repair stage's clock buffers reach clock gates and bank pins as well as registers, so a buffer ahead of four lane-window gates moves their registers 14 ps later and hold from the hash stage misses at FF by 8.6 ps; the new nets have no wire until routed, so the ring links lose 12 ps of hold from the repair's estimate.
+     - high
+     - The stage buffers only register clock pins, which the clock-pin limit counts, and repairs hold with a wider uncertainty at the sinks of its clock buffers and at the ring clock's registers.
+     - The stage's routed check, and sign-off hold at FF and clock-pin slew at TT.
+     - run top-eco-3; ``make signoff``
+   * - CL-7
+     - Long request nets to the banks leave the repair stage under the slew limit on their extraction but miss it once the stage's other nets are routed beside them (one from 42 to 67 fF and from 247 to 384 ps); a ring clock wire of 173 um between two placement buffers reads 414 ps, and the slew repair leaves clock nets alone.
+     - medium
+     - The nets near the limit are planned on the heavier wire load, each long clock wire gets a buffer midway, and the last step swaps the drivers of any pin still over the limit to SLVT.
+     - The stage's routed check, and sign-off slew at SS.
+     - run top-eco-3; ``make signoff``
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.

@@ -23,10 +23,19 @@ set db [ord::get_db]
 set changed_list $build/reports/eco_nets.txt
 set blocked_list $build/reports/eco_blocked_pins.txt
 
-# List the clock pins of registers, macros and clock gates
+# List the clock pins of the registers, which the clock-pin slew limit counts
+# Clock gates and hardened blocks are left out: sign-off reads that limit at register clock pins only (12,893 of clk
+# and 180 of ring_clk on the top), and a buffer ahead of a clock gate or a bank pin delays its whole branch (one
+# ahead of four lane-window gates took 14 ps of hold at FF from the paths out of the hash stage).
 proc clock_sinks {} {
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-  return [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
 }
 
 # Report setup and hold at each corner and the pins over their limits
@@ -52,6 +61,22 @@ proc report_corners {label} {
     }
     puts [format "eco: %s, clock pin slew at most %.1f ps, %d pins over %s ps" $label $worst $over $::eco_clock_slew]
   }
+}
+
+# List the pins whose slew comes within the margin of its limit
+proc near_slew_limit {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 1e6 [current_design]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend found $name
+    }
+  }
+  return $found
 }
 
 # Swap the slowest cell of each path short of the setup margin to SLVT, a round at a time
@@ -191,6 +216,21 @@ if {$step eq "route"} {
 # Swap cells of the setup paths still short of the margin on the routed extraction
 if {$step eq "swap"} {
   report_corners "after routing"
+
+  # Swap the drivers of pins still over the slew limit to SLVT, which keeps their wires
+  set swapped 0
+  foreach name [near_slew_limit $eco_final_slew] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} {
+        $inst swapMaster [$db findMaster $faster]
+        incr swapped
+        puts "eco: $name is driven by [$inst getName], now $faster (was $master)"
+      }
+    }
+  }
+  puts "eco: $swapped drivers of pins over the slew limit swapped to SLVT"
   puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
   report_corners "after final swaps"
   write_db $build/5_3_eco.odb
@@ -237,10 +277,13 @@ global_route -start_incremental
 # The tree is planned on M5 wire estimates, and a few leaf nets, among them the ring clock's nets that placement
 # buffered as wires, reach pins more than 100 um away on lower layers once routed. The slow pins of a net are
 # grouped by distance, each group gets a clock buffer at its centre, and the repairs below time the new latency.
-proc split_clock_nets {limit reach cell} {
+# A group of register clock pins gets its buffer at the group's centre; any other pin of a clock net, where a long
+# wire slows the edge, gets one midway between the net's driver and the group.
+set split_count 0
+proc split_clock_nets {candidates limit reach cell where} {
   global block
   set slow {}
-  foreach pin [clock_sinks] {
+  foreach pin $candidates {
     if {[get_property $pin slew_max] > $limit} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
       set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
@@ -277,14 +320,27 @@ proc split_clock_nets {limit reach cell} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
+      if {$where eq "midway"} {
+        foreach iterm [[$block findNet $net] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] - driver_x driver_y
+            set x [expr {($x + $driver_x / 1000.0) / 2}]
+            set y [expr {($y + $driver_y / 1000.0) / 2}]
+          }
+        }
+      }
       incr added
+      set index [incr ::split_count]
       # Build the buffer in the database, since insert_buffer stops in the detailed placer's macro test
       # (signal 8) on this routed top
       set master [$::db findMaster $cell]
-      set buffer [odb::dbInst_create $block $master clock_split_$added]
-      set split [odb::dbNet_create $block clock_split_net_$added]
+      set buffer [odb::dbInst_create $block $master clock_split_$index]
+      set split [odb::dbNet_create $block clock_split_net_$index]
       $split setSigType CLOCK
       foreach pin $pins {
+        if {$where eq "centre"} {
+          lappend ::split_sinks $pin
+        }
         set iterm [sta::sta_to_db_pin $pin]
         $iterm disconnect
         $iterm connect $split
@@ -294,40 +350,50 @@ proc split_clock_nets {limit reach cell} {
       $buffer setLocation [expr {round($x * 1000) - [$master getWidth] / 2}] \
         [expr {round($y * 1000) - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
-      puts [format "eco: %d clock pins of %s from clock_split_%d at (%.1f, %.1f)" [llength $pins] $net $added $x $y]
+      puts [format "eco: %d clock pins of %s from clock_split_%d at (%.1f, %.1f)" [llength $pins] $net $index $x $y]
     }
   }
   return $added
 }
-if {[info exists eco_clock_slew]} {
-  puts "eco: [split_clock_nets $eco_clock_slew $eco_clock_reach $eco_clock_buffer] clock buffers added"
-  report_corners "after clock buffers"
-}
-
-# List the pins whose slew comes within the margin of its limit
-proc near_slew_limit {limit} {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set_max_transition 1e6 [current_design]
-  set found {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      lappend found $name
+# The other pins of the clock nets that the slew repair leaves alone: buffer inputs on the ring clock's long wires
+proc clock_net_pins {} {
+  set sinks {}
+  foreach pin [clock_sinks] {
+    dict set sinks [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1 && ![dict exists $sinks [get_full_name $pin]]} {
+        lappend pins $pin
+      }
     }
   }
-  return $found
+  return $pins
+}
+set split_sinks {}
+if {[info exists eco_clock_slew]} {
+  puts "eco: [split_clock_nets [clock_sinks] $eco_clock_slew $eco_clock_reach $eco_clock_buffer centre] clock\
+    buffers added at register clock pins"
+  puts "eco: [split_clock_nets [clock_net_pins] $eco_max_slew $eco_clock_reach $eco_clock_buffer midway] clock\
+    buffers added on long clock wires"
+  report_corners "after clock buffers"
 }
 
 # Swap the drivers of those pins to the SLVT cell of the same size
 # The threshold flavours share one footprint and pin layout, so these drivers keep their wires.
 set swapped 0
+set near_drivers {}
 foreach name [near_slew_limit $eco_max_slew] {
   set net [get_nets -of_objects [get_pins $name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst eq "NULL"} continue
+    dict set near_drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
     set master [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} continue
     $inst swapMaster [$db findMaster $faster]
@@ -341,11 +407,28 @@ report_corners "after SLVT swaps"
 # Buffer the nets still over the slew or capacitance limit
 # Repeaters are planned on Steiner trees of the pins with the wire load of the extracted design, heavier than the
 # placement estimate. The setup and hold repairs below time the nets that they make on global routes again.
-proc repair_slew {label} {
+proc repair_slew {label {replan {}}} {
   global eco_wire_rc eco_slew_margin eco_cap_margin
   est::set_parasitics_src placement
   set_wire_rc -signal -resistance [lindex $eco_wire_rc 0] -capacitance [lindex $eco_wire_rc 1]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+
+  # Plan the nets that were near the limit once more, on the heavier wire load in place of their extraction
+  # The route below takes other nets along new paths, and a long net's coupling grows where they run beside it: one
+  # request net to a bank went from 42 to 67 fF and from 247 to 384 ps once the repair's nets were routed. Its
+  # driver is connected again, which leaves the net without parasitics, so that the repair estimates it. The first
+  # pass above keeps the extraction, which reads heavier than the estimate on long nets of many pins (10 kohm on a
+  # select net of 54 loads, 372 ps at its far pins, that the estimate alone left as it was).
+  if {[dict size $replan] > 0} {
+    dict for {name iterm} $replan {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "eco: [dict size $replan] nets near the slew limit planned again on the heavier wire load"
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+  }
 
   # Time the changed nets on global routes again
   # Left on the planning estimate, every net that a later repair touches, even by a move that it undoes, takes the
@@ -353,7 +436,7 @@ proc repair_slew {label} {
   est::set_parasitics_src global_routing
   report_corners $label
 }
-repair_slew "after slew repair"
+repair_slew "after slew repair" $near_drivers
 
 # Swap cells of the paths short of the setup margin to SLVT
 puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
@@ -364,17 +447,51 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_
   -skip_vt_swap -skip_crit_vt_swap -verbose
 report_corners "after sizing"
 
+# Ask more hold of the registers whose clock the estimate reads early, for the repair alone
+# The sinks of the clock buffers added above hang on nets that have no wire until they are routed, and the ring
+# clock's registers, whose period is 10 ns, can take the wider margin without a cost in setup. A pin's uncertainty
+# replaces the clock's, so each setting is the whole of it.
+proc hold_uncertainty_pins {} {
+  set pins {}
+  if {[info exists ::eco_clock_hold_uncertainty]} {
+    dict for {clock uncertainty} $::eco_clock_hold_uncertainty {
+      foreach pin [clock_sinks] {
+        if {$clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+          dict set pins [get_full_name $pin] $uncertainty
+        }
+      }
+    }
+  }
+  if {[info exists ::eco_split_hold_uncertainty]} {
+    foreach pin $::split_sinks {
+      dict set pins [get_full_name $pin] $::eco_split_hold_uncertainty
+    }
+  }
+  return $pins
+}
+proc repair_hold_widened {} {
+  set pins [hold_uncertainty_pins]
+  dict for {name uncertainty} $pins {
+    set_clock_uncertainty -hold $uncertainty [get_pins $name]
+  }
+  puts "eco: [dict size $pins] register clock pins repaired with a wider hold uncertainty"
+  uplevel #0 source flow/repair_hold.tcl
+  dict for {name uncertainty} $pins {
+    unset_clock_uncertainty -hold [get_pins $name]
+  }
+}
+
 # Repair hold in both modes with the repair stage's margin and buffer budget
 set hold_margin $eco_hold_margin
 set hold_buffer_percent $eco_hold_buffer_percent
 set sram_hold_uncertainty $eco_sram_hold_uncertainty
-source flow/repair_hold.tcl
+repair_hold_widened
 report_corners "after hold repair"
 
 # Buffer the nets that the hold buffers took over the slew limit, and repair hold once more
 # Such a repeater follows a slow hold buffer and takes back its delay (10 ps of hold at FF on the top).
 repair_slew "after the second slew repair"
-source flow/repair_hold.tcl
+repair_hold_widened
 report_corners "after the second hold repair"
 
 # Legalize the new and resized cells with every other cell locked

@@ -340,3 +340,102 @@ Sign-off did not run on this result.
 
 A second split, for pins that the slew repair leaves over the limit, was tried and withdrawn: the report that it read also lists the bank inputs between 320 ps and their own limit, so it put 309 buffers at the banks' request pins and took hold at FF to -70 ps.
 The ring clock wire pin ``wire17467/A`` (413.8 ps) therefore stays open.
+
+Reading run top-eco-2, and the request registers' offset
+-------------------------------------------------------
+
+The routed result of run top-eco-2 was read on its own extraction (``5_3_eco.odb`` with ``eco_routed.spef``, slow and fast corners in one OpenROAD session).
+
+Hold at FF.
+The misses are the hash stage's output registers into the lane windows' slot registers, and four ring registers:
+
+.. code-block:: text
+
+   g_lane[3].u_window.g_slot[1].request[0]$_DFF_P_/D    335.3  326.7   -8.6 (VIOLATED)
+   ... 10 more slot registers of lanes 2 and 3, down to -0.2 ps
+   ring_link[70]$_SDFF_PN0_/D                           347.9  341.5   -6.4 (VIOLATED)
+   ring_link[71]$_SDFF_PN0_/D                           348.3  344.5   -3.8 (VIOLATED)
+   u_ring.offer_request$_SDFFE_PN0P_/D                  373.0  372.4   -0.6 (VIOLATED)
+   ring_link[65]$_SDFF_PN0_/SI                          349.2  348.7   -0.5 (VIOLATED)
+
+The slot registers' path is a register and one inverter; their capture clock arrived 348.6 ps at FF against a launch at 286.2 ps, 14 ps later than on release-3's own routed top (+7.4 ps there).
+The stage's clock split had listed the lane windows' four clock gates (their ``CLK`` pins at 61 to 74 ps at SS) and put one buffer ahead of them, which delays every register behind them.
+Sign-off's clock-pin limit counts register clock pins only (12,893 of clk and 180 of ring_clk in its report), so a gate's input slew is a matter of timing, which sign-off reads anyway, and not of that limit; the same split had buffered three bank clock pins.
+The ring links are the sinks of the split's own buffers: their new nets have no wire until the route step, so the repair timed their capture clock early, and the routed result lost 12 ps against the repair's +5.4 ps.
+
+Slew.
+14 of the 15 pins are request nets from the crossbar's inverters to the bank pins, 240 um long with no repeater.
+On release-3's extraction ``req_data[699]`` had 42.2 fF (30 fF of it coupling) and 289.5 ps with an LVT inverter, 246.8 ps once swapped to SLVT, so the stage left it; after the stage's route its coupling rose to 50 fF (new neighbours among the stage's nets), 66.6 fF in all, and the same SLVT inverter gives 384.1 ps.
+The resistance of the net did not change (2.97 kohm before and after).
+The fifteenth pin is ``wire17467/A`` (414.8 ps), the input of a placement buffer 173 um from the ring clock's tree buffer that drives it, on a clock net that the slew repair leaves alone.
+
+Fixes in the repair stage (commit of this record):
+
+- the clock split takes register clock pins only, with gates and hardened blocks left out;
+- the hold repairs of the stage give the sinks of its clock buffers 30 ps of hold uncertainty and the ring clock's registers 25 ps (10 ns period), against the constraints' 10 ps;
+- each long clock wire whose pin is over 288 ps at SS gets a clock buffer midway between the net's driver and that pin;
+- the nets near the slew limit (those whose drivers are swapped to SLVT) are connected again so that the slew repair plans them on the heavier wire load (0.28 fF per um, the routed coupling load) instead of their extraction;
+- the last step swaps the drivers of any pin still over 320 ps to SLVT, which keeps their wires.
+
+Skew.
+The flat clock check on release-3's outputs, read by group of registers at SS:
+
+.. code-block:: text
+
+   group req_data and other top-level registers    n   1884 min  475.4 mean  519.2 max  562.5
+   group g_landing[*].u_landing                    n   5272 min  454.1 mean  490.7 max  508.0
+   group u_arbiter                                 n     66 min  461.8 mean  495.5 max  514.8
+   group bank (8 instances)                        n  44120 min  457.3 mean  499.4 max  534.2
+   late>540 592 req_data[*]$_DFF_P_/CLK
+   early<472 11 g_landing[*].u_landing.start_count[*]$_SDFFE_PN0N_/CLK
+
+The eight banks' registers span 76.9 ps (their SRAM write-data registers earliest), so the top's registers must arrive by 557.3 ps; 592 request registers arrive later than 540 ps and up to 562.5 ps, because the tree clocks them 30 ps after its target.
+On release-3's final top no request register had less than 10 ps of setup at SS (12 within 20 ps, the worst endpoints being hash, output and landing registers), so the offset now drops to 10 ps.
+The same diagnosis, run with OpenROAD's own extraction of release-3's top in place of sign-off's, reproduces the check's figures exactly (454.1 ps, 562.5 ps, 108.4 ps).
+
+Run top-grt-offset10 took release-3's placed top and bank through the tree and global route stages with the 10 ps offset (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of release-3's placed top
+     - Offset 30 ps (release-3)
+     - Offset 10 ps (top-grt-offset10)
+   * - top registers at SS after the tree, placement estimate
+     - 527.4 to 589.8 ps
+     - 527.4 to 567.9 ps
+   * - top registers at SS after global route, its estimate
+     - 543.5 to 614.5 ps
+     - 543.5 to 594.0 ps
+   * - setup WNS (TNS) at SS after repair, estimate
+     - -1.50 ps (-3.86 ps)
+     - -0.93 ps (-0.93 ps)
+   * - hold WNS after repair, estimate
+     - +10.34 ps
+     - +12.00 ps
+   * - hold buffers, tree and global route stages
+     - 6,050 and 929
+     - 6,084 and 913
+
+The latest register moves 20.5 ps earlier at no cost in setup or hold at global route; applied to release-3's routed registers, that would put the latest near 542 ps and the skew near 88 ps, which only a full run can confirm.
+
+Run top-eco-3 took the stage with the first four fixes (the slew re-plan replacing the extraction of the near-limit nets) through release-3's routed top at 4 threads (repair 12 minutes; route 71 minutes over two attempts, the first stopped by DRT-1231 on the same scan pin as in top-eco-2; 0 router violations):
+
+.. code-block:: text
+
+   eco: before repair, clock pin slew at most 156.4 ps, 8 pins over 60 ps
+   eco: 2 clock buffers added at register clock pins
+   eco: 1 clock buffers added on long clock wires
+   eco: 180 register clock pins repaired with a wider hold uncertainty
+   eco: 204 cells more (204 added), 246 resized, 906 nets to route again
+   eco: after routing, slow: setup 2.0 ps (TNS 0.0 ps), hold 11.9 ps
+   eco: after routing, fast: setup 216.6 ps (TNS 0.0 ps), hold -0.8 ps
+   eco: after routing, 62 pins over the slew limit, 0 over the capacitance limit
+   eco: after routing, clock pin slew at most 49.5 ps, 0 pins over 60 ps
+   eco: after final swaps, slow: setup 5.4 ps (TNS 0.0 ps), hold 11.9 ps
+   eco: after final swaps, 60 pins over the slew limit, 0 over the capacitance limit
+
+Setup after routing (+2.0 ps against -17.6 ps), hold at FF (-0.8 ps against -8.6 ps) and the clock pins improved, but the slew pins rose to 62.
+All 62 lie on three select nets of the request crossbar (54 to 67 loads, drivers already SLVT) whose wires the stage did not touch: on release-3's extraction their far pins read 391.5 ps, 10.4 kohm over 36 fF, and the re-plan, which replaced that extraction with the Steiner estimate, found them under the limit and only resized their drivers (246 cells resized, 9 buffers, against 109 and 138 in top-eco-2).
+The estimate is heavier than the extraction on long two-pin nets and lighter on long nets of many pins, so the stage now plans on both: the slew repair runs first on the extraction, as before, and then once more on the estimate for the nets that were near the limit.
+The flat clock check on this result with release-3's banks (the top's netlist and extraction of the stage in place of sign-off's) reads skew 104.9 ps at SS (453.8 to 558.7 ps) and 79.6 ps at FF, with the request offset still at 30 ps.

@@ -40,9 +40,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Repair
-# Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing, and the nets still
-# above it are buffered.
+# Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing, the nets still above it
+# are buffered on their extraction, and those nets are then planned once more on the heavier wire load.
 set eco_max_slew 288
+# Drivers of pins still over the limit once routed are swapped to SLVT in the last step
+set eco_final_slew 320
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Repeaters are planned with the top's extracted wire load, in kohm and fF per um.

@@ -28,10 +28,13 @@ set delay_step 28.0
 set trim_rounds 4
 set trim_percentile 0.95
 set trim_tolerance 15.0
-# Clock the request registers one delay step after the balancing target
+# Clock the request registers 10 ps after the balancing target
 # The request crossbar's arbitration and select fan-out fill the cycle from the lane windows, while the path from
-# these registers to the bank pins keeps about 200 ps of its budget (flat timing at SS).
-set clock_unit_offsets {u_request.g_bank* 30.0}
+# these registers to the bank pins keeps about 200 ps of its budget (flat timing at SS). The offset was 30 ps: the
+# request registers then came latest over both levels once routed (562.5 ps at SS, skew 108.4 ps), where the banks'
+# registers span 457.3 to 534.2 ps, and their setup paths kept at least 10 ps (release-3, 12 endpoints within
+# 20 ps), so the global-route repair and the repair stage take up the 20 ps given back.
+set clock_unit_offsets {u_request.g_bank* 10.0}
 # Bank clock latency at SS from the clock pin to the mean register: the core clock's is read from the routed
 # bank's clock report, and the ring clock's is that of a routed bank at queue depth 12
 set bank_clock_report build/hju_bank/reports/final.clock.txt
@@ -48,9 +51,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Repair
-# Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing, and the nets still
-# above it are buffered.
+# Drivers of pins above 90% of the kit's 320 ps slew limit are swapped to SLVT after routing, the nets still above it
+# are buffered on their extraction, and those nets are then planned once more on the heavier wire load.
 set eco_max_slew 288
+# Drivers of pins still over the limit once routed are swapped to SLVT in the last step
+set eco_final_slew 320
 set eco_slew_margin 10
 set eco_cap_margin 10
 # The routed repair plans repeaters with the wire load of the extracted spine buses, in kohm and fF per um, about
@@ -69,3 +74,8 @@ set eco_sram_hold_uncertainty 10
 set eco_clock_slew 60
 set eco_clock_reach 40
 set eco_clock_buffer BUFx12_ASAP7_75t_L
+# Hold uncertainty for the repair at the sinks of those buffers, whose nets have no wire until routed (the ring
+# node's links lost 12 ps of hold at FF from the repair's estimate to the routed extraction), and at the ring
+# clock's registers, whose 10 ns period leaves setup room for the wider margin (a ring register lost 6 ps)
+set eco_split_hold_uncertainty 30
+set eco_clock_hold_uncertainty {ring_clk 25}
