@@ -205,13 +205,13 @@ The clock and scan changes were then reviewed against the requirements and the s
      - high
      - The stage buffers only register clock pins, which the clock-pin limit counts, and repairs hold with a wider uncertainty at the sinks of its clock buffers and at the ring clock's registers.
      - The stage's routed check, and sign-off hold at FF and clock-pin slew at TT.
-     - run top-eco-3; ``make signoff``
+     - runs top-eco-3 and top-eco-4; ``make signoff``
    * - CL-7
      - Long request nets to the banks leave the repair stage under the slew limit on their extraction but miss it once the stage's other nets are routed beside them (one from 42 to 67 fF and from 247 to 384 ps); a ring clock wire of 173 um between two placement buffers reads 414 ps, and the slew repair leaves clock nets alone.
      - medium
      - The nets near the limit are planned on the heavier wire load, each long clock wire gets a buffer midway, and the last step swaps the drivers of any pin still over the limit to SLVT.
      - The stage's routed check, and sign-off slew at SS.
-     - run top-eco-3; ``make signoff``
+     - runs top-eco-3 and top-eco-4; ``make signoff``
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.

@@ -439,3 +439,24 @@ Setup after routing (+2.0 ps against -17.6 ps), hold at FF (-0.8 ps against -8.6
 All 62 lie on three select nets of the request crossbar (54 to 67 loads, drivers already SLVT) whose wires the stage did not touch: on release-3's extraction their far pins read 391.5 ps, 10.4 kohm over 36 fF, and the re-plan, which replaced that extraction with the Steiner estimate, found them under the limit and only resized their drivers (246 cells resized, 9 buffers, against 109 and 138 in top-eco-2).
 The estimate is heavier than the extraction on long two-pin nets and lighter on long nets of many pins, so the stage now plans on both: the slew repair runs first on the extraction, as before, and then once more on the estimate for the nets that were near the limit.
 The flat clock check on this result with release-3's banks (the top's netlist and extraction of the stage in place of sign-off's) reads skew 104.9 ps at SS (453.8 to 558.7 ps) and 79.6 ps at FF, with the request offset still at 30 ps.
+
+Run top-eco-4 took the stage of commit bd090fe (its settings' comments aside) through release-3's routed top at 4 threads, beside release-4 (repair 13 minutes; route over three attempts, the first two stopped by DRT-1231 on a scan pin and on a landing register's data pin, 0 router violations):
+
+.. code-block:: text
+
+   eco: 329 nets near the slew limit planned again on the heavier wire load
+   eco: 340 cells more (340 added), 190 resized, 1194 nets to route again
+   eco: after routing, slow: setup 0.6 ps (TNS 0.0 ps), hold 13.0 ps
+   eco: after routing, fast: setup 216.3 ps (TNS 0.0 ps), hold -0.2 ps
+   eco: after routing, 4 pins over the slew limit, 0 over the capacitance limit
+   eco: after routing, clock pin slew at most 50.3 ps, 0 pins over 60 ps
+   eco: 127 drivers of pins over the slew limit swapped to SLVT
+   eco: after final swaps, slow: setup 5.7 ps (TNS 0.0 ps), hold 13.0 ps
+   eco: after final swaps, fast: setup 216.3 ps (TNS 0.0 ps), hold -0.2 ps
+   eco: after final swaps, 0 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, clock pin slew at most 50.3 ps, 0 pins over 60 ps
+
+On the stage's own extraction, whose reading equalled sign-off's on release-4 (setup +5.9 ps at SS, hold -2.9 ps at FF), the result has no slew pin over 320 ps, every register clock pin at or under 50.3 ps at SS, setup +5.7 ps at SS, and hold at FF 0.2 ps short.
+The swap step counts the bank inputs under the 320 ps override as well, hence 127 drivers for 4 pins.
+The flat clock check on this result with release-3's banks reads skew 106.6 ps at SS (453.8 to 560.4 ps), with release-3's tree and its 30 ps offset.
+Sign-off did not run on this result.

@@ -210,3 +210,89 @@ The flat timing row is removed from ``signoff/pending``.
 
 Both ends of the skew now lie in the top: the request registers, which the tree places 30 ps after its target, are the latest, and a few landing registers on early trim groups are the earliest; the banks' registers and SRAMs lie between them.
 Insertion passes at both corners (562.5 ps at SS, 355.8 ps at FF).
+
+release-4: ``make signoff`` on commit 6d40cea
+---------------------------------------------
+
+A fresh clone of commit 6d40cea beside the lock folder, with an empty build folder, run as ``make signoff`` from 10:53 UTC on 2026-12-25, while trial runs of the repair stage and the tree shared the machine (up to 19 threads on 15 cores).
+Against release-3 it adds the repair stage of commit 8c9e58a (the extraction read ahead of the constraints, changed nets timed on global routes after each slew repair, a clock buffer beside each group of clock pins over 60 ps at SS, six route attempts), the scan inputs listed as a crossing, and the top's view sessions reading the extraction first.
+Stage times: bank detailed route 3,085 s and repair stage 1,079 s at 6 threads; top placement 441 s, clock tree 1,046 s, global route 1,544 s, detailed route 4,122 s and repair stage 2,352 s at 12 threads, GDS at 14:57.
+The tree and global route stages put 6,813 and 1,417 hold buffers into the top (6,050 and 929 in release-3), with the bank's views of this run.
+
+The bank's sign-off, as printed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 230 s
+   PASS  electrical   13 of 13 items passed, 229 s
+   PASS  clocks       16 of 16 items passed, 448 s
+   PASS  drc          3 of 3 items passed, 892 s
+   figures: ... setup_slack_ns=0.005914 hold_slack_ns=0.006305 ... power_mw=35.666 ... ir_drop_pct=0.6857 ...
+   SIGNOFF PASS hju_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bank gives SIGNOFF PASS: setup at SS +5.9 ps in func and +814.5 ps in shift, hold +21.6 ps at SS, +15.9 ps at TT and +6.3 ps at FF in both modes, IR drop 0.69%, power 35.7 mW, DRC 0 (12,662 markers in 14 rules that stock blocks break too) and LVS pass.
+
+The top's repair stage, as printed (the stage's own extraction):
+
+.. code-block:: text
+
+   eco: before repair, slow: setup -32.5 ps (TNS -1348.1 ps), hold -0.4 ps
+   eco: before repair, 350 pins over the slew limit, 0 over the capacitance limit
+   eco: before repair, clock pin slew at most 64.1 ps, 3 pins over 60 ps
+   eco: 3 clock buffers added
+   eco: 178 cells more (178 added), 116 resized, 780 nets to route again
+   eco: after routing, fast: setup 208.1 ps (TNS 0.0 ps), hold -2.9 ps
+   eco: after routing, 13 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, slow: setup 5.9 ps (TNS 0.0 ps), hold 15.1 ps
+   eco: after final swaps, clock pin slew at most 56.7 ps, 0 pins over 60 ps
+
+The three clock buffers went to bank clock pins of the ring clock (columns 1 and 3), which the clock-pin limit does not count; commit bd090fe now leaves bank pins and clock gates out.
+
+The top's sign-off, as printed (GDS at 14:56):
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 786 s
+   OPEN  electrical   7 of 13 items passed, 2272 s
+           fail slew/func/SS: 13 pins over; worst wire17497/A 0.34 ns (at most 0.32), _55035_/Y 0.3387 ns (at most 0.32)
+           fail slew/func/TT: 2 pins over; worst wire17497/A 0.3358 ns (at most 0.32), wire17495/A 0.3326 ns (at most 0.32)
+   OPEN  slack        28 of 30 items passed, 2273 s
+           fail hold/func/FF: -0.00294 ns (at least 0), u_bank2/scan_out[0] to g_landing[2].u_landing.g_entry[1].data[29]$_DFF_P_/SI; 2 of 27483 endpoints miss, by 0.00515 ns in all
+           fail hold/shift/FF: -0.00294 ns (at least 0), u_bank2/scan_out[0] to g_landing[2].u_landing.g_entry[1].data[29]$_DFF_P_/SI; 2 of 27483 endpoints miss, by 0.00515 ns in all
+   FAIL  clocks       16 of 17 items passed, 4403 s
+           fail pending/slew/*: nothing fails under the pending row hju_top:clocks:slew/*: remove the row
+   PASS  ir           2 of 2 items passed, 5005 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=10145 ... setup_slack_ns=0.005874 hold_slack_ns=-0.00294 ... power_mw=322.7 ...
+   SIGNOFF FAIL hju_top (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+From sign-off's timing tables (``timing/MODE/CORNER/sta.tsv``): setup +5.9 ps at SS, +138.8 ps at TT and +208.3 ps at FF in func (output ports +71.5 ps at SS), +843.7 ps at SS in shift; hold +15.1 ps at SS, +8.6 ps at TT and -2.9 ps at FF in both modes.
+Every item of the clocks check passes, so the clock-pin slew at TT is met: before the repair stage only three bank clock pins of the ring clock exceeded 60 ps at SS, and this tree had no register net like release-3's long ring clock leaf, so the stage's three clock buffers went to bank pins, which the limit does not count; its pending row made the check fail and is removed.
+Crossings now pass with the scan inputs listed, and equivalence, the RTL comparison, LVS, DRC, placement, routing and the mutants pass.
+IR drop VDD 1.64% and VSS 1.56%, power 322.7 mW, DRC 0 (244,983 markers in rules that stock blocks break too), clock-pin slew met (sign-off's figure 52.4 ps against 60 ps at TT).
+The final database holds 8,235 hold buffers (6,996 in release-3).
+The two ring clock wire pins over the limit are inputs of placement buffers (``wire17495`` on ``clknet_3_6_1_ring_clk``, ``wire17497`` on ``clknet_3_7_1_ring_clk``), and the other eleven are inverters and placement buffers that drive request nets to the banks (``req_data[85]``, ``req_data[655]``, ``req_data[44]`` and others), the family that run top-eco-2 read.
+
+Project checks of this commit on this run's outputs, run beside the make target once sign-off had written the top's netlist and extraction:
+
+.. code-block:: text
+
+   CLOCK_INSERTION FAIL: skew 114.2 ps over 100 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 373.5 ps, skew 75.1 ps at FF (flat)
+   FLAT_TIMING PASS: worst setup 118.8 ps, worst hold 20.3 ps at SS, mode func (flat)
+   flat_timing: u_bank2  res             834.4       -5.6 FAIL
+   flat_timing: u_bank2  scan            795.7      -12.7 FAIL
+   FLAT_TIMING FAIL: 2 port groups fail, worst setup 386.6 ps, worst hold -12.7 ps at FF, mode func (flat)
+   FLAT_TIMING PASS: worst setup 5048.2 ps, worst hold 20.3 ps at SS, mode shift (flat)
+   FLAT_TIMING FAIL: 2 port groups fail, worst setup 5386.8 ps, worst hold -12.7 ps at FF, mode shift (flat)
+   XCHECK PASS
+   VT_SHARE PASS: SLVT on 1.2% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 2.0% of the logic cells of hju_top, limit 25%
+   OUTLINE PASS
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   SCAN_SHIFT PASS: 17 chains of hju_top shift every one of 58689 scan flops
+
+The skew's ends: the earliest register is bank 2's SRAM write-data register ``u_bank2/g_sram[1].u_sram.write_data[43]`` at 462.9 ps and the latest the top's request register ``req_data[996]`` at 577.2 ps, which the tree clocks 30 ps after its target.
+The top's registers came later than in release-3 (494.6 to 577.2 ps, mean 522.5 ps, against 454.1 to 562.5 ps), with the banks' mean register at 503.7 to 518.9 ps.
+Flat timing misses hold at FF only on bank 2's res and scan groups, which the top's sign-off, timing the bank by its fast view, reads at -2.9 ps on the same scan link; in release-3 every group passed (+12.4 ps).
+The make target runs these checks again after the top's verdict; that run had not ended when this record was written.

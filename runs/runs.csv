@@ -41,3 +41,7 @@ top-grt-trim,2917792,hju_top,global route (6 threads; 23 minutes; 805 hold buffe
 release-3,cadc46e,both,make signoff from a clean checkout beside the lock (bank fails only on its stale pending row; top FAIL on crossings and hold at FF with clocks and electrical open; skew over both levels 108.4 ps; flat timing passes),SS setup / FF hold,6.4,0,-3.4,0,0,10005,release.rst
 handoff-2,cadc46e,both,make handoff in the clone of release-3 after its make signoff (top views at SS TT FF at 2 threads; 21 files; not read back),SS setup / FF hold,6.4,,-3.4,,,,handoff.rst
 top-eco-2,8c9e58a,hju_top,repair stage of 8c9e58a on the routed top of release-3 (4 threads; stage's own extraction; no sign-off): clock pins at most 55.1 ps at SS; 15 slew pins,SS setup / FF hold,5.6,0,-8.6,,0,,closure.rst
+top-grt-offset10,bd090fe,hju_top,tree and global route of release-3's placed top with the request offset at 10 ps (3 threads; trial before the commit; 6084 and 913 hold buffers; latest register 594.0 ps against 614.5 ps),SS setup / FF hold,-0.93,-0.93,12.0,0,,,closure.rst
+top-eco-3,bd090fe,hju_top,repair stage on the routed top of release-3 with one slew re-plan pass on the estimate only (4 threads; trial before the commit; stage's own extraction): 62 slew pins on three select nets; flat skew 104.9 ps at SS with the 30 ps offset,SS setup / FF hold,5.4,0,-0.8,,0,,closure.rst
+top-eco-4,bd090fe,hju_top,repair stage of bd090fe on the routed top of release-3 (4 threads; stage's own extraction; no sign-off): 0 slew pins; clock pins at most 50.3 ps at SS; 1194 nets routed again,SS setup / FF hold,5.7,0,-0.2,,0,,closure.rst
+release-4,6d40cea,both,make signoff from a clean checkout beside the lock (bank SIGNOFF PASS; top FAIL on hold at FF and 13 slew pins with its clock-pin row made stale; skew over both levels 114.2 ps; flat hold at FF -12.7 ps on bank 2),SS setup / FF hold,5.9,0,-2.9,0,0,10145,release.rst
