@@ -475,7 +475,9 @@ proc repair_hold_widened {} {
     set_clock_uncertainty -hold $uncertainty [get_pins $name]
   }
   puts "eco: [dict size $pins] register clock pins repaired with a wider hold uncertainty"
+  set ::hold_widened $pins
   uplevel #0 source flow/repair_hold.tcl
+  set ::hold_widened {}
   dict for {name uncertainty} $pins {
     unset_clock_uncertainty -hold [get_pins $name]
   }

@@ -23,6 +23,46 @@ if {[llength $sram_clock_pins] > 0} {
   puts "hold: [llength $sram_clock_pins] SRAM clock pins repaired with $sram_hold_uncertainty ps of hold uncertainty"
 }
 
+# Ask the registers that a hardened block's outputs reach for more hold than the others
+# A block's timing view holds one delay for each arc, that of the late analysis at its corner: bank 2's fast view
+# gives scan_out[0] 239.3 ps after clk at 12.6 fF, where the bank's own early analysis reads 231.8 ps before
+# derating. The top therefore times hold on the paths out of a block later than flat timing does, by 10 ps at FF on
+# u_bank2/scan_out[0] (flat -12.7 ps, the top's own timing -2.9 ps). Each register clock pin that such a path reaches
+# takes the setting's hold uncertainty for the repair alone, in place of the clock's own; a pin that the caller has
+# already widened keeps its value.
+set block_output_clock_pins {}
+if {[info exists ::block_output_hold_uncertainty]} {
+  set block_outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} continue
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend block_outputs $pin
+      }
+    }
+  }
+  set widened [expr {[info exists ::hold_widened] ? $::hold_widened : {}}]
+  set seen {}
+  if {[llength $block_outputs] > 0} {
+    foreach end [get_fanout -from $block_outputs -endpoints_only -flat] {
+      if {[get_property $end direction] ne "input"} continue
+      set cell [get_cells -of_objects $end]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+      foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+        set name [get_full_name $clock_pin]
+        if {[dict exists $seen $name] || [dict exists $widened $name]} continue
+        dict set seen $name 1
+        lappend block_output_clock_pins $clock_pin
+      }
+    }
+  }
+  if {[llength $block_output_clock_pins] > 0} {
+    set_clock_uncertainty -hold $::block_output_hold_uncertainty $block_output_clock_pins
+  }
+  puts "hold: [llength $block_output_clock_pins] register clock pins behind [llength $block_outputs] block outputs\
+    repaired with $::block_output_hold_uncertainty ps of hold uncertainty"
+}
+
 # Repair hold in the functional mode
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
@@ -36,5 +76,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 if {[llength $sram_clock_pins] > 0} {
   unset_clock_uncertainty -hold $sram_clock_pins
+}
+if {[llength $block_output_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $block_output_clock_pins
 }
 set_dont_use $hold_cells

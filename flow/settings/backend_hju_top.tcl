@@ -16,6 +16,10 @@ set sram_clock_tolerance 10
 set sram_tap_trials 8
 # Hold uncertainty at the SRAM clock pins during hold repair: the constraints' 10 ps and 20 ps more
 set sram_hold_uncertainty 30
+# Hold uncertainty at the registers that the banks' outputs reach, during every hold repair: the constraints' 10 ps
+# and 15 ps more, since a bank's fast view times those paths 10 ps later than flat timing does (release-4,
+# u_bank2/scan_out[0] at FF); their setup keeps at least 401 ps at SS in flat timing (req_credit)
+set block_output_hold_uncertainty 25
 set hold_margin 12
 set setup_margin 0
 set hold_buffer_percent 40
