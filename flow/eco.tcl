@@ -121,6 +121,67 @@ proc swap_setup_paths {margin rounds} {
   return $swapped
 }
 
+# Swap the slowest swappable cell of each path short of the hold margin to a slower threshold, a round at a time
+# SLVT goes to LVT and LVT to RVT. A swap keeps every pin and wire, as for setup, so it needs no routing after the
+# stage's route, whose extraction sign-off reads too. A cell is taken only where the worst setup slack through its
+# output keeps the setup reserve, and registers, clock gates and clock-network cells are left alone.
+proc swap_hold_paths {margin reserve rounds} {
+  set swapped 0
+  set db [ord::get_db]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Read every path's cells and their delays first: a slack query recomputes timing and frees the paths found
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set stages {}
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          lappend stages [get_full_name $pin] [expr {$arrival - $previous}]
+        }
+        set previous $arrival
+      }
+      lappend paths $stages
+    }
+    set cells {}
+    foreach stages $paths {
+      set best ""
+      set best_delay 0
+      foreach {name delay} $stages {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_(L|SL)$} $master] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]
+          && ![dict exists $cells [$inst getName]] && $delay > $best_delay
+          && [get_property $pin slack_max] > $reserve} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      if {$best ne ""} {
+        dict set cells [$best getName] $best
+      }
+    }
+    set count 0
+    dict for {name inst} $cells {
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L slower] == 0} {
+        regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R slower
+      }
+      set found [$db findMaster $slower]
+      if {$found eq "NULL"} continue
+      $inst swapMaster $found
+      incr count
+    }
+    puts "eco: hold round $round, $count cells to a slower threshold"
+    incr swapped $count
+    if {$count == 0} break
+  }
+  return $swapped
+}
+
 # Extract the routed wires
 if {$step in {extract recheck}} {
   define_process_corner -ext_model_index 0 X
@@ -232,6 +293,9 @@ if {$step eq "swap"} {
   }
   puts "eco: $swapped drivers of pins over the slew limit swapped to SLVT"
   puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_rounds] cells swapped to SLVT for setup"
+  report_corners "after final setup swaps"
+  puts "eco: [swap_hold_paths $eco_final_hold_margin $eco_hold_swap_reserve $eco_swap_rounds] cells swapped to a\
+    slower threshold for hold"
   report_corners "after final swaps"
   write_db $build/5_3_eco.odb
   exit

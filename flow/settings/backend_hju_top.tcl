@@ -60,6 +60,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set eco_max_slew 288
 # Drivers of pins still over the limit once routed are swapped to SLVT in the last step
 set eco_final_slew 320
+# Cells of the paths still short of this hold margin once routed are swapped to a slower threshold, where the setup
+# slack through them keeps the reserve
+set eco_final_hold_margin 3
+set eco_hold_swap_reserve 40
 set eco_slew_margin 10
 set eco_cap_margin 10
 # The routed repair plans repeaters with the wire load of the extracted spine buses, in kohm and fF per um, about
