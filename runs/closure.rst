@@ -460,3 +460,43 @@ On the stage's own extraction, whose reading equalled sign-off's on release-4 (s
 The swap step counts the bank inputs under the 320 ps override as well, hence 127 drivers for 4 pins.
 The flat clock check on this result with release-3's banks reads skew 106.6 ps at SS (453.8 to 560.4 ps), with release-3's tree and its 30 ps offset.
 Sign-off did not run on this result.
+
+Reading flat hold out of bank 2, and a hold step after the repair stage's route
+-------------------------------------------------------------------------------
+
+Release-4's flat timing missed hold at FF on u_bank2's scan group by 12.7 ps, on the path that the top's sign-off reads at -2.9 ps through the bank's fast view (u_bank2/scan_out[0] to g_landing[2].u_landing.g_entry[1].data[29]/SI).
+Flat timing of both final netlists at FF (sta, sign-off's parasitics of the top and of each bank) gives the path as:
+
+.. code-block:: text
+
+   130.6 ^ clkbuf_clk_bank_column2_1/Y (BUFx16f_ASAP7_75t_L)
+   272.8 ^ u_bank2/u_request_queue.entry[702]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   348.7 v u_bank2/output3615/Y (BUFx2_ASAP7_75t_L)
+   357.2 v g_landing[2].u_landing.g_entry[1].data[29]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   369.8   data required time
+   -12.7   slack (VIOLATED)
+
+where sign-off's top reads the arc from u_bank2/clk to u_bank2/scan_out[0] as 223.3 ps and the arrival at the pin as 359.7 ps, 11 ps later.
+The bank's fast view, written in a session with the fast corner alone, gives that arc 238.2 ps (fall) at 11.52 fF and 250.1 ps at 23.04 fF.
+The bank alone at FF on its own extraction, without derating and at the top's 12.6 fF, reads the same path 231.8 ps in its early analysis (fall) and 240.6 ps in its late analysis (rise), the late analysis taking the larger pin capacitances: the view holds the late figure for both edges.
+A view session with the derate removed wrote the same tables, so the derate is not the cause.
+The top's hold repair timed the banks by the same views and so stopped about 10 ps short of flat timing on every path out of a bank.
+Commit a9dc2f6 repairs the registers behind the banks' outputs with 25 ps of hold uncertainty in every top repair (the constraints' 10 ps and 15 ps more); on release-4's routed top the setting reaches 1,321 register clock pins behind 1,384 bank outputs and reads the path at -17.9 ps.
+These paths keep at least 401 ps of setup at SS in flat timing (req_credit).
+
+The repair stage reads, after its route, the hold that sign-off reads, and until now it mended only setup and slew there.
+Its last step now swaps, a round at a time, the slowest cell of each path short of 3 ps of hold to a slower threshold (SLVT to LVT, LVT to RVT), where the worst setup slack through the cell's output keeps 40 ps; a swap keeps every pin and wire, so no routing follows.
+Run top-eco-5 took that step (commit e11d4db) alone (3 threads) on top-eco-4's routed result and its extraction:
+
+.. code-block:: text
+
+   eco: after final setup swaps, slow: setup 5.7 ps (TNS 0.0 ps), hold 13.0 ps
+   eco: after final setup swaps, fast: setup 216.3 ps (TNS 0.0 ps), hold -0.2 ps
+   eco: hold round 1, 2 cells to a slower threshold
+   eco: hold round 2, 0 cells to a slower threshold
+   eco: after final swaps, slow: setup 5.7 ps (TNS 0.0 ps), hold 13.0 ps
+   eco: after final swaps, fast: setup 216.3 ps (TNS 0.0 ps), hold 3.1 ps
+   eco: after final swaps, 0 pins over the slew limit, 0 over the capacitance limit
+
+A first version queried the setup slack of a cell while it still held the path ends of the search, which freed them, and the session stopped on signal 11 in PathExpanded::expand; the step now reads every path's cells before any slack query.
+Sign-off did not run on this result, and release-5 (commit 89ee81d) runs without this step.

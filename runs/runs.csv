@@ -45,3 +45,4 @@ top-grt-offset10,bd090fe,hju_top,tree and global route of release-3's placed top
 top-eco-3,bd090fe,hju_top,repair stage on the routed top of release-3 with one slew re-plan pass on the estimate only (4 threads; trial before the commit; stage's own extraction): 62 slew pins on three select nets; flat skew 104.9 ps at SS with the 30 ps offset,SS setup / FF hold,5.4,0,-0.8,,0,,closure.rst
 top-eco-4,bd090fe,hju_top,repair stage of bd090fe on the routed top of release-3 (4 threads; stage's own extraction; no sign-off): 0 slew pins; clock pins at most 50.3 ps at SS; 1194 nets routed again,SS setup / FF hold,5.7,0,-0.2,,0,,closure.rst
 release-4,6d40cea,both,make signoff from a clean checkout beside the lock (bank SIGNOFF PASS; top FAIL on hold at FF and 13 slew pins with its clock-pin row made stale; skew over both levels 114.2 ps; flat hold at FF -12.7 ps on bank 2),SS setup / FF hold,5.9,0,-2.9,0,0,10145,release.rst
+top-eco-5,e11d4db,hju_top,last step of the repair stage with the hold swap to a slower threshold on top-eco-4's routed result (3 threads; stage's own extraction; no sign-off): 2 cells swapped; 0 slew pins,SS setup / FF hold,5.7,0,3.1,,0,,closure.rst
