@@ -157,11 +157,44 @@ signoff:
 	cat build/signoff.status
 	! grep -qv ': PASS$$' build/signoff.status
 
-.PHONY: handoff pin-orders
+.PHONY: handoff handoff-readback handoff-readback-faults pin-orders
 
 # Views for chip integration, both levels in build/handoff/ with a manifest
 handoff: bank-gds bank-routed-views top-gds top-routed-views
 	scripts/handoff.sh
+
+# Each hand-off view read back: abstracts and Liberty in OpenROAD, layouts in KLayout, netlists in OpenSTA at FF
+# Each reader must print its own pass line, so that a reader that stops early fails the target.
+readback_dir ?= build/handoff
+readback_log := build/checks/readback
+readback_run = $(2) > $(readback_log)/$(1).log 2>&1; status=$$?; grep '^readback\|^READBACK' $(readback_log)/$(1).log; \
+  [ $$status -eq 0 ] && grep -q '^READBACK PASS' $(readback_log)/$(1).log
+
+handoff-readback:
+	mkdir -p $(readback_log)
+	$(call readback_run,views,env HANDOFF=$(readback_dir) openroad -exit -no_init -threads 1 scripts/readback_views.tcl)
+	$(call readback_run,gds,env HANDOFF=$(readback_dir) $(PYTHON_EXE) scripts/readback_gds.py)
+	for level in hju_bank hju_top; do for mode in func shift; do \
+	  $(call readback_run,$$level.$$mode,env HANDOFF=$(readback_dir) LEVEL=$$level MODE=$$mode CORNER=FF \
+	    sta -no_init -no_splash -exit -threads 1 scripts/readback_netlist.tcl) || exit 1; done; done
+
+# Each reader on a faulty copy of the hand-off, which it must fail with its own failure line
+readback_faults := build/checks/faults/readback
+readback_fault = rm -rf $(readback_faults)/$(1) && mkdir -p $(readback_faults)/$(1) && \
+  for file in $(readback_dir)/*; do ln -s $$(readlink -f $$file) $(readback_faults)/$(1)/; done && \
+  rm $(readback_faults)/$(1)/$(2) && $(3) $(readback_dir)/$(2) > $(readback_faults)/$(1)/$(2) && \
+  { $(4) > $(readback_faults)/$(1).log 2>&1; status=$$?; cat $(readback_faults)/$(1).log; \
+  [ $$status -ne 0 ] && grep -q '^READBACK FAIL' $(readback_faults)/$(1).log; }
+
+handoff-readback-faults:
+	mkdir -p $(readback_faults)
+	$(call readback_fault,liberty,hju_bank_fast.lib,sed 's/pin("res_valid")/pin("res_ready")/',\
+	  env HANDOFF=$(readback_faults)/liberty openroad -exit -no_init -threads 1 scripts/readback_views.tcl)
+	$(call readback_fault,size,hju_bank.lef,sed 's/SIZE 118.8 BY/SIZE 118 BY/',\
+	  env HANDOFF=$(readback_faults)/size $(PYTHON_EXE) scripts/readback_gds.py)
+	$(call readback_fault,clocks,hju_bank.func.sdc,grep -v create_clock,\
+	  env HANDOFF=$(readback_faults)/clocks LEVEL=hju_bank MODE=func CORNER=FF \
+	  sta -no_init -no_splash -exit -threads 1 scripts/readback_netlist.tcl)
 
 # Pin orders of the top's edges, read from the routed top into doc/pins/
 pin-orders:

@@ -201,3 +201,32 @@ The view sessions printed setup slacks equal to the top's sign-off at SS (+6.4 p
 Their hold figures (-37.4 ps at SS, -16.4 ps at TT, -17.2 ps at FF) are those of the ring clock's ports timed from the register that the constraints pick before the extraction is read, the fault that ``runs/closure.rst`` describes for the repair stage; sign-off reads +5.5, +9.5 and -3.4 ps.
 The top's view sessions now read the extraction ahead of the constraints (commit dab94e2): on release-3's final top the session at SS then prints setup +6.4 ps and hold +5.5 ps, equal to sign-off, and writes a Liberty view identical to the one above.
 The same order in the bank's view sessions moved the values of the bank's fast view by about 5.6 ps (for example 262.8 to 268.4 ps in one table), so the bank's views keep the old order until the cause is read; the bank's sign-off and flat timing, which use no view of the bank, are not affected.
+
+Read-back as a target
+---------------------
+
+``make handoff-readback`` now reads every view of ``build/handoff/`` (or of the folder that ``readback_dir`` names) with committed scripts, in place of the scripts of handoff-1 that stood outside the repository:
+
+- ``scripts/readback_views.tcl`` reads both LEF files after the kit's technology LEF into OpenROAD, then each Liberty view, and fails where a view's pin bits differ from its LEF pins, or where a pin of the top's LEF stands elsewhere than ``doc/pins/`` gives it.
+- ``scripts/readback_gds.py`` reads both GDS files into KLayout and fails where the top cell is not the only one, where its outline differs from the LEF size, where its pin labels differ in number from the LEF pins, where the top holds other than eight drawn bank copies, or where a Liberty view's nominal voltage is not its corner's.
+- ``scripts/readback_netlist.tcl`` reads each level's netlist, SPEF and SDC of each mode into OpenSTA at FF, as the manifest says, and fails on a read error or where no path is constrained.
+
+Each reader prints its own pass line, and the target fails without it.
+Run on handoff-1's files (release-2's outputs; 2 min 44 s in all, 1 thread), the target printed the figures of handoff-1 above, among them:
+
+.. code-block:: text
+
+   READBACK PASS: abstracts and timing views of both levels
+   READBACK PASS: layouts of both levels and the corners of every timing view
+   READBACK PASS: hju_bank at FF, mode func, worst setup 139.1 ps, worst hold 7.3 ps
+   READBACK PASS: hju_top at FF, mode func, worst setup 104.9 ps, worst hold -8.8 ps
+
+The readers report a view's slack and do not judge it: the top's hold miss above passes the read-back, since sign-off judges timing.
+``make handoff-readback-faults`` gives each reader a faulty copy of the hand-off (links to the good files and one changed file), and passes only when the reader fails with its own line.
+On handoff-1's files each failed as it must:
+
+.. code-block:: text
+
+   readback: FAIL, hju_bank_fast.lib and hju_bank.lef differ in their pins (res_valid / res_ready)
+   readback: FAIL, hju_bank.gds and hju_bank.lef differ in size
+   READBACK FAIL: hju_bank at FF, mode func: Error 138: hju_bank.func.sdc line 74, clock arg 'clk' clock not found.

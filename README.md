@@ -84,6 +84,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make top-gds` | the top's clock tree, routing, repair stage and GDS, with the bank GDS merged; `make top-bumps` writes the bump sites that sign-off feeds the top's grid from |
 | `make checks` | the project's own checks in `checks/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
+| `make handoff-readback` | each view of `build/handoff/` read back: LEF and Liberty into OpenROAD, GDS into KLayout, netlist, SPEF and SDC into OpenSTA at FF (`make handoff-readback-faults` shows each reader failing on a faulty copy) |
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
 | `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 31 min (run release-3: GDS of the top after 3 h 43 min, its sign-off 1 h 7 min, then the project checks); release-4, with trial runs beside it, reached the top's GDS after 4 h 3 min |
 
