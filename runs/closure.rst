@@ -500,3 +500,48 @@ Run top-eco-5 took that step (commit e11d4db) alone (3 threads) on top-eco-4's r
 
 A first version queried the setup slack of a cell while it still held the path ends of the search, which freed them, and the session stopped on signal 11 in PathExpanded::expand; the step now reads every path's cells before any slack query.
 Sign-off did not run on this result, and release-5 (commit 89ee81d) runs without this step.
+
+Trials of the block-output hold margin and the banks' clock lag
+---------------------------------------------------------------
+
+Both changes ran as trials on release-4's placed top (``3_place.odb`` of commit 6d40cea, with release-4's bank views) at 8 threads, beside release-5, before the latter's top stages started.
+Run top-cts-hold25 took the tree stage and global route of commit a9dc2f6, which also has the request offset of 10 ps from bd090fe; run top-cts-lag25 took the tree stage of commit 8ca24c0, which adds the banks' lag of 25 ps.
+The figures are the stages' own, on the placement estimate and on global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - release-4 (6d40cea)
+     - top-cts-hold25 (a9dc2f6)
+     - top-cts-lag25 (8ca24c0)
+   * - Tree: bank pins at SS
+     - 284.4 to 285.9 ps
+     - 284.4 to 285.9 ps
+     - 314.3 to 315.9 ps
+   * - Tree: top registers at SS
+     - 544.7 to 607.2 ps (mean 564.1)
+     - 544.7 to 588.4 ps (mean 562.3)
+     - 540.7 to 584.4 ps (mean 558.3)
+   * - Tree: hold buffers
+     - 6,813
+     - 8,327
+     - 7,437
+   * - Tree: setup and hold
+     - -0.16 and +11.85 ps
+     - -0.16 and +11.82 ps
+     - -0.16 and +11.82 ps
+   * - Global route: hold buffers
+     - 1,417
+     - 1,104
+     - not run
+   * - Global route: setup and hold
+     - -2.97 and +9.58 ps
+     - -1.51 and +11.44 ps
+     - not run
+
+The 1,321 register clock pins behind the banks' outputs took about 1,500 more hold buffers in the tree stage.
+With the lag, the balancing found the banks' registers 5.4 ps ahead of the top's and put 30.4 ps of delay ahead of the bank pins, and the tree stage's hold repair then needed 890 fewer buffers, since the paths out of the banks gained the lag as hold margin.
+Release-4's routed top read the banks' registers over both levels at 462.9 to 536.6 ps at SS and the top's other registers at 494.6 to 552.0 ps, so with the banks 25 ps later and the request registers 20 ps earlier the skew over both levels should come near 74 ps, and the latest sink near 562 ps, under the 595 ps insertion limit.
+That estimate was not checked on a routed top.
+The paths into the banks lose the lag as hold margin, and flat timing at FF read the request group's hold at +27.9 ps in release-4.
