@@ -212,6 +212,18 @@ The clock and scan changes were then reviewed against the requirements and the s
      - The nets near the limit are planned on the heavier wire load, each long clock wire gets a buffer midway, and the last step swaps the drivers of any pin still over the limit to SLVT.
      - The stage's routed check, and sign-off slew at SS.
      - runs top-eco-3 and top-eco-4; ``make signoff``
+   * - CL-8
+     - Flat timing at FF misses hold on bank 2's result and scan outputs by up to 12.7 ps in release-4, where the top's own timing reads 2.9 ps short: a bank's timing view holds one delay for each arc, that of the late analysis, so the top times the paths out of a bank about 10 ps later than the netlists do.
+     - high
+     - Every top hold repair asks 25 ps of hold uncertainty at the 1,321 register clock pins behind the banks' outputs, and the repair stage's last step swaps cells of paths still short of hold to a slower threshold.
+     - ``checks/flat_timing.tcl`` at FF in both modes; sign-off hold at FF.
+     - trials top-cts-hold25 and top-eco-5; ``make signoff``
+   * - CL-9
+     - With the request offset at 10 ps the skew over both levels is still expected near 94 ps at SS, because the banks' SRAM write-data registers lead the banks' mean register by about 41 ps and the banks' registers sit 16 ps ahead of the top's.
+     - medium
+     - The top's tree sets the banks' mean register 25 ps after the top's, which moves the banks' early tail inside the top's spread.
+     - ``checks/clock_insertion.tcl`` at SS and FF; flat timing of the request group's hold at FF.
+     - trial top-cts-lag25; ``make signoff``
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.
