@@ -505,7 +505,7 @@ Trials of the block-output hold margin and the banks' clock lag
 ---------------------------------------------------------------
 
 Both changes ran as trials on release-4's placed top (``3_place.odb`` of commit 6d40cea, with release-4's bank views) at 8 threads, beside release-5, before the latter's top stages started.
-Run top-cts-hold25 took the tree stage and global route of commit a9dc2f6, which also has the request offset of 10 ps from bd090fe; run top-cts-lag25 took the tree stage of commit 8ca24c0, which adds the banks' lag of 25 ps.
+Run top-cts-hold25 took the tree stage and global route of commit a9dc2f6, which also has the request offset of 10 ps from bd090fe; run top-cts-lag25 took the tree stage (8 threads) and global route (3 threads) of commit 8ca24c0, which adds the banks' lag of 25 ps.
 The figures are the stages' own, on the placement estimate and on global routes:
 
 .. list-table::
@@ -534,11 +534,11 @@ The figures are the stages' own, on the placement estimate and on global routes:
    * - Global route: hold buffers
      - 1,417
      - 1,104
-     - not run
+     - 944
    * - Global route: setup and hold
      - -2.97 and +9.58 ps
      - -1.51 and +11.44 ps
-     - not run
+     - -0.59 and +12.00 ps
 
 The 1,321 register clock pins behind the banks' outputs took about 1,500 more hold buffers in the tree stage.
 With the lag, the balancing found the banks' registers 5.4 ps ahead of the top's and put 30.4 ps of delay ahead of the bank pins, and the tree stage's hold repair then needed 890 fewer buffers, since the paths out of the banks gained the lag as hold margin.
