@@ -296,3 +296,76 @@ The skew's ends: the earliest register is bank 2's SRAM write-data register ``u_
 The top's registers came later than in release-3 (494.6 to 577.2 ps, mean 522.5 ps, against 454.1 to 562.5 ps), with the banks' mean register at 503.7 to 518.9 ps.
 Flat timing misses hold at FF only on bank 2's res and scan groups, which the top's sign-off, timing the bank by its fast view, reads at -2.9 ps on the same scan link; in release-3 every group passed (+12.4 ps).
 The make target runs these checks again after the top's verdict; that run had not ended when this record was written.
+
+release-5: ``make signoff`` on commit 89ee81d
+---------------------------------------------
+
+A fresh clone of commit 89ee81d beside the lock folder, with an empty build folder, run as ``make signoff`` from 16:43 UTC on 2026-12-25, while trials of the tree and global route (8 and 3 threads) shared the machine before the top's stages began.
+Against release-4 it adds the repair stage of commit bd090fe (register clock pins only, long clock wires buffered midway, wider hold margins at split sinks and ring-clock registers, near-limit nets planned on both the extraction and the heavier wire load, SLVT swaps of the drivers of pins still over the limit), the request registers' offset of 10 ps, and commit a9dc2f6's 25 ps of hold uncertainty at the registers behind the banks' outputs; the top's hold and slew rows had left the pending list.
+Stage times: bank detailed route 2,522 s and repair stage 786 s at 6 threads, bank GDS at 17:48; top placement 291 s, clock tree 772 s, global route 988 s, detailed route 3,224 s and repair stage 2,966 s at 12 threads, top GDS at 20:11, the top's verdict at 21:20 (4 h 37 min from the start).
+The tree and global route stages put 8,277 and 836 hold buffers into the top, and the repair stage 130, 9,243 in the final database (8,235 in release-4).
+
+The bank's sign-off gives SIGNOFF PASS (28 passed) with release-4's figures to the tenth of a picosecond: setup at SS +5.9 ps in func and +814.5 ps in shift, hold +21.6 ps at SS, +15.9 ps at TT and +6.3 ps at FF in both modes, IR drop 0.69%, power 35.7 mW, DRC 0 (12,662 markers in rules that stock blocks break too) and LVS pass.
+
+The top's repair stage, as printed (the stage's own extraction):
+
+.. code-block:: text
+
+   eco: before repair, slow: setup -50.4 ps (TNS -1100.8 ps), hold 0.2 ps
+   eco: before repair, fast: setup 230.9 ps (TNS 0.0 ps), hold -0.9 ps
+   eco: before repair, 273 pins over the slew limit, 0 over the capacitance limit
+   eco: 327 nets near the slew limit planned again on the heavier wire load
+   hold: 1311 register clock pins behind 1384 block outputs repaired with 25 ps of hold uncertainty
+   eco: after the second hold repair, fast: setup 230.9 ps (TNS 0.0 ps), hold 6.7 ps
+   eco: after the second hold repair, 0 pins over the slew limit, 0 over the capacitance limit
+   eco: 290 cells more (290 added), 178 resized, 1092 nets to route again
+   eco: after routing, slow: setup -1.8 ps (TNS -2.8 ps), hold 17.3 ps
+   eco: after routing, 19 pins over the slew limit, 0 over the capacitance limit
+   eco: 138 drivers of pins over the slew limit swapped to SLVT
+   eco: after final swaps, slow: setup 5.1 ps (TNS 0.0 ps), hold 17.3 ps
+   eco: after final swaps, fast: setup 230.5 ps (TNS 0.0 ps), hold 6.4 ps
+   eco: after final swaps, 10 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, clock pin slew at most 48.3 ps, 0 pins over 60 ps
+
+The stage's route took one attempt after routing one net afresh for a pin without an access point (``g_lane[1].u_hash.row[29]``).
+
+The top's sign-off, as printed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2068 s
+           fail slew/func/FF: 10 pins over; worst _46341_/B2 0.3257 ns (at most 0.32), _46121_/B2 0.3254 ns (at most 0.32)
+           fail slew/shift/FF: 10 pins over; worst _46341_/B2 0.3257 ns (at most 0.32), _46121_/B2 0.3254 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 2069 s
+   PASS  drc          3 of 3 items passed, 2159 s
+   PASS  ir           2 of 2 items passed, 3224 s
+   PASS  clocks       16 of 16 items passed, 4056 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=10209 ... power_mw=322.7 period_ns=1 setup_slack_ns=0.005145 hold_slack_ns=0.006215 ...
+   SIGNOFF FAIL hju_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but one passes at the top, among them slack in both modes at every corner, clocks (clock-pin slew 43.8 ps against 60 ps at TT), crossings, equivalence, the RTL comparison, DRC (0, with 244,592 markers in rules that stock blocks break too), LVS and IR drop.
+From sign-off's figures: setup +5.1 ps at SS, +165.0 ps at TT and +229.5 ps at FF in func, +841.2 ps at SS in shift; hold +17.3 ps at SS, +15.7 ps at TT and +6.2 ps at FF in both modes; IR drop 1.64%; power 322.7 mW.
+The one miss is the slew limit at FF: 10 pins from 322.5 to 325.7 ps, every one on ``net12165``, a select net of the request crossbar with 72 loads that ``place12165`` (``BUFx24_ASAP7_75t_SL``, the kit's strongest buffer, already SLVT) drives; at SS the same pin reads 306.0 ps.
+The repair stage read no pin over the limit before its route and these 10 after it, and its last step can only swap drivers to SLVT, so the net needs its loads split before the stage's route.
+
+Project checks of this commit on this run's outputs, run beside the make target once sign-off had written the top's netlist and extraction:
+
+.. code-block:: text
+
+   CLOCK_INSERTION PASS: insertion 554.5 ps, skew 85.3 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 349.5 ps, skew 55.3 ps at FF (flat)
+   FLAT_TIMING PASS: worst setup 176.1 ps, worst hold 53.1 ps at SS, mode func (flat)
+   FLAT_TIMING PASS: worst setup 433.1 ps, worst hold 15.9 ps at FF, mode func (flat)
+   FLAT_TIMING PASS: worst setup 5015.2 ps, worst hold 53.1 ps at SS, mode shift (flat)
+   FLAT_TIMING PASS: worst setup 5397.1 ps, worst hold 15.9 ps at FF, mode shift (flat)
+   XCHECK PASS
+   VT_SHARE PASS: SLVT on 1.2% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 2.0% of the logic cells of hju_top, limit 25%
+   OUTLINE PASS
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   SCAN_SHIFT PASS: 17 chains of hju_top shift every one of 58689 scan flops
+
+Skew over both levels now passes: the earliest sink is bank 1's SRAM write-data register ``u_bank1/g_sram[1].u_sram.write_data[43]`` at 469.3 ps and the latest the request register ``req_data[160]`` at 554.5 ps at SS (release-4: 462.9 and 577.2 ps).
+Flat timing passes every group in both modes, with hold at FF at +15.9 ps where release-4 read -12.7 ps on bank 2's scan group.
+The make target runs these checks again after the top's verdict; that run had not ended when this record was written.

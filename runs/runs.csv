@@ -48,3 +48,4 @@ release-4,6d40cea,both,make signoff from a clean checkout beside the lock (bank 
 top-eco-5,e11d4db,hju_top,last step of the repair stage with the hold swap to a slower threshold on top-eco-4's routed result (3 threads; stage's own extraction; no sign-off): 2 cells swapped; 0 slew pins,SS setup / FF hold,5.7,0,3.1,,0,,closure.rst
 top-cts-hold25,a9dc2f6,hju_top,tree and global route of release-4's placed top with 25 ps of hold uncertainty behind the bank outputs and the request offset at 10 ps (8 threads; trial; hold buffers 8327 and 1104),SS setup / FF hold,-1.51,,11.44,,,,closure.rst
 top-cts-lag25,8ca24c0,hju_top,tree stage (8 threads) and global route (3 threads) of release-4's placed top with the banks' clock lag of 25 ps (trial; bank pins 314.3 to 315.9 ps at SS; hold buffers 7437 and 944),SS setup / FF hold,-0.59,,12.00,,,,closure.rst
+release-5,89ee81d,both,make signoff from a clean checkout beside the lock (bank SIGNOFF PASS; top FAIL on slew at FF only: 10 pins on one 72-load select net up to 325.7 ps; skew over both levels 85.3 ps; flat timing passes; 9243 hold buffers),SS setup / FF hold,5.1,0,6.2,0,0,10209,release.rst

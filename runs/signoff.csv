@@ -7,27 +7,27 @@ hju_bank,core_area_um2,17069.1
 hju_bank,die_area_um2,17641.8
 hju_bank,excepted_endpoints,556
 hju_bank,exceptions,12
-hju_bank,hold_slack_ns,0.006305
+hju_bank,hold_slack_ns,0.006308
 hju_bank,max_delays_ns,1
 hju_bank,period_ns,1
-hju_bank,power_mw,35.6656
-hju_bank,setup_slack_ns,0.005914
+hju_bank,power_mw,35.6655
+hju_bank,setup_slack_ns,0.005924
 hju_bank,synth_cells,23229
 hju_bank,timed_endpoints,24430
-hju_bank,wire_length_um,201517
+hju_bank,wire_length_um,201516
 hju_top,bench_cycles,6249
 hju_top,bench_latency_cycles,11
 hju_top,bench_probe_rows_per_kcycle,3911
-hju_top,cell_area_um2,10145
+hju_top,cell_area_um2,10209.3
 hju_top,core_area_um2,196674
 hju_top,die_area_um2,198619
 hju_top,excepted_endpoints,396
 hju_top,exceptions,13
-hju_top,hold_slack_ns,-0.00294
+hju_top,hold_slack_ns,0.006215
 hju_top,max_delays_ns,1
 hju_top,period_ns,1
-hju_top,power_mw,322.717
-hju_top,setup_slack_ns,0.005874
+hju_top,power_mw,322.703
+hju_top,setup_slack_ns,0.005145
 hju_top,synth_cells,49662
 hju_top,timed_endpoints,56296
-hju_top,wire_length_um,950499
+hju_top,wire_length_um,948453
