@@ -230,3 +230,28 @@ On handoff-1's files each failed as it must:
    readback: FAIL, hju_bank_fast.lib and hju_bank.lef differ in their pins (res_valid / res_ready)
    readback: FAIL, hju_bank.gds and hju_bank.lef differ in size
    READBACK FAIL: hju_bank at FF, mode func: Error 138: hju_bank.func.sdc line 74, clock arg 'clk' clock not found.
+
+handoff-3: ``make handoff`` on the build of release-5, read back
+-----------------------------------------------------------------
+
+``make handoff`` ran in the clone of release-5 (commit 89ee81d) after the top's verdict, with every stage of both levels up to date by content, so it ran only the top's three view sessions (89 s at SS, 80 s at TT and 81 s at FF, 2 threads) and the packing.
+It wrote 21 files into ``build/handoff/`` with the manifest, which names commit 89ee81d and a tree with one changed path, ``runs/signoff.csv``, which the run's ``--record`` rewrote; the three pin order files equal ``doc/pins/``.
+Each view session printed the slacks of the top's sign-off in release-5: setup +5.1 ps and hold +17.3 ps at SS, +165.0 ps and +15.7 ps at TT, +229.5 ps and +6.2 ps at FF.
+
+``make handoff-readback readback_dir=`` that folder (commit 55155ab, 1 thread) then read every view back and passed:
+
+.. code-block:: text
+
+   readback: hju_top.lef: macro hju_top, class BLOCK, 523.206 x 379.620 um, 1258 pins, pin shapes by layer {M5 56 M6 600 M4 600 M9 21}
+   readback: hju_top.lef against doc/pins/east.csv: 648 pins, 0 with another centre or layer
+   READBACK PASS: abstracts and timing views of both levels
+   readback: hju_top.gds: top cell hju_top, 189 cells, 523.206 x 379.620 um, 1258 pin labels; hju_top.lef: 523.206 x 379.620 um, 1258 pins
+   readback: hju_top.gds: 8 hju_bank copies, bank cell drawn
+   READBACK PASS: layouts of both levels and the corners of every timing view
+   READBACK PASS: hju_bank at FF, mode func, worst setup 137.4 ps, worst hold 6.3 ps
+   READBACK PASS: hju_bank at FF, mode shift, worst setup 926.1 ps, worst hold 10.1 ps
+   READBACK PASS: hju_top at FF, mode func, worst setup 229.6 ps, worst hold 6.1 ps
+   READBACK PASS: hju_top at FF, mode shift, worst setup 917.2 ps, worst hold 4.6 ps
+
+The read-back times the flow's own SPEF with the repository's SDC, where sign-off times its own extraction: the top's shift hold at FF reads 4.6 ps there against sign-off's 6.2 ps, and the bank's 10.1 ps against 6.3 ps, for causes that were not traced.
+The top is not signed off (the slew limit at FF, see ``runs/release.rst``), so these views carry that miss.
