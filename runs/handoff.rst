@@ -238,7 +238,7 @@ handoff-3: ``make handoff`` on the build of release-5, read back
 It wrote 21 files into ``build/handoff/`` with the manifest, which names commit 89ee81d and a tree with one changed path, ``runs/signoff.csv``, which the run's ``--record`` rewrote; the three pin order files equal ``doc/pins/``.
 Each view session printed the slacks of the top's sign-off in release-5: setup +5.1 ps and hold +17.3 ps at SS, +165.0 ps and +15.7 ps at TT, +229.5 ps and +6.2 ps at FF.
 
-``make handoff-readback readback_dir=`` that folder (commit 55155ab, 1 thread) then read every view back and passed:
+``make handoff-readback readback_dir=`` that folder (the readers of commit 1b9c6bf, 1 thread) then read every view back and passed:
 
 .. code-block:: text
 

@@ -61,7 +61,7 @@ Closed:
 - the bank, routed with GDS and views, SIGNOFF PASS in release-5 from a clean checkout with the lock compared;
 - the top's setup and hold in both modes at every corner, its output ports, clock checks, crossings, equivalence, RTL comparison, DRC, LVS and IR drop, all in release-5;
 - skew and insertion over both levels, flat timing across the bank ports in both modes, scan shift, the unknown-output check, SLVT share and outline, all on release-5's outputs;
-- `make handoff` and the pin orders of the three edges (`doc/pins/`), built and read back on release-2's outputs and built again on release-3's (`runs/handoff.rst`), `make handoff-readback` with its fault cases, the bank budgets with their flat reconciliation (`doc/budgets.rst`) and the test plan (`doc/plan.rst`).
+- `make handoff` and the pin orders of the three edges (`doc/pins/`), built and read back on release-2's and release-5's outputs (`runs/handoff.rst`), `make handoff-readback` with its fault cases, the bank budgets with their flat reconciliation (`doc/budgets.rst`) and the test plan (`doc/plan.rst`).
 
 Open:
 - the top's slew limit at FF: 10 pins of `net12165`, a select net of the request crossbar with 72 loads on the kit's strongest buffer, up to 325.7 ps against 320 ps; the repair stage read none before its route and can only swap drivers to SLVT after it, so the net's loads must be split before that route;
