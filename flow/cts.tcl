@@ -168,9 +168,8 @@ if {$level eq "hju_top"} {
   }
 
   # Delay the register trees so that the top's registers see each clock with the banks' registers
-  # A bank pin leads the bank's registers by the bank's clock latency, and the banks' registers follow the top's by
-  # the lag that the settings give. The delay goes in front of the top's tree, so that the banks keep the shortest
-  # insertion, and is added a buffer at a time while it narrows the gap.
+  # A bank pin leads the bank's registers by the bank's clock latency. The delay goes in front of the top's tree,
+  # so that the banks keep the shortest insertion, and is added a buffer at a time while it narrows the gap.
   estimate_parasitics -placement
   foreach clock {clk ring_clk} {
     set root [lindex [dict get $bank_pins $clock] 0 1]
@@ -183,7 +182,7 @@ if {$level eq "hju_top"} {
     }
     set bank_mean [lindex [arrival_summary [bank_clock_pins $clock] $clock slow] 1]
     set register_mean [lindex [arrival_summary [register_clock_pins $clock] $clock slow] 1]
-    set gap [expr {$bank_mean + [bank_latency $clock] - [dict get $bank_clock_lag $clock] - $register_mean}]
+    set gap [expr {$bank_mean + [bank_latency $clock] - $register_mean}]
     puts [format "clock: %s bank pins at %.1f ps, top registers at %.1f ps, gap to the bank registers %.1f ps" \
       $clock $bank_mean $register_mean $gap]
     if {$gap >= 0} {

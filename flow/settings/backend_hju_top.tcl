@@ -43,12 +43,6 @@ set clock_unit_offsets {u_request.g_bank* 10.0}
 # bank's clock report, and the ring clock's is that of a routed bank at queue depth 12
 set bank_clock_report build/hju_bank/reports/final.clock.txt
 set bank_clock_latency {ring_clk 178.0}
-# Lag of the banks' mean register behind the top's, at SS
-# The earliest sinks over both levels are the banks' SRAM write-data registers, about 41 ps ahead of the banks'
-# mean register, and the latest the top's request registers. Release-4 read the banks' registers at 462.9 to
-# 536.6 ps and the top's others at 494.6 to 552.0 ps, so a lag of 20 to 31 ps keeps the skew over both levels near
-# 74 ps with the request offset of 10 ps, where none gave 114.2 ps with the offset of 30 ps.
-set bank_clock_lag {clk 25.0 ring_clk 0.0}
 
 # Routing
 set hold_mend_cell HB4xp67_ASAP7_75t_L
