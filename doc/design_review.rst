@@ -219,11 +219,11 @@ The clock and scan changes were then reviewed against the requirements and the s
      - ``checks/flat_timing.tcl`` at FF in both modes; sign-off hold at FF.
      - trials top-cts-hold25 and top-eco-5; ``make signoff``
    * - CL-9
-     - With the request offset at 10 ps the skew over both levels is still expected near 94 ps at SS, because the banks' SRAM write-data registers lead the banks' mean register by about 41 ps and the banks' registers sit 16 ps ahead of the top's.
+     - With the request offset at 10 ps the skew over both levels was expected near 94 ps at SS, because the banks' SRAM write-data registers lead the banks' mean register by about 41 ps and the banks' registers sit 16 ps ahead of the top's.
      - medium
-     - The top's tree sets the banks' mean register 25 ps after the top's, which moves the banks' early tail inside the top's spread.
+     - The request offset of 10 ps alone met the limit in release-5 (85.3 ps at SS). A lag of the banks' mean register 25 ps behind the top's, which moves the banks' early tail inside the top's spread, was measured to global route and not taken, since it would cost the request group about 15 ps of its flat hold at FF (+15.9 ps in release-5).
      - ``checks/clock_insertion.tcl`` at SS and FF; flat timing of the request group's hold at FF.
-     - trial top-cts-lag25; ``make signoff``
+     - release-5; trial top-cts-lag25
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.
