@@ -545,3 +545,36 @@ With the lag, the balancing found the banks' registers 5.4 ps ahead of the top's
 Release-4's routed top read the banks' registers over both levels at 462.9 to 536.6 ps at SS and the top's other registers at 494.6 to 552.0 ps, so with the banks 25 ps later and the request registers 20 ps earlier the skew over both levels should come near 74 ps, and the latest sink near 562 ps, under the 595 ps insertion limit.
 That estimate was not checked on a routed top.
 The paths into the banks lose the lag as hold margin, and flat timing at FF read the request group's hold at +27.9 ps in release-4.
+
+Reading release-5's last miss, the slew of one select net at FF
+---------------------------------------------------------------
+
+Release-5 met every sign-off check of the top but the slew limit at FF, where 10 pins of ``net12165`` read 322.5 to 325.7 ps against 320 ps.
+The net is a select net of the request crossbar: ``place12165`` (``BUFx24``) drives 72 loads (AO22, OA222 and similar inputs) spread over about 48 um east of it.
+The net was read at FF, one corner a session, on the repair stage's extraction before its repair and after its route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Driver
+     - Pin capacitance
+     - Wire capacitance
+     - Worst pin at FF
+   * - ``5_2_route.odb``, before the repair stage
+     - ``BUFx24_ASAP7_75t_L``
+     - 28.28 to 39.95 fF
+     - 39.70 fF
+     - 304.2 ps at ``_46341_/B2``
+   * - ``5_3_eco.odb``, after the stage's route and swaps
+     - ``BUFx24_ASAP7_75t_SL``
+     - 28.32 to 40.01 fF
+     - 39.14 fF
+     - 325.7 ps at ``_46341_/B2``
+
+The net was over the stage's planning margin (288 ps) before the repair, so it was planned again on the heavier wire load, yet the stage only swapped its driver to SLVT; the kit has no stronger buffer, and the slew at the far pins is set by the wire, which the driver cannot change.
+Its total wire capacitance fell slightly after the stage's route, so the rise from 304.2 to 325.7 ps comes from the shape of the new wiring or from coupling, which was not separated.
+At SS the same pin reads 306.0 ps in sign-off; the fast corner's larger pin capacitance on 72 loads makes FF the worse corner here.
+The fix that this points to is to split the loads of such a net, a buffer for its far group, in the repair step before the stage's route, where the driver is already the largest buffer; it has not been written or run.
+
+Commit a94e6dc takes back the banks' clock lag of commit 8ca24c0, since release-5 met the skew over both levels without it and its flat timing read the request group's hold at FF at +15.9 ps, which the lag would reduce by about 15 ps.
