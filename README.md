@@ -21,7 +21,7 @@ The top gives SIGNOFF FAIL (28 passed; failed: electrical): setup and hold in bo
 Every project check passes on this run's outputs, among them skew over both levels (85.3 ps at SS) and flat timing across the bank ports in both modes.
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
 The open miss stands in `signoff/pending` with its figure and cause.
-Two commits after 89ee81d have run only as trials (`runs/closure.rst`): e11d4db swaps cells of paths still short of hold to a slower threshold after the repair stage's route (trial top-eco-5), and 8ca24c0 sets the banks' mean register 25 ps after the top's, for more margin in the skew over both levels (trial top-cts-lag25, to global route).
+After 89ee81d, commit e11d4db swaps cells of paths still short of hold to a slower threshold after the repair stage's route, which has run only as a trial (top-eco-5, `runs/closure.rst`); a lag of the banks' clocks behind the top's was measured to global route (trial top-cts-lag25) and taken back (commit a94e6dc), since release-5 met the skew without it.
 The integration notes and the bank budgets (`doc/integration.rst`, `doc/budgets.rst`) carry release-4's figures; release-5 changed the top only.
 
 | Target | Limit | Measured | Source |
@@ -65,7 +65,7 @@ Closed:
 
 Open:
 - the top's slew limit at FF: 10 pins of `net12165`, a select net of the request crossbar with 72 loads on the kit's strongest buffer, up to 325.7 ps against 320 ps; the repair stage read none before its route and can only swap drivers to SLVT after it, so the net's loads must be split before that route;
-- the two commits after 89ee81d (the hold swap after the repair stage's route, and the banks' clock lag), which have run only as trials;
+- the hold swap after the repair stage's route (commit e11d4db), which has run only as a trial;
 - the integration notes and bank budgets, which carry release-4's figures, not yet release-5's;
 - the bank's view sessions still read the constraints ahead of the extraction, since the other order moved its fast view by about 5.6 ps for a cause not yet read (`runs/handoff.rst`);
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
