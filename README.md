@@ -15,7 +15,7 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 The unit is not signed off, because the top misses one item.
 The figures below come from one `make signoff` on a clean checkout of commit 89ee81d (run release-5, `runs/release.rst`), unless a row names another run.
-It built both levels from their sources to GDS in 4 h 38 min, with the post-route repair stage at both levels, and ran the sign-off command at both levels with the lock compared.
+It built both levels from their sources to GDS, with the post-route repair stage at both levels (the top's GDS after 3 h 28 min), and ran the sign-off command at both levels with the lock compared (the top's verdict after 4 h 37 min).
 The bank gives SIGNOFF PASS.
 The top gives SIGNOFF FAIL (28 passed; failed: electrical): setup and hold in both modes at every corner, the clock checks, crossings, equivalence, the RTL comparison, DRC, LVS and IR drop pass, and 10 pins of one select net of the request crossbar exceed the slew limit at FF by up to 5.7 ps.
 Every project check passes on this run's outputs, among them skew over both levels (85.3 ps at SS) and flat timing across the bank ports in both modes.
