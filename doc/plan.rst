@@ -534,7 +534,7 @@ The table maps each test that the specification asks for to the run that carries
    * - each bank's latency
      - ``test=latency``
      - yes
-     - one probe row into an idle unit for each bank in turn; prints the cycles of each bank and the largest as ``FIGURE latency_cycles``; the testbench holds none of them to 15 cycles itself, and sign-off's goal holds the largest (11 in release-2)
+     - one probe row into an idle unit for each bank in turn; prints the cycles of each bank and the largest as ``FIGURE latency_cycles``; the testbench fails a bank over 15 cycles, and sign-off's goal holds the largest (11 in release-5)
    * - DR-1, SR-4
      - ``test=backpressure``
      - yes

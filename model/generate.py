@@ -25,6 +25,7 @@ COMMAND_ADDRESS = 0x03
 BANK_COUNTERS = ["builds", "overflows", "probes", "matches", "unmatched", "corrected", "uncorrectable"]
 
 NO_JOIN = 0xFFFF
+LATENCY_LIMIT = 15
 
 
 class Case:
@@ -480,7 +481,7 @@ def case_latency():
     case.op("wait_eob", 0, 0, sequence)
     case.op("wait_idle", 0, 0, 40)
     for bank in range(8):
-        case.op("latency", bank, 0, (0 << 16) | (start + 1 + bank))
+        case.op("latency", bank, LATENCY_LIMIT, (0 << 16) | (start + 1 + bank))
         case.op("wait_idle", 0, 0, 40)
     case.op("latency_figure")
 

@@ -22,12 +22,12 @@ Every project check passes on this run's outputs, among them skew over both leve
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
 The open miss stands in `signoff/pending` with its figure and cause.
 After 89ee81d, commit e11d4db swaps cells of paths still short of hold to a slower threshold after the repair stage's route, which has run only as a trial (top-eco-5, `runs/closure.rst`); a lag of the banks' clocks behind the top's was measured to global route (trial top-cts-lag25) and taken back (commit a94e6dc), since release-5 met the skew without it.
-The integration notes and the bank budgets (`doc/integration.rst`, `doc/budgets.rst`) carry release-4's figures; release-5 changed the top only.
+The integration notes and the bank budgets (`doc/integration.rst`, `doc/budgets.rst`) carry release-5's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload` in both levels' runs |
-| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL, on each level's netlists, and on both final netlists together in release-2 | bench run `test=latency`; `runs/flat-release-2.rst` |
+| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL, on each level's netlists, and on both final netlists together in release-2; the bench's latency case fails a bank over 15 cycles since the commit after release-5, and failed as it must with the bound set to 10 (`latency 11 cycles exceeds 10`) | bench run `test=latency`; `runs/flat-release-2.rst` |
 | Bench | every run passes | 12 of 12 at both levels on the RTL; gate simulation 48 of 48 on each of the synthesized and final netlists of each level | release-5 |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 100% | release-5 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-5 |
@@ -66,7 +66,6 @@ Closed:
 Open:
 - the top's slew limit at FF: 10 pins of `net12165`, a select net of the request crossbar with 72 loads on the kit's strongest buffer, up to 325.7 ps against 320 ps; the repair stage read none before its route and can only swap drivers to SLVT after it, so the net's loads must be split before that route;
 - the hold swap after the repair stage's route (commit e11d4db), which has run only as a trial;
-- the integration notes and bank budgets, which carry release-4's figures, not yet release-5's;
 - the bank's view sessions still read the constraints ahead of the extraction, since the other order moved its fast view by about 5.6 ps for a cause not yet read (`runs/handoff.rst`);
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
