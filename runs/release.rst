@@ -368,4 +368,4 @@ Project checks of this commit on this run's outputs, run beside the make target 
 
 Skew over both levels now passes: the earliest sink is bank 1's SRAM write-data register ``u_bank1/g_sram[1].u_sram.write_data[43]`` at 469.3 ps and the latest the request register ``req_data[160]`` at 554.5 ps at SS (release-4: 462.9 and 577.2 ps).
 Flat timing passes every group in both modes, with hold at FF at +15.9 ps where release-4 read -12.7 ps on bank 2's scan group.
-The make target runs these checks again after the top's verdict; that run had not ended when this record was written.
+The make target ran these checks again after the top's verdict and printed the same lines; it ended at 21:43 (5 h 0 min from the start) with ``build/signoff.status`` reading ``levels: exit 2``, ``hju_bank: PASS`` and ``hju_top: FAIL``, and no project check among the misses.
