@@ -85,7 +85,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
 | `make handoff-readback` | each view of `build/handoff/` read back: LEF and Liberty into OpenROAD, GDS into KLayout, netlist, SPEF and SDC into OpenSTA at FF (`make handoff-readback-faults` shows each reader failing on a faulty copy) |
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
-| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 31 min (run release-3: GDS of the top after 3 h 43 min, its sign-off 1 h 7 min, then the project checks); release-5 reached the top's GDS after 3 h 28 min and its verdict after 4 h 37 min |
+| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 31 min (run release-3: GDS of the top after 3 h 43 min, its sign-off 1 h 7 min, then the project checks); release-5 reached the top's GDS after 3 h 28 min, its verdict after 4 h 37 min, and ended after 5 h 0 min |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
 The run table is `runs/runs.csv`, with a record of each run that decided something beside it.
