@@ -468,6 +468,83 @@ foreach name [near_slew_limit $eco_max_slew] {
 puts "eco: $swapped drivers swapped to SLVT for slew"
 report_corners "after SLVT swaps"
 
+# Split the loads of the nets near the limit whose driver is already the kit's strongest buffer
+# The repair below can only buffer such a net, and it reads none of them over its margin on the estimate, while the
+# route that follows lengthens the wires: a select net of the request crossbar with 72 loads spread over about 50 um
+# on a BUFx24 read 304.2 ps at FF on the extraction and 325.7 ps once routed, against 320 ps. A copy of the driver,
+# fed from the same input net and placed at the centre of the loads on the far side of the net's median, takes those
+# loads, so that each half has half the pin load and a shorter wire, and no path gains a stage.
+set split_drivers 0
+proc split_loads {drivers footprints min_loads} {
+  global block
+  set split 0
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} footprint
+    if {$footprint ni $footprints} continue
+    set net [$driver getNet]
+    set input [$inst findITerm A]
+    if {$net eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < $min_loads || [llength [$net getBTerms]] > 0} continue
+
+    # Halve the loads at the median of their longer spread
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set centres {}
+    set distances {}
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      lappend centres [list $x $y]
+      lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+    set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    lassign [lindex $centres $far] x y
+
+    # Build the copy in the database and move the far loads to its net
+    incr split
+    set copy [odb::dbInst_create $block $master load_split_$split]
+    set copy_net [odb::dbNet_create $block load_split_net_$split]
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load [lindex $groups $far] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: %d of the %d loads of %s (driven by %s, %s) moved to load_split_%d at (%.1f, %.1f)" \
+      [llength [lindex $groups $far]] [llength $loads] [$net getName] [$inst getName] [$master getName] $split \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  return $split
+}
+if {[info exists eco_split_footprints]} {
+  set split_drivers [split_loads $near_drivers $eco_split_footprints $eco_split_min_loads]
+  puts "eco: $split_drivers nets near the slew limit split between their driver and a copy of it"
+  report_corners "after load splits"
+}
+
 # Buffer the nets still over the slew or capacitance limit
 # Repeaters are planned on Steiner trees of the pins with the wire load of the extracted design, heavier than the
 # placement estimate. The setup and hold repairs below time the nets that they make on global routes again.

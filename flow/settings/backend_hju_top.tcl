@@ -60,6 +60,10 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 set eco_max_slew 288
 # Drivers of pins still over the limit once routed are swapped to SLVT in the last step
 set eco_final_slew 320
+# Nets near the limit whose driver is already the strongest buffer, with at least 16 loads, are split between the
+# driver and a copy of it at the far loads, which keeps each path's stages
+set eco_split_footprints {BUFx24}
+set eco_split_min_loads 16
 # Cells of the paths still short of this hold margin once routed are swapped to a slower threshold, where the setup
 # slack through them keeps the reserve
 set eco_final_hold_margin 3
