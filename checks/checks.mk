@@ -76,6 +76,9 @@ checks-faults:
 	cp constraints/hju_top.shift.sdc $(checks_faults)/shift.sdc
 	echo 'set_false_path -through [get_pins {u_bank3/res_valid u_bank3/res_data[*]}]' >> $(checks_faults)/shift.sdc
 	$(call checks_expect_fail,flat_shift,env CORNER=SS MODE=shift SDC=$(checks_faults)/shift.sdc $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: 1 port groups fail)
+	cp constraints/hju_top.func.sdc $(checks_faults)/slew.sdc
+	echo 'set_max_transition 10 [current_design]' >> $(checks_faults)/slew.sdc
+	$(call checks_expect_fail,flat_slew,env CORNER=FF MODE=func SDC=$(checks_faults)/slew.sdc $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: .* pins over their slew limit)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/flat_bank $(checks_openroad) checks/faults/flat_bank.tcl
 	checks/faults/flat_top.py $(checks_faults)/flat_top
 	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers with loads have no parasitics)

@@ -115,11 +115,51 @@ if {[llength $deselected] > 0} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Slew at the kit's cell pins across the flat design, the bank's cells behind its ports among them
+# Neither level's own sign-off sees the slew at a bank port's first or last cell: the bank is timed with the
+# constraints' port driver and load, and the top with the bank's view, which carries no transition limit.
+set slew_violators 0
+set slew_worst ""
+if {$estimate eq ""} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set listed {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+      fail "unparsed slew line: $line"
+    }
+    incr slew_violators
+    if {$slew_worst eq "" || $slew > $slew_worst} {
+      set slew_worst $slew
+    }
+    if {[llength $listed] < 10} {
+      lappend listed [format "%s %.1f ps (limit %.1f)" $pin $slew $limit]
+    }
+  }
+  foreach entry $listed {
+    puts "$check_name: slew over the limit at $entry"
+  }
+  if {$slew_violators > 0} {
+    puts [format "%s: %d pins over their slew limit, worst %.1f ps FAIL" $check_name $slew_violators $slew_worst]
+    incr failures
+  } else {
+    puts "$check_name: no pin over its slew limit, ok"
+  }
+} else {
+  puts "$check_name: slew not read on the estimate, whose port nets have no wire outside the bank"
+}
+
 # Verdict
 if {$overall_setup eq "" || $overall_hold eq ""} {
   fail "no constrained path across the bank ports at $corner, mode $mode ($label)"
 }
 set summary [format "worst setup %.1f ps, worst hold %.1f ps at %s, mode %s (%s)" $overall_setup $overall_hold $corner $mode $label]
+if {$slew_violators > 0} {
+  fail [format "%d pins over their slew limit (worst %.1f ps), %d port groups fail, %s" $slew_violators $slew_worst \
+    [expr {$failures - 1}] $summary]
+}
 if {$failures > 0} {
   fail "$failures port groups fail, $summary"
 }
