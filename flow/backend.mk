@@ -71,13 +71,13 @@ bank-gds: bank-final
 # hju_bank routed abstract, netlist, parasitics and timing views, one corner a session
 bank-routed-views: bank-final
 	$(backend_stage) hju_bank 6_views_slow build/hju_bank/views/hju_bank_slow.lib build/hju_bank/6_final.key \
-	  $(backend_inputs) flow/routed_views.tcl -- \
+	  $(backend_inputs) flow/routed_views.tcl flow/view_limits.tcl -- \
 	  env LEVEL=hju_bank VIEW_CORNER=slow THREADS=$(backend_threads) $(backend_openroad) flow/routed_views.tcl
 	$(backend_stage) hju_bank 6_views_typical build/hju_bank/views/hju_bank_typical.lib build/hju_bank/6_final.key \
-	  $(backend_inputs) flow/routed_views.tcl -- \
+	  $(backend_inputs) flow/routed_views.tcl flow/view_limits.tcl -- \
 	  env LEVEL=hju_bank VIEW_CORNER=typical THREADS=$(backend_threads) $(backend_openroad) flow/routed_views.tcl
 	$(backend_stage) hju_bank 6_views_fast build/hju_bank/views/hju_bank_fast.lib build/hju_bank/6_final.key \
-	  $(backend_inputs) flow/routed_views.tcl -- \
+	  $(backend_inputs) flow/routed_views.tcl flow/view_limits.tcl -- \
 	  env LEVEL=hju_bank VIEW_CORNER=fast THREADS=$(backend_threads) $(backend_openroad) flow/routed_views.tcl
 
 # hju_bank sign-off on the routed bank
@@ -135,13 +135,13 @@ views_openroad := openroad -exit -no_init -threads $(views_threads)
 
 top-routed-views: top-final
 	$(backend_stage) hju_top 6_views_slow build/hju_top/views/hju_top_slow.lib build/hju_top/6_final.key \
-	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl -- \
+	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl flow/view_limits.tcl -- \
 	  env LEVEL=hju_top VIEW_CORNER=slow THREADS=$(views_threads) $(views_openroad) flow/hju_top.views.tcl
 	$(backend_stage) hju_top 6_views_typical build/hju_top/views/hju_top_typical.lib build/hju_top/6_final.key \
-	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl -- \
+	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl flow/view_limits.tcl -- \
 	  env LEVEL=hju_top VIEW_CORNER=typical THREADS=$(views_threads) $(views_openroad) flow/hju_top.views.tcl
 	$(backend_stage) hju_top 6_views_fast build/hju_top/views/hju_top_fast.lib build/hju_top/6_final.key \
-	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl -- \
+	  $(top_backend_inputs) $(top_bank_views) flow/hju_top.views.tcl flow/view_limits.tcl -- \
 	  env LEVEL=hju_top VIEW_CORNER=fast THREADS=$(views_threads) $(views_openroad) flow/hju_top.views.tcl
 
 # hju_top sign-off on the routed top

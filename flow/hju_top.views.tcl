@@ -23,4 +23,6 @@ report_worst_slack -min -digits 1
 # The timing model would otherwise count the driving cell of the clock port into every arc.
 set_drive 0 [all_inputs]
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+source flow/view_limits.tcl
+limit_view_transitions $build/views/${level}_$corner.lib $view_max_transition
 puts "views: wrote $build/views/${level}_$corner.lib"

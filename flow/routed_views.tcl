@@ -18,4 +18,6 @@ if {$corner eq "slow"} {
 read_spef $build/final.spef
 set_drive 0 [all_inputs]
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+source flow/view_limits.tcl
+limit_view_transitions $build/views/${level}_$corner.lib $view_max_transition
 puts "views: wrote $build/views/${level}_$corner.lib"
