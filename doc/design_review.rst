@@ -224,6 +224,12 @@ The clock and scan changes were then reviewed against the requirements and the s
      - The request offset of 10 ps alone met the limit in release-5 (85.3 ps at SS). A lag of the banks' mean register 25 ps behind the top's, which moves the banks' early tail inside the top's spread, was measured to global route and not taken, since it would cost the request group about 15 ps of its flat hold at FF (+15.9 ps in release-5).
      - ``checks/clock_insertion.tcl`` at SS and FF; flat timing of the request group's hold at FF.
      - release-5; trial top-cts-lag25
+   * - CL-10
+     - The bank's timing view gives its pins no transition limit, so neither level reads the slew at the cells behind a bank port: release-5's flat design had 198 such cells over the kit's 320 ps at FF and 218 at SS, up to 1,290.5 ps behind bank 4's ring inputs on the 468 um link from bank 3.
+     - high
+     - Each level's timing view carries the kit's limit on every pin, so that the top's repairs buffer those wires and sign-off checks them; flat timing reads the slew at every pin of the flat design.
+     - ``checks/flat_timing.tcl`` at SS and FF; sign-off's electrical check on the top.
+     - flat timing on release-5's outputs; trial top-grt-7; ``make signoff``
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.

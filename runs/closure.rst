@@ -575,6 +575,118 @@ The net was read at FF, one corner a session, on the repair stage's extraction b
 The net was over the stage's planning margin (288 ps) before the repair, so it was planned again on the heavier wire load, yet the stage only swapped its driver to SLVT; the kit has no stronger buffer, and the slew at the far pins is set by the wire, which the driver cannot change.
 Its total wire capacitance fell slightly after the stage's route, so the rise from 304.2 to 325.7 ps comes from the shape of the new wiring or from coupling, which was not separated.
 At SS the same pin reads 306.0 ps in sign-off; the fast corner's larger pin capacitance on 72 loads makes FF the worse corner here.
-The fix that this points to is to split the loads of such a net, a buffer for its far group, in the repair step before the stage's route, where the driver is already the largest buffer; it has not been written or run.
+The fix that this points to is to split the loads of such a net in the repair step before the stage's route, where the driver is already the largest buffer; the next section gives it and its trial.
 
 Commit a94e6dc takes back the banks' clock lag of commit 8ca24c0, since release-5 met the skew over both levels without it and its flat timing read the request group's hold at FF at +15.9 ps, which the lag would reduce by about 15 ps.
+
+Splitting the select net's loads between its driver and a copy (trial top-eco-6)
+--------------------------------------------------------------------------------
+
+Commit b4d9c1a adds a load split to the repair step of the stage, after the drivers near the slew limit are swapped to SLVT and before the slew repair.
+A net qualifies when one of its pins reads over the stage's planning margin (288 ps) on the extraction, its driver is already ``BUFx24`` (the kit's strongest buffer) and it has at least 16 loads and no port.
+Its loads are halved at the median of their longer spread, and a copy of the driver, fed from the driver's own input net, takes the half whose centre lies farther from the driver, placed at that centre and legalized with the stage's other new cells.
+A copy keeps the number of stages on every path, where a buffer ahead of the far loads would add one.
+Only the top sets the footprint list, so the bank's stage is unchanged.
+
+Run top-eco-6 took the whole stage of commit b4d9c1a (repair, route, recheck and swap steps, 12 threads, the release's own count) on release-5's routed top (``5_2_route.odb``) and its extraction (``eco.spef``), the inputs that a clean run of this commit gives the stage, since no earlier stage changed after release-5.
+Its log reads:
+
+.. code-block:: text
+
+   eco: 36 of the 72 loads of net12165 (driven by place12165, BUFx24_ASAP7_75t_SL) moved to load_split_1 at (431.5, 195.3)
+   eco: 1 nets near the slew limit split between their driver and a copy of it
+   eco: 291 cells more (291 added), 178 resized, 1099 nets to route again
+   eco: 0 router violations
+   eco: after routing, slow: setup -15.4 ps (TNS -26.6 ps), hold 17.3 ps
+   eco: after routing, 9 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, slow: setup 5.2 ps (TNS 0.0 ps), hold 17.3 ps
+   eco: after final swaps, fast: setup 230.5 ps (TNS 0.0 ps), hold 6.4 ps
+   eco: after final swaps, 0 pins over the slew limit, 0 over the capacitance limit
+
+The two halves, read one corner a session on the stage's final database and its routed extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads
+     - Wire capacitance
+     - Worst pin at FF
+     - Worst pin at SS
+   * - ``net12165`` (``place12165``)
+     - 36
+     - 18.95 fF
+     - 69.3 ps at ``_47743_/B2``
+     - 71.8 ps
+   * - ``load_split_net_1`` (``load_split_1``)
+     - 36
+     - 19.87 fF
+     - 54.1 ps at ``_47118_/B2``
+     - 59.0 ps
+
+Release-5 read 325.7 ps at FF on the whole net (39.14 fF of wire).
+Halving the wire's length halves both its resistance and its capacitance, so the far pins' wire delay falls to about a quarter, which fits the figures.
+With a limit of 300 ps at every top pin, no pin outside the banks' own inputs was over it at FF or at SS (the banks' input pins keep the bank view's own limits, which sign-off read as met in release-5).
+The hold swap of commit e11d4db, run here for the first time in a whole stage, found no path short of its 3 ps margin.
+Setup at SS fell to -15.4 ps after the route (release-5: -1.8 ps), and the setup swaps brought it back to +5.2 ps (release-5: +5.1 ps), with 15 cells (release-5: 8).
+The trial ran no sign-off; release-6 on the same commit repeats this stage in a clean run.
+
+Slew behind the bank ports, which neither level's sign-off read
+----------------------------------------------------------------
+
+Reading trial top-eco-6's final database one corner a session, with a limit of 300 ps set on the whole design, listed 212 input pins of the banks over it at FF, with no other pin over it.
+The worst were bank 4's ring inputs, each on a 468.2 um link from bank 3's ring outputs with no repeater and about 96 fF of wire:
+
+.. code-block:: text
+
+   bankpin u_bank4/ring_in[7] slew 1083.79 net ring_link[39] driver u_bank3/ring_out[7] hju_bank loads 1 dist 468.2 um
+   bankpin u_bank0/scan_in[0] slew 979.21 net net4270 driver wire4270/Y BUFx12f_ASAP7_75t_SL loads 1 dist 419.7 um
+   bankpin u_bank7/req_data[133] slew 843.29 net req_data[133] driver _54987_/Y INVx3_ASAP7_75t_SL loads 1 dist 277.9 um
+
+The bank's timing view, which ``write_timing_model`` writes, gives its pins no ``max_transition``, and the top's constraints set none, so the top's repairs never buffered those wires and sign-off's electrical check had no limit to hold them to.
+Inside the bank each such pin meets a cell of the kit (an input buffer or a hold buffer), which holds the kit's 320 ps; the bank's own sign-off times those cells with the constraints' port driver (``BUFx4``) and no outside wire.
+Flat timing (``checks/flat_timing.tcl``) now reads the slew at every pin of the flat design against its Liberty limit.
+On release-5's outputs in the functional mode it failed:
+
+.. code-block:: text
+
+   FLAT_TIMING FAIL: 198 pins over their slew limit (worst 1106.0 ps), 0 port groups fail, worst setup 433.1 ps, worst hold 15.9 ps at FF, mode func (flat)
+   FLAT_TIMING FAIL: 218 pins over their slew limit (worst 1290.5 ps), 0 port groups fail, worst setup 176.1 ps, worst hold 53.1 ps at SS, mode func (flat)
+
+The worst pin at both corners is ``u_bank4/input3437/A``, behind ``ring_in[7]``.
+Setup and hold across the ports pass, since flat timing propagates those slews; the miss is the kit's limit at those cells.
+Release-6 (commit b4d9c1a) started before this was read and has the same cause.
+
+Commit 6712f1c gives every pin of each level's timing view the kit's limit (``flow/view_limits.tcl``, after ``write_timing_model``; it fails on a view that carries a limit already, which was seen on a second pass over one view).
+Sign-off reads the bank's views, so its electrical check on the top now holds the bank pins to 320 ps too.
+Run top-grt-7 took release-5's top floorplan and power grid, with release-5's bank views rewritten so, through placement, the tree stage and global route (4 threads; trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - release-5
+     - top-grt-7
+   * - Placement: slew violations at the first repair, buffers inserted
+     - 1,006, 4,299
+     - 1,037, 4,518
+   * - Tree: hold buffers
+     - 8,277
+     - 8,508
+   * - Tree: setup and hold at the stage's end
+     - -6.26 and +11.74 ps
+     - -0.36 and +11.84 ps
+   * - Global route: overflow, wire length
+     - 0, 1,071,971 um
+     - 0, 1,079,862 um
+   * - Global route: slew violations at its repair
+     - 100
+     - 10
+   * - Global route: hold buffers
+     - 836
+     - 1,587
+   * - Global route: setup and hold at the stage's end
+     - -0.30 and +11.60 ps
+     - -1.01 and +10.72 ps
+
+The trial was not routed in detail, and its slews at the bank pins were read only through the repairs' own counts; a routed run with sign-off is still to come.
