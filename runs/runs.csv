@@ -50,5 +50,5 @@ top-cts-hold25,a9dc2f6,hju_top,tree and global route of release-4's placed top w
 top-cts-lag25,8ca24c0,hju_top,tree stage (8 threads) and global route (3 threads) of release-4's placed top with the banks' clock lag of 25 ps (trial; bank pins 314.3 to 315.9 ps at SS; hold buffers 7437 and 944),SS setup / FF hold,-0.59,,12.00,,,,closure.rst
 release-5,89ee81d,both,make signoff from a clean checkout beside the lock (bank SIGNOFF PASS; top FAIL on slew at FF only: 10 pins on one 72-load select net up to 325.7 ps; skew over both levels 85.3 ps; flat timing passes; 9243 hold buffers),SS setup / FF hold,5.1,0,6.2,0,0,10209,release.rst
 top-eco-6,b4d9c1a,hju_top,repair stage with the load split on release-5's routed top and extraction (12 threads; trial; no sign-off): net12165 split 36/36; worst pin at FF 69.3 ps (release-5 325.7 ps); 0 slew pins; 15 setup swaps; 0 hold swaps,SS setup / FF hold,5.2,0,6.4,,0,,closure.rst
-flat-release-5-slew,0b7223a,both,flat timing with the slew section on release-5's outputs (func): 198 cells behind bank ports over 320 ps at FF (worst 1106.0 ps) and 218 at SS (worst 1290.5 ps); setup and hold pass,FF and SS,433.1,,15.9,,,,closure.rst
+flat-release-5-slew,0b7223a,both,flat timing with the slew section on release-5's outputs (func): 198 cells behind bank ports over 320 ps at FF (worst 1106.0 ps) and 218 at SS (worst 1290.5 ps); setup and hold pass,SS setup / FF hold,176.1,,15.9,,,,closure.rst
 top-grt-7,6712f1c,hju_top,placement tree stage and global route of release-5's floorplan with the bank views' transition limit (4 threads; trial; hold buffers 8508 and 1587),SS setup / FF hold,-1.01,,10.72,0,,,closure.rst
