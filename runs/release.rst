@@ -369,3 +369,71 @@ Project checks of this commit on this run's outputs, run beside the make target 
 Skew over both levels now passes: the earliest sink is bank 1's SRAM write-data register ``u_bank1/g_sram[1].u_sram.write_data[43]`` at 469.3 ps and the latest the request register ``req_data[160]`` at 554.5 ps at SS (release-4: 462.9 and 577.2 ps).
 Flat timing passes every group in both modes, with hold at FF at +15.9 ps where release-4 read -12.7 ps on bank 2's scan group.
 The make target ran these checks again after the top's verdict and printed the same lines; it ended at 21:43 (5 h 0 min from the start) with ``build/signoff.status`` reading ``levels: exit 2``, ``hju_bank: PASS`` and ``hju_top: FAIL``, and no project check among the misses.
+
+release-6: ``make signoff`` on commit b4d9c1a
+---------------------------------------------
+
+A fresh clone of commit b4d9c1a beside the lock folder, with an empty build folder, run as ``make signoff`` from 22:21 UTC on 2026-12-25, while trials of the repair stage (12 threads) and of the top's first stages (4 threads) shared the machine.
+Against release-5 it adds the load split of the repair stage (commit b4d9c1a) and the hold swap after the stage's route (commit e11d4db); the lag of the banks' clocks had been taken back (a94e6dc).
+The top's pending row for the slew at FF was still on the list.
+Stage times: bank detailed route 41 min at 6 threads, bank GDS at 23:24; top placement at 23:30, clock tree at 23:44, global route at 23:59, detailed route 56 min and repair stage 53 min at 12 threads, top GDS at 01:52 (3 h 31 min from the start), the top's verdict at 03:03 (4 h 42 min); the make target ended at 03:38 (5 h 17 min).
+The top's placement, tree and detailed route databases equal release-5's byte for byte (``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``), and the repair stage printed trial top-eco-6's lines.
+Hold buffers: 8,277 (tree), 836 (global route) and 130 (repair stage), as in release-5.
+
+The bank's sign-off gives SIGNOFF PASS (28 passed) with release-5's figures; its repair stage swapped no cell for hold (``eco: 0 cells swapped to a slower threshold for hold``).
+
+The top's repair stage, as printed:
+
+.. code-block:: text
+
+   eco: 36 of the 72 loads of net12165 (driven by place12165, BUFx24_ASAP7_75t_SL) moved to load_split_1 at (431.5, 195.3)
+   eco: 291 cells more (291 added), 178 resized, 1099 nets to route again
+   eco: after routing, slow: setup -15.4 ps (TNS -26.6 ps), hold 17.3 ps
+   eco: after routing, 9 pins over the slew limit, 0 over the capacitance limit
+   eco: 0 cells swapped to a slower threshold for hold
+   eco: after final swaps, slow: setup 5.2 ps (TNS 0.0 ps), hold 17.3 ps
+   eco: after final swaps, fast: setup 230.5 ps (TNS 0.0 ps), hold 6.4 ps
+   eco: after final swaps, 0 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, clock pin slew at most 48.3 ps, 0 pins over 60 ps
+
+The top's sign-off, as printed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 2212 s
+           fail pending/slew/*: nothing fails under the pending row hju_top:electrical:slew/*: remove the row
+   PASS  slack        30 of 30 items passed, 2213 s
+   PASS  drc          3 of 3 items passed, 2178 s
+   SIGNOFF FAIL hju_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every slew and capacitance item passes in both modes at every corner: worst slew 298.7 ps at SS (``_55681_/Y``), 281.8 ps at TT and 286.0 ps at FF, against 320 ps; worst capacitance 80.65 fF against 92.16 fF.
+The one failing item is the pending row itself, which the run's commit still held.
+From sign-off's figures: setup +5.2 ps at SS, +165.0 ps at TT and +229.9 ps at FF in func (output ports +89.8 ps at SS), +841.3, +890.2 and +917.2 ps in shift; hold +17.3 ps at SS, +15.7 ps at TT and +6.4 ps at FF in both modes; clock-pin slew 43.8 ps at TT; IR drop VDD 1.64%, VSS 1.56%; DRC 0 (244,597 markers in rules that stock blocks break too); LVS pass; power 322.7 mW; die 198,619 um2.
+
+Project checks of the run's commit, run by the make target after the verdicts:
+
+.. code-block:: text
+
+   CLOCK_INSERTION PASS: insertion 554.0 ps, skew 84.8 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 349.2 ps, skew 55.1 ps at FF (flat)
+   FLAT_TIMING PASS: worst setup 179.5 ps, worst hold 53.1 ps at SS, mode func (flat)
+   FLAT_TIMING PASS: worst setup 433.1 ps, worst hold 15.9 ps at FF, mode func (flat)
+   FLAT_TIMING PASS: worst setup 5015.3 ps, worst hold 53.1 ps at SS, mode shift (flat)
+   FLAT_TIMING PASS: worst setup 5397.2 ps, worst hold 15.9 ps at FF, mode shift (flat)
+   XCHECK PASS
+   VT_SHARE PASS: SLVT on 1.2% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 2.0% of the logic cells of hju_top, limit 25%
+   OUTLINE PASS
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   SCAN_SHIFT PASS: 17 chains of hju_top shift every one of 58689 scan flops
+
+``build/signoff.status`` read ``levels: exit 2``, ``hju_bank: PASS`` and ``hju_top: FAIL``.
+Flat timing of the run's commit reads no slew; the check of commit 0b7223a, which does, was run on the same outputs afterwards (below).
+
+.. code-block:: text
+
+   FLAT_TIMING FAIL: 188 pins over their slew limit (worst 1103.7 ps), 0 port groups fail, worst setup 433.1 ps, worst hold 15.9 ps at FF, mode func (flat)
+   FLAT_TIMING FAIL: 218 pins over their slew limit (worst 1287.9 ps), 0 port groups fail, worst setup 179.5 ps, worst hold 53.1 ps at SS, mode func (flat)
+
+The pins over the limit are the cells behind bank ports that ``runs/closure.rst`` describes ("Slew behind the bank ports"), worst ``u_bank4/input3437/A`` behind ``ring_in[7]``; the shift mode was not run with this check.
+Release-6 was built before commit 6712f1c gave the views their transition limit, so its outputs carry this miss.
