@@ -437,3 +437,12 @@ Flat timing of the run's commit reads no slew; the check of commit 0b7223a, whic
 
 The pins over the limit are the cells behind bank ports that ``runs/closure.rst`` describes ("Slew behind the bank ports"), worst ``u_bank4/input3437/A`` behind ``ring_in[7]``; the shift mode was not run with this check.
 Release-6 was built before commit 6712f1c gave the views their transition limit, so its outputs carry this miss.
+
+The top's sign-off was run again on release-6's build, from a worktree of commit 962e197 (b4d9c1a with the pending list emptied, nothing else changed), with ``signoff run signoff/hju_top.toml -j 8 --record`` and its own output folder, from 03:01 to 04:11:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1708 s
+   SIGNOFF PASS hju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the make target's run (setup +5.166 ps, hold +6.364 ps, power 322.7 mW).

@@ -17,7 +17,8 @@ The unit is not signed off.
 The figures below come from one `make signoff` on a clean checkout of commit b4d9c1a (run release-6, `runs/release.rst`), unless a row names another run.
 It built both levels from their sources to GDS (the top's GDS after 3 h 31 min), ran the sign-off command at both levels with the lock compared (the top's verdict after 4 h 42 min), then every project check, and ended after 5 h 17 min.
 The bank gives SIGNOFF PASS.
-The top passes every sign-off check, slew and capacitance in both modes at every corner among them (worst slew 298.7 ps at SS against 320 ps), yet its verdict reads SIGNOFF FAIL, because the run's commit still held the pending row for the slew that release-5 missed, and sign-off fails a row under which nothing fails.
+The top passes every sign-off check, slew and capacitance in both modes at every corner among them (worst slew 298.7 ps at SS against 320 ps); the run's own verdict read SIGNOFF FAIL only because its commit still held the pending row for the slew that release-5 missed, and sign-off fails a row under which nothing fails.
+The sign-off command run again on the same build at commit 962e197, which differs from b4d9c1a only by that row's removal, gives SIGNOFF PASS for the top (29 passed).
 Every project check of that commit passes on the run's outputs, skew over both levels (84.8 ps at SS) and flat timing across the bank ports in both modes among them.
 Flat timing now also reads the slew at every pin of the flat design (commit 0b7223a), and on release-6's outputs it fails: 188 cells behind bank ports at FF and 218 at SS are over the kit's 320 ps, up to 1,287.9 ps behind bank 4's ring inputs, which neither level's sign-off reads, since the bank's timing view gave its pins no transition limit.
 Commit 6712f1c writes that limit into every view, so that the top's repairs buffer those wires and sign-off checks them; it has run only to global route (trial top-grt-7, `runs/closure.rst`).
@@ -66,7 +67,7 @@ Closed:
 
 Open:
 - the slew at the cells behind bank ports in the flat design: 188 pins over 320 ps at FF and 218 at SS on release-6's outputs, up to 1,287.9 ps behind bank 4's ring inputs on the 468 um link from bank 3; the fix (commit 6712f1c, the kit's limit on every pin of each timing view) has run only to global route;
-- the top's verdict, which needs a run with the stale slew row off the pending list (the list now holds only the flat slew row, a project row that sign-off does not judge);
+- a `make signoff` from one clean checkout that gives SIGNOFF PASS at both levels in its own run, with every project check passing (release-6's top reached SIGNOFF PASS only in the sign-off run at commit 962e197 on release-6's build);
 - the bank's view sessions still read the constraints ahead of the extraction, since the other order moved its fast view by about 5.6 ps for a cause not yet read (`runs/handoff.rst`);
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
 
