@@ -21,7 +21,11 @@ report_worst_slack -min -digits 1
 
 # Write the timing view without the port drivers
 # The timing model would otherwise count the driving cell of the clock port into every arc.
+# The ports' wires keep the reduction that the first timing made with the port drivers, so the extraction is read
+# again after the drivers are removed. Without it, the view's clock-to-output arcs carry the clock port's driver,
+# 5 to 14 ps more than the paths that they model.
 set_drive 0 [all_inputs]
+read_spef -corner $corner $parasitics_first
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 source flow/view_limits.tcl
 limit_view_transitions $build/views/${level}_$corner.lib $view_max_transition
