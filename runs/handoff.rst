@@ -266,6 +266,6 @@ Read on release-6's final databases (commit b4d9c1a), one corner a session, by s
 - The cause is the timing that the pick runs on the extracted wires while the port drivers of the constraints are still set: the input ports' wires keep the reduction made with those drivers, so ``set_drive 0`` before ``write_timing_model`` no longer takes the clock port's driver out of the arcs. ``sta::delays_invalid`` after ``set_drive 0`` does not change the view; reading the extraction again after ``set_drive 0`` does.
 - Against the paths: with the derates at 1.0 and no port drivers, ``req_credit`` of the bank arrives 266.50 ps after ``clk`` at FF, where the constraints-first view gives 266.1 ps at that load and the extraction-first view 271.7 ps; ``out0_valid`` of the top arrives at 463.10 ps (fall), where the constraints-first view gives 462.5 ps and the extraction-first view 474.4 ps.
 
-The bank's views read the constraints first and are not affected. The top's views have read the extraction first since commit dab94e2, so the hand-off views of release-3 and release-5 (handoff-2 and handoff-3) give the top's clock-to-output arcs 10.0 to 28.8 ps too much at SS and 5.3 to 13.5 ps too much at FF (673 outputs, every table of their ``clk`` and ``ring_clk`` arcs), which is pessimistic for setup and optimistic for hold at a receiver of the top's outputs.
+The bank's views read the constraints first and are not affected. The top's views have read the extraction first since commit dab94e2. On release-6's top that order gives the clock-to-output arcs 10.0 to 28.8 ps too much at SS and 5.3 to 13.5 ps too much at FF (673 outputs, every table of their ``clk`` and ``ring_clk`` arcs), which is pessimistic for setup and optimistic for hold at a receiver of the top's outputs. The hand-off views of handoff-2 and handoff-3 were written in that order and were not measured again.
 The top's view sessions now read the extraction again after ``set_drive 0`` (``flow/hju_top.views.tcl``): on release-6's top they write the fast view of the constraints-first order to the byte and still print sign-off's slacks (setup and hold +5.2 and +17.3 ps at SS, +165.0 and +15.7 ps at TT, +229.9 and +6.4 ps at FF).
 No sign-off or flow stage reads the top's views, so the change moves only the hand-off.
