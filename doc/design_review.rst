@@ -229,7 +229,7 @@ The clock and scan changes were then reviewed against the requirements and the s
      - high
      - Each level's timing view carries the kit's limit on every pin, so that the top's repairs buffer those wires and sign-off checks them; flat timing reads the slew at every pin of the flat design.
      - ``checks/flat_timing.tcl`` at SS and FF; sign-off's electrical check on the top.
-     - flat timing on release-5's outputs; trial top-grt-7; ``make signoff``
+     - flat timing on release-5's outputs; trial top-grt-7; release-7 (no pin over its slew limit in either mode at SS or FF)
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.

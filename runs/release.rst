@@ -446,3 +446,90 @@ The top's sign-off was run again on release-6's build, from a worktree of commit
    SIGNOFF PASS hju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its figures equal the make target's run (setup +5.166 ps, hold +6.364 ps, power 322.7 mW).
+
+release-7: ``make signoff`` on commit 37c9167
+---------------------------------------------
+
+A fresh clone of commit 37c9167 beside the lock folder, with an empty build folder, run as ``make signoff`` from 04:22 UTC on 2026-12-26.
+Against release-6 it adds the kit's 320 ps transition limit on every pin of each level's timing view (commit 6712f1c), so that the top's repairs buffer the wires into the bank pins, and the slew section of flat timing (commit 0b7223a).
+Stage times: bank GDS at 05:23; top placement at 05:31, clock tree at 05:45, global route at 06:04, detailed route 56 min and repair stage 60 min at 12 threads, top GDS at 08:03 (3 h 41 min from the start), the top's verdict at 09:16 (4 h 54 min), while a second sign-off run of the top with ``--release`` shared the machine from 08:09.
+The bank's databases and views are release-6's except for the transition limit in its timing views, and its sign-off figures equal release-6's.
+The top's placement and tree databases equal those of trial top-grt-7 byte for byte, and its global route printed that trial's figures (setup -1.01 ps, hold +10.72 ps).
+Hold buffers in the top: 8,508 (tree), 1,587 (global route) and 160 (repair stage), 10,255 in all (release-6: 9,243).
+
+The top's repair stage, as printed:
+
+.. code-block:: text
+
+   eco: routed, slow: setup -34.3 ps (TNS -1488.0 ps), hold -27.1 ps
+   eco: routed, fast: setup 218.3 ps (TNS 0.0 ps), hold -34.6 ps
+   eco: routed, 45 pins over the slew limit, 0 over the capacitance limit
+   eco: after hold repair, slow: setup 5.6 ps (TNS 0.0 ps), hold 16.2 ps
+   eco: after hold repair, fast: setup 209.3 ps (TNS 0.0 ps), hold 5.0 ps
+   eco: 178 cells more (178 added), 0 resized, 397 nets to route again
+   eco: after routing, slow: setup -13.0 ps (TNS -47.9 ps), hold 15.8 ps
+   eco: 12 cells swapped to SLVT for setup
+   eco: after final swaps, slow: setup 5.2 ps (TNS 0.0 ps), hold 15.8 ps
+   eco: after final swaps, fast: setup 211.8 ps (TNS 0.0 ps), hold 4.5 ps
+   eco: after final swaps, 0 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, clock pin slew at most 43.4 ps, 0 pins over 60 ps
+
+The routed top's worst hold (-34.6 ps at FF, -27.1 ps at SS) was on the ring node's scan link (``u_ring.u_frame.selected``), which the stage's hold repair closed with 160 buffers.
+
+Both levels' verdicts, as printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hju_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the first ``make signoff`` in which both levels give SIGNOFF PASS.
+From the top's sign-off: setup +5.2 ps at SS, +142.3 ps at TT and +211.3 ps at FF in func, +841.6, +890.7 and +917.6 ps in shift; hold +15.8 ps at SS, +12.6 ps at TT and +4.5 ps at FF in both modes; worst slew 282.8 ps at SS (``_63150_/B1``), 275.8 ps at TT and 288.7 ps at FF against 320 ps, in both modes; worst capacitance 8.95 fF; clock-pin slew 38.3 ps at TT; IR drop VDD 1.64%, VSS 1.56%; DRC 0 (244,564 markers in rules that stock blocks break too); LVS pass; power 322.8 mW; die 198,619 um2.
+The bank's: setup +5.9, +94.8 and +137.5 ps in func, +814.5, +878.0 and +913.8 ps in shift; hold +21.6, +15.9 and +6.3 ps; IR drop 0.69%; DRC 0 (12,662 markers); LVS pass; 35.7 mW.
+
+Project checks of the run's commit, run by the make target after the verdicts:
+
+.. code-block:: text
+
+   XCHECK PASS
+   VT_SHARE PASS: SLVT on 1.2% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 1.6% of the logic cells of hju_top, limit 25%
+   OUTLINE PASS
+   clock_insertion: earliest 468.2 ps at u_bank7/g_sram[1].u_sram.write_data[43]$_SDFF_PP0_/CLK
+   clock_insertion: latest 574.2 ps at g_landing[2].u_landing.g_entry[2].data[31]$_DFF_P_/CLK
+   CLOCK_INSERTION FAIL: skew 106.0 ps over 100 ps at SS (flat)
+   CLOCK_INSERTION PASS: insertion 380.3 ps, skew 78.8 ps at FF (flat)
+   flat_timing: no pin over its slew limit, ok
+   FLAT_TIMING PASS: worst setup 255.7 ps, worst hold 52.2 ps at SS, mode func (flat)
+   FLAT_TIMING PASS: worst setup 551.3 ps, worst hold 11.7 ps at FF, mode func (flat)
+   FLAT_TIMING PASS: worst setup 5059.4 ps, worst hold 52.2 ps at SS, mode shift (flat)
+   FLAT_TIMING PASS: worst setup 5413.1 ps, worst hold 11.7 ps at FF, mode shift (flat)
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   SCAN_SHIFT PASS: 17 chains of hju_top shift every one of 58689 scan flops
+
+``build/signoff.status`` read ``hju_bank: PASS``, ``hju_top: PASS`` and ``clock-insertion: exit 2``; the make target ended at 09:52 (5 h 30 min).
+Every flat slew line reads no pin over its limit, in both modes at SS and at FF, so the views' transition limit closed release-6's miss behind the bank ports (218 pins at SS, up to 1,287.9 ps).
+
+The skew over both levels fails at SS.
+The tree stage printed:
+
+.. code-block:: text
+
+   clock: clk bank pins at 284.8 ps, top registers at 528.6 ps, gap to the bank registers 26.0 ps
+   clock: clk 1 delay buffers ahead of the registers, 35.5 ps
+   clock: clk at slow, 8 bank pins 278.8 to 280.6 ps, 12893 top registers 549.0 to 590.7 ps (mean 565.9), bank mean register by the 270 ps setting 548.7 to 550.5 ps
+
+Release-6 printed a gap of 3.0 ps and added no buffer, and its top registers' mean (553.7 ps) met the banks' (554.1 to 555.9 ps).
+Here the single delay buffer overshot the 26.0 ps gap by 9.5 ps on the placement's wires, and the top's registers end 16 ps after the banks' mean at the tree stage.
+When routed, the top's registers' mean late arrival at SS is 532.4 ps (release-6: 512.2 ps) and the latest 574.2 ps (554.0 ps), while the earliest sink is still an SRAM write-data register of a bank (468.2 ps), so the skew grows from 84.8 to 106.0 ps.
+The gap changed because the views' transition limit changed the top's placement and so the tree that the stage balances; trial top-grt-7 printed the same tree stage, whose lines were not read before this run.
+A fix needs the delay ahead of the top's tree set to a finer step than one buffer, or no buffer where the gap is below about half a step; it has not been written or run.
+
+The sign-off command was also run with ``--release`` at both levels on this run's outputs, each with its own output folder and from the run's clone (whose pending list holds only a project row): the bank's at 3 workers from 05:39 to 06:05, the top's at 4 workers from 08:09 to 09:32, beside the make target.
+
+.. code-block:: text
+
+   SIGNOFF PASS hju_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is not declared, since the skew over both levels fails.
