@@ -170,6 +170,11 @@ if {$level eq "hju_top"} {
   # Delay the register trees so that the top's registers see each clock with the banks' registers
   # A bank pin leads the bank's registers by the bank's clock latency. The delay goes in front of the top's tree,
   # so that the banks keep the shortest insertion, and is added a buffer at a time while it narrows the gap.
+  # For the core clock the gap is taken between the middles of the two levels' spans, since the skew limit over
+  # both levels spans the earliest to the latest sink of either level: the routed bank's registers reach from
+  # 64 ps before their mean to 23 ps after it, and the top's from 24 ps before to 42 ps after (release-7 at SS),
+  # so with the means balanced the top's latest register came 106 ps after the banks' earliest sink. The ring
+  # clock's sinks are not under that limit, and the routed bank's report gives no span for it: it keeps the means.
   estimate_parasitics -placement
   foreach clock {clk ring_clk} {
     set root [lindex [dict get $bank_pins $clock] 0 1]
@@ -181,10 +186,19 @@ if {$level eq "hju_top"} {
       }
     }
     set bank_mean [lindex [arrival_summary [bank_clock_pins $clock] $clock slow] 1]
-    set register_mean [lindex [arrival_summary [register_clock_pins $clock] $clock slow] 1]
-    set gap [expr {$bank_mean + [bank_latency $clock] - $register_mean}]
-    puts [format "clock: %s bank pins at %.1f ps, top registers at %.1f ps, gap to the bank registers %.1f ps" \
-      $clock $bank_mean $register_mean $gap]
+    lassign [arrival_summary [register_clock_pins $clock] $clock slow] register_earliest register_mean register_latest
+    if {$clock eq "clk"} {
+      lassign [bank_span $clock] span_earliest span_latest
+      set gap [expr {$bank_mean + ($span_earliest + $span_latest) / 2.0 - ($register_earliest + $register_latest) / 2.0}]
+      puts [format "clock: %s bank pins at %.1f ps, bank sinks %.1f to %.1f ps by the routed bank's span,\
+        top registers %.1f to %.1f ps (mean %.1f), gap between the middles %.1f ps" $clock $bank_mean \
+        [expr {$bank_mean + $span_earliest}] [expr {$bank_mean + $span_latest}] $register_earliest $register_latest \
+        $register_mean $gap]
+    } else {
+      set gap [expr {$bank_mean + [bank_latency $clock] - $register_mean}]
+      puts [format "clock: %s bank pins at %.1f ps, top registers at %.1f ps, gap to the bank registers %.1f ps" \
+        $clock $bank_mean $register_mean $gap]
+    }
     if {$gap >= 0} {
       set side registers
       set loads $register_loads

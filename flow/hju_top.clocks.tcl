@@ -16,6 +16,28 @@ proc bank_latency {clock} {
   return $latency
 }
 
+# Earliest and latest bank clock arrival at the slow corner from the pin, over registers and SRAM clock pins
+# Both come from the routed bank's final clock report, which gives each span from the bank's clock pin.
+proc bank_span {clock} {
+  global bank_clock_report
+  if {$clock ne "clk"} {
+    error "clock: the routed bank's report gives no span of $clock"
+  }
+  set file [open $bank_clock_report]
+  set text [read $file]
+  close $file
+  set earliest ""
+  set latest ""
+  foreach label {registers {SRAM clock pins}} {
+    if {![regexp "clock: $label \\d+ at slow, clk arrival (\[0-9.\]+) to (\[0-9.\]+) ps" $text -> first last]} {
+      error "clock: no span of the $label at slow in $bank_clock_report"
+    }
+    set earliest [expr {$earliest eq "" ? $first : min($earliest, $first)}]
+    set latest [expr {$latest eq "" ? $last : max($latest, $last)}]
+  }
+  return [list $earliest $latest]
+}
+
 # Bank pins of a clock
 proc bank_clock_pins {clock} {
   set pins {}
@@ -39,6 +61,11 @@ proc report_bank_clocks {file_name} {
         set latency [bank_latency $clock]
         append line [format ", bank mean register by the %.0f ps setting %.1f to %.1f ps" $latency \
           [expr {$bank_earliest + $latency}] [expr {$bank_latest + $latency}]]
+        if {$clock eq "clk"} {
+          lassign [bank_span $clock] span_earliest span_latest
+          append line [format ", bank registers and SRAMs by the routed bank's span %.1f to %.1f ps" \
+            [expr {$bank_earliest + $span_earliest}] [expr {$bank_latest + $span_latest}]]
+        }
       }
       puts $line
       puts $file $line
