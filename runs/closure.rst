@@ -690,3 +690,59 @@ Run top-grt-7 took release-5's top floorplan and power grid, with release-5's ba
      - -1.01 and +10.72 ps
 
 The trial was not routed in detail, and its slews at the bank pins were read only through the repairs' own counts; a routed run with sign-off is still to come.
+
+Balancing the top on the middle of both levels' spans (trial top-grt-8)
+-----------------------------------------------------------------------
+
+Release-7 failed the skew over both levels at SS (106.0 ps) with the latest sink a register of the top (574.2 ps) and the earliest an SRAM write-data register of a bank (468.2 ps).
+The tree stage balanced the top's registers on the banks' registers by their means, and the two levels' spans are not alike about their means.
+The routed bank's final clock report puts its registers between 205.7 and 292.6 ps at SS from the bank's pin, with a mean of 269.9 ps, so they reach 64.2 ps before their mean and 22.7 ps after it; its SRAM clock pins (225.4 to 270.6 ps) lie inside that span.
+The routed top's registers (final clock report of the top's flow in release-7) lie between 508.3 and 574.2 ps at SS with a mean of 532.7 ps, 24.4 ps before and 41.5 ps after it.
+With the means equal, the top's latest register therefore lies about 106 ps after the banks' earliest sink, whatever the delay step.
+
+Commit 3ed39f7 takes the gap of the core clock between the middles of the two spans: the banks' span is the routed bank's report of its registers and SRAM clock pins from its pin, added to the mean bank pin arrival, and the top's is the earliest and latest of its registers on the placement's wires.
+The delay ahead of the top's tree then narrows that gap as before.
+The ring clock keeps the means, since the skew limit does not cover its sinks and the routed bank's report gives no span for it.
+
+Trial top-grt-8 ran the tree stage and global route of commit 3ed39f7 at the make target's 12 threads from release-7's placed top (the same database to the byte) and release-7's routed bank.
+The tree stage printed:
+
+.. code-block:: text
+
+   clock: clk bank pins at 284.8 ps, bank sinks 490.5 to 577.4 ps by the routed bank's span, top registers 512.5 to 554.5 ps (mean 528.6), gap between the middles 0.4 ps
+   clock: clk 0 delay buffers ahead of the registers, 0.0 ps
+   clock: ring_clk bank pins at 297.0 ps, top registers at 426.4 ps, gap to the bank registers 48.6 ps
+   clock: ring_clk 2 delay buffers ahead of the registers, 51.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, estimate of the stage
+     - release-7
+     - top-grt-8
+   * - Tree: top registers, bank sinks by the routed bank's span
+     - 549.0 to 590.7 ps, 484.5 to 573.2 ps
+     - 513.7 to 555.4 ps, 489.8 to 578.5 ps
+   * - Tree: hold buffers
+     - 8,508
+     - 7,406
+   * - Tree: setup and hold at the stage's end
+     - -0.36 and +11.84 ps
+     - -0.36 and +11.84 ps
+   * - Global route: top registers, bank sinks by the routed bank's span
+     - 562.6 to 615.6 ps, 489.0 to 579.9 ps
+     - 525.8 to 579.6 ps, 488.7 to 585.8 ps
+   * - Global route: overflow, wire length
+     - 0, 1,079,862 um
+     - 0, 1,077,082 um
+   * - Global route: hold buffers
+     - 1,587
+     - 1,642
+   * - Global route: setup and hold at the stage's end
+     - -1.01 and +10.72 ps
+     - -1.34 and +10.24 ps
+
+Release-7's bank spans are computed here from its stage reports' bank pin arrivals and the routed bank's span, since its reports do not print them.
+The top's registers now lie inside the banks' span at both stages, where release-7's reached 17.5 ps (tree) and 35.7 ps (global route) past its end.
+The top's own paths are unchanged (the tree stage ends with the same slacks), since the delay ahead of the top's tree moves all its registers alike.
+The trial was not routed in detail; release-8 (``make signoff`` on commit 3ed39f7) routes and signs off the same databases.
