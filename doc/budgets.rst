@@ -95,16 +95,18 @@ Flat reconciliation
 -------------------
 
 The tables below set the bank's own slack against its budgets beside the worst flat slack over the eight instances.
-Both come from run release-7 (``make signoff`` on a clean checkout of commit 37c9167).
+Both come from run release-8 (``make signoff`` on a clean checkout of commit 3ed39f7).
 
-* The bank alone is the bank's sign-off of release-7: the worst slack of the paths through each group's ports.
+* The bank alone is the bank's sign-off of release-8: the worst slack of the paths through each group's ports.
   It is read from sign-off's timing tables (``timing/MODE/CORNER/sta.tsv``), whose rows give the worst path to each endpoint with its startpoint, as the lowest slack of the rows that start at an input of the group or end at an output of it.
   Every figure equals that of release-4, since the bank did not change.
   In release-4 an OpenROAD session on the bank's final database and SPEF of each corner, with sign-off's Liberty and the bank's constraints read in sign-off's order, gave the same figures through ``find_timing_paths -through`` the group's ports, and sign-off's worst setup and hold.
-* The flat figures are from the project's flat timing check (``checks/flat_timing.tcl`` of commit 37c9167) on the final netlists and SPEF of both levels of release-7, run by the make target.
+* The flat figures are from the project's flat timing check (``checks/flat_timing.tcl`` of commit 3ed39f7) on the final netlists and SPEF of both levels of release-8, run by the make target.
 
 Each flat figure names the bank instance that gave it.
 All figures are in ps.
+
+.. The two tables are written by scripts/budget_tables.py from the log of make signoff and the bank's sign-off tables.
 
 .. The two tables are written by scripts/budget_tables.py from the log of make signoff and the bank's sign-off tables.
 
@@ -120,53 +122,53 @@ All figures are in ps.
      - Hold at FF, flat
    * - ``req``
      - 27.4
-     - 271.6 (``u_bank3``)
+     - 314.1 (``u_bank3``)
      - 52.6
-     - 122.2 (``u_bank0``)
+     - 86.0 (``u_bank0``)
      - 11.7
-     - 34.9 (``u_bank5``)
+     - 13.9 (``u_bank5``)
    * - ``req_credit``
      - 33.5
-     - 387.3 (``u_bank7``)
+     - 369.4 (``u_bank7``)
      - 194.6
-     - **125.1** (``u_bank5``)
+     - **158.1** (``u_bank5``)
      - 95.2
-     - **47.7** (``u_bank0``)
+     - **68.6** (``u_bank0``)
    * - ``res``
      - 80.7
-     - 403.6 (``u_bank0``)
+     - 350.3 (``u_bank0``)
      - 74.8
-     - **52.2** (``u_bank6``)
+     - **60.7** (``u_bank6``)
      - 33.8
-     - **11.7** (``u_bank2``)
+     - **20.7** (``u_bank2``)
    * - ``res_credit``
      - 13.4
-     - 255.7 (``u_bank0``)
+     - 288.2 (``u_bank0``)
      - 73.1
-     - 174.2 (``u_bank7``)
+     - 130.5 (``u_bank7``)
      - 22.5
-     - 62.9 (``u_bank3``)
+     - 33.6 (``u_bank3``)
    * - ``ring``
      - 5,018.8
-     - 9,000.9 (``u_bank3``, ``u_bank4``)
+     - 9,045.0 (``u_bank3``, ``u_bank4``)
      - 62.2
-     - 114.7 (``u_bank0``)
+     - 119.2 (``u_bank0``)
      - 34.3
-     - 51.7 (``u_bank0``)
+     - 54.5 (``u_bank0``)
    * - ``resets``
      - 46.6
-     - 517.5 (``u_bank0``)
+     - 548.1 (``u_bank0``)
      - 48.3
-     - 92.4 (``u_bank4``)
+     - 101.9 (``u_bank4``)
      - 15.4
-     - 26.8 (``u_bank4``)
+     - 26.1 (``u_bank7``)
    * - ``scan``
      - 71.1
-     - 617.7 (``u_bank4``)
+     - 588.7 (``u_bank6``)
      - 27.4
-     - 59.2 (``u_bank3``)
+     - 83.0 (``u_bank4``)
      - 11.5
-     - 12.4 (``u_bank2``)
+     - 25.2 (``u_bank2``)
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -180,57 +182,58 @@ All figures are in ps.
      - Hold at FF, flat
    * - ``req``
      - 5,727.4
-     - 9,271.6 (``u_bank3``)
+     - 9,314.1 (``u_bank3``)
      - 52.6
-     - 122.2 (``u_bank0``)
+     - 86.0 (``u_bank0``)
      - 11.7
-     - 34.9 (``u_bank5``)
+     - 13.9 (``u_bank5``)
    * - ``req_credit``
      - 5,733.5
-     - 9,387.3 (``u_bank7``)
+     - 9,369.4 (``u_bank7``)
      - 194.6
-     - **125.1** (``u_bank5``)
+     - **158.1** (``u_bank5``)
      - 95.2
-     - **47.7** (``u_bank0``)
+     - **68.6** (``u_bank0``)
    * - ``res``
      - 5,780.7
-     - 9,403.6 (``u_bank0``)
+     - 9,350.3 (``u_bank0``)
      - 74.8
-     - **52.2** (``u_bank6``)
+     - **60.7** (``u_bank6``)
      - 33.8
-     - **11.7** (``u_bank2``)
+     - **20.7** (``u_bank2``)
    * - ``res_credit``
      - 5,713.4
-     - 9,255.7 (``u_bank0``)
+     - 9,288.2 (``u_bank0``)
      - 73.1
-     - 174.2 (``u_bank7``)
+     - 130.5 (``u_bank7``)
      - 22.5
-     - 62.9 (``u_bank3``)
+     - 33.6 (``u_bank3``)
    * - ``ring``
      - 5,018.8
-     - 9,000.9 (``u_bank3``, ``u_bank4``)
+     - 9,045.0 (``u_bank3``, ``u_bank4``)
      - 62.2
-     - 114.7 (``u_bank0``)
+     - 119.2 (``u_bank0``)
      - 34.3
-     - 51.7 (``u_bank0``)
+     - 54.5 (``u_bank0``)
    * - ``resets``
      - 5,541.4
-     - **5,059.4** (``u_bank3``)
+     - **5,049.6** (``u_bank3``)
      - 48.3
-     - 204.7 (``u_bank5``)
+     - 212.0 (``u_bank5``)
      - 15.4
-     - 112.4 (``u_bank5``)
+     - 117.2 (``u_bank5``)
    * - ``scan``
      - 5,771.1
-     - **5,277.8** (``u_bank3``)
+     - **5,284.7** (``u_bank3``)
      - 27.4
-     - 59.2 (``u_bank3``)
+     - 83.0 (``u_bank4``)
      - 11.5
-     - 12.4 (``u_bank2``)
+     - 25.2 (``u_bank2``)
 
 A figure in bold is a flat slack below the bank's own, where the side outside the bank takes more than its budget.
-Flat timing passes every group of every bank in both modes in release-7, with flat setup at FF of at least 551.3 ps in func and 5,413.1 ps in shift, and no pin of the flat design over its slew limit in either mode at SS or FF.
-The rest of this page gives release-5's figures and the paths read in release-4, which were not read again for release-7.
+Flat timing passes every group of every bank in both modes in release-8, with flat setup at FF of at least 580.2 ps in func and 5,404.0 ps in shift, and no pin of the flat design over its slew limit in either mode at SS or FF.
+The request group's flat hold at FF is 13.9 ps (``u_bank5``), against 34.9 ps in release-7: the top's registers now sit on the middle of the banks' clock span, about 20 ps ahead of the banks' mean register, and the paths into the banks lose that lead as hold margin (design review case CL-11).
+The rest of this page gives release-5's figures and the paths read in release-4, which were not read again for release-7 or release-8.
 Release-4 missed flat hold at FF on ``u_bank2``'s ``res`` group (-5.6 ps) and ``scan`` group (-12.7 ps), before the top repaired hold at the registers behind the bank outputs with 25 ps of hold uncertainty.
 The bank's own worst hold path of the ``scan`` group starts at ``ring_scan_in`` (27.4 ps at SS, 11.5 ps at FF), while its ``scan_out`` ports alone keep 129.6 ps at SS and 61.5 ps at FF in func.
 In release-5 the flat hold of the group (69.1 ps at SS, 27.9 ps at FF) lay below the figures of ``scan_out`` alone, but the release-5 paths behind it were not read, so which port gives it is not known.

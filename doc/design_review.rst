@@ -230,6 +230,12 @@ The clock and scan changes were then reviewed against the requirements and the s
      - Each level's timing view carries the kit's limit on every pin, so that the top's repairs buffer those wires and sign-off checks them; flat timing reads the slew at every pin of the flat design.
      - ``checks/flat_timing.tcl`` at SS and FF; sign-off's electrical check on the top.
      - flat timing on release-5's outputs; trial top-grt-7; release-7 (no pin over its slew limit in either mode at SS or FF)
+   * - CL-11
+     - Skew over both levels reads 106.0 ps at SS in release-7: the tree stage balances the top's registers on the banks' by their means, but the routed bank's registers reach 64 ps before their mean and 23 ps after it and the top's 24 ps before and 42 ps after, so the top's latest register lands about 106 ps after the banks' earliest sink; one delay buffer of 35.5 ps for a 26.0 ps gap put the top a further 10 ps late.
+     - high
+     - The tree stage takes the core clock's gap between the middles of the two levels' spans, the banks' from the routed bank's clock report of its registers and SRAM clock pins; the paths into the banks lose the banks' lead as hold margin, which the top's hold repair reads through the bank's fast view.
+     - ``checks/clock_insertion.tcl`` at SS and FF; flat timing of the request group's hold at FF.
+     - trial top-grt-8; release-8 (skew 71.1 ps at SS and 69.2 ps at FF; request group's flat hold at FF +13.9 ps)
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.

@@ -745,4 +745,4 @@ The tree stage printed:
 Release-7's bank spans are computed here from its stage reports' bank pin arrivals and the routed bank's span, since its reports do not print them.
 The top's registers now lie inside the banks' span at both stages, where release-7's reached 17.5 ps (tree) and 35.7 ps (global route) past its end.
 The top's own paths are unchanged (the tree stage ends with the same slacks), since the delay ahead of the top's tree moves all its registers alike.
-The trial was not routed in detail; release-8 (``make signoff`` on commit 3ed39f7) routes and signs off the same databases.
+The trial was not routed in detail. Release-8 (``make signoff`` on commit 3ed39f7) built the same tree and global-route databases, byte for byte, and read the skew over both levels at 71.1 ps at SS and 69.2 ps at FF (release-7: 106.0 and 78.8 ps), with the earliest sink at SS a register of the top (468.5 ps) and the latest one of ``u_bank4`` (539.7 ps); the request group's flat hold at FF fell from +34.9 to +13.9 ps (``runs/release.rst``).

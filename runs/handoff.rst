@@ -269,3 +269,30 @@ Read on release-6's final databases (commit b4d9c1a), one corner a session, by s
 The bank's views read the constraints first and are not affected. The top's views have read the extraction first since commit dab94e2. On release-6's top that order gives the clock-to-output arcs 10.0 to 28.8 ps too much at SS and 5.3 to 13.5 ps too much at FF (673 outputs, every table of their ``clk`` and ``ring_clk`` arcs), which is pessimistic for setup and optimistic for hold at a receiver of the top's outputs. The hand-off views of handoff-2 and handoff-3 were written in that order and were not measured again.
 The top's view sessions now read the extraction again after ``set_drive 0`` (``flow/hju_top.views.tcl``): on release-6's top they write the fast view of the constraints-first order to the byte and still print sign-off's slacks (setup and hold +5.2 and +17.3 ps at SS, +165.0 and +15.7 ps at TT, +229.9 and +6.4 ps at FF).
 No sign-off or flow stage reads the top's views, so the change moves only the hand-off.
+
+handoff-4: ``make handoff`` on the build of release-8, read back
+-----------------------------------------------------------------
+
+``make handoff`` ran in the clone of release-8 (commit 3ed39f7) after the top's GDS, beside the top's two sign-off runs, with every stage of both levels up to date by content, so it ran only the top's three view sessions (149 s at SS, 128 s at TT and 113 s at FF, 2 threads, each with one corner loaded and with the extraction read again after the port drivers are removed) and the packing.
+It wrote 21 files into ``build/handoff/`` with the manifest, which names commit 3ed39f7 and a clean tree; the three pin order files equal ``doc/pins/``.
+Each view session printed the slacks of the top's sign-off in release-8: setup +5.2 ps and hold +15.1 ps at SS, +143.3 ps and +14.1 ps at TT, +210.6 ps and +4.7 ps at FF.
+
+``make handoff-readback`` then read every view back and passed:
+
+.. code-block:: text
+
+   readback: hju_top.lef: macro hju_top, class BLOCK, 523.206 x 379.620 um, 1258 pins, pin shapes by layer {M5 56 M6 600 M4 600 M9 21}
+   readback: hju_top.lef against doc/pins/west.csv: 552 pins, 0 with another centre or layer
+   readback: hju_top.lef against doc/pins/east.csv: 648 pins, 0 with another centre or layer
+   readback: hju_top.lef against doc/pins/south.csv: 56 pins, 0 with another centre or layer
+   READBACK PASS: abstracts and timing views of both levels
+   readback: hju_top.gds: top cell hju_top, 191 cells, 523.206 x 379.620 um, 1258 pin labels; hju_top.lef: 523.206 x 379.620 um, 1258 pins
+   readback: hju_top.gds: 8 hju_bank copies, bank cell drawn
+   READBACK PASS: layouts of both levels and the corners of every timing view
+   READBACK PASS: hju_bank at FF, mode func, worst setup 137.4 ps, worst hold 6.3 ps
+   READBACK PASS: hju_bank at FF, mode shift, worst setup 926.1 ps, worst hold 10.1 ps
+   READBACK PASS: hju_top at FF, mode func, worst setup 210.9 ps, worst hold 4.7 ps
+   READBACK PASS: hju_top at FF, mode shift, worst setup 916.6 ps, worst hold 4.7 ps
+
+These are the first hand-off views written with the extraction read again after ``set_drive 0`` (commit a7296c2), and the first from a run whose two levels both give SIGNOFF PASS.
+The read-back's own timing of the top at FF (setup +210.9 ps in func, hold +4.7 ps in both modes) is within 0.3 ps of sign-off's; it times the flow's SPEF with the repository's SDC, where sign-off times its own extraction.

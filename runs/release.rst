@@ -533,3 +533,100 @@ The sign-off command was also run with ``--release`` at both levels on this run'
    SIGNOFF PASS hju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.0 is not declared, since the skew over both levels fails.
+
+release-8: ``make signoff`` on commit 3ed39f7
+---------------------------------------------
+
+A fresh clone of commit 3ed39f7 beside the lock folder, with an empty build folder, run as ``make signoff`` from 10:19 UTC on 2026-12-26.
+Against release-7 it changes only the top's tree stage, which takes the core clock's gap between the middles of both levels' spans (commit 3ed39f7, run record *Balancing the top on the middle of both levels' spans* in ``runs/closure.rst``).
+Trial top-grt-8 (12 threads, at a lower priority) shared the machine until 10:57, the bank's sign-off with ``--release`` (3 workers) from 11:31 to 12:00, and the top's sign-off with ``--release`` (4 workers) and ``make handoff`` from 14:24.
+Stage times: bank GDS at 11:22; top placement at 11:31, tree at 11:45, global route at 12:08, detailed route 63.6 min and repair stage 65.6 min at 12 threads, top GDS at 14:20 (4 h 1 min from the start), the top's verdict at 15:33 (5 h 14 min).
+The bank's final database, netlist and views equal release-7's to the byte, and its GDS and SPEF differ only in their date stamps.
+The top's placement equals release-7's and its tree and global-route databases equal those of trial top-grt-8, byte for byte.
+Hold buffers in the top: 7,406 (tree), 1,642 (global route) and 154 (repair stage), 9,202 in all (release-7: 10,255).
+
+The tree stage printed:
+
+.. code-block:: text
+
+   clock: clk bank pins at 284.8 ps, bank sinks 490.5 to 577.4 ps by the routed bank's span, top registers 512.5 to 554.5 ps (mean 528.6), gap between the middles 0.4 ps
+   clock: clk 0 delay buffers ahead of the registers, 0.0 ps
+
+and the final stage, on the routed top's extraction:
+
+.. code-block:: text
+
+   clock: clk at slow, 8 bank pins 246.9 to 252.2 ps, 12893 top registers 468.5 to 535.7 ps (mean 496.9), bank mean register by the 270 ps setting 516.8 to 522.1 ps, bank registers and SRAMs by the routed bank's span 452.6 to 544.8 ps
+
+The top's repair stage, as printed:
+
+.. code-block:: text
+
+   eco: routed, slow: setup -30.5 ps (TNS -1671.7 ps), hold -16.7 ps
+   eco: routed, fast: setup 221.9 ps (TNS 0.0 ps), hold -26.6 ps
+   eco: routed, 10 pins over the slew limit, 0 over the capacitance limit
+   eco: 11 drivers swapped to SLVT for slew
+   eco: 11 nets near the slew limit planned again on the heavier wire load
+   eco: 103 cells swapped to SLVT for setup
+   eco: after hold repair, slow: setup 5.0 ps (TNS 0.0 ps), hold 15.1 ps
+   eco: after hold repair, fast: setup 211.3 ps (TNS 0.0 ps), hold 7.1 ps
+   eco: 185 cells more (185 added), 0 resized, 382 nets to route again
+   eco: 0 router violations
+   eco: after final swaps, slow: setup 5.2 ps (TNS 0.0 ps), hold 15.1 ps
+   eco: after final swaps, fast: setup 211.1 ps (TNS 0.0 ps), hold 4.7 ps
+   eco: after final swaps, 0 pins over the slew limit, 0 over the capacitance limit
+   eco: after final swaps, clock pin slew at most 41.4 ps, 0 pins over 60 ps
+
+Both levels' verdicts, as printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hju_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hju_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From the top's sign-off: setup +5.2 ps at SS, +143.3 ps at TT and +210.6 ps at FF in func, +839.7, +889.3 and +916.6 ps in shift; hold +15.1 ps at SS, +14.1 ps at TT and +4.7 ps at FF in both modes; worst slew 309.6 ps at SS (``_58587_/A2``), 295.1 ps at TT and 297.8 ps at FF against 320 ps, in both modes; worst capacitance 9.20 fF; clock-pin slew 37.4 ps at TT; sign-off's clock latency 464.2 ps at SS and 293.5 ps at FF; IR drop VDD 1.64%, VSS 1.56%; DRC 0 (244,407 markers in rules that stock blocks break too); LVS pass; power 322.7 mW; die 198,619 um2; 65,525 placed cells and 10,214.1 um2 of cell area.
+The bank's figures equal release-7's: setup +5.9, +94.8 and +137.5 ps in func, +814.5, +878.0 and +913.8 ps in shift; hold +21.6, +15.9 and +6.3 ps; IR drop 0.69%; DRC 0; LVS pass; 35.7 mW.
+Every latency run printed 11 cycles for each of the eight banks: 18 runs over both levels, the bench on the RTL and the gate simulations of the synthesized and final netlists from four starts each.
+
+Project checks of the run's commit, run by the make target after the verdicts:
+
+.. code-block:: text
+
+   XCHECK PASS
+   VT_SHARE PASS: SLVT on 1.2% of the logic cells of hju_bank, limit 25%
+   VT_SHARE PASS: SLVT on 1.6% of the logic cells of hju_top, limit 25%
+   OUTLINE PASS
+   clock_insertion: earliest 468.5 ps at out1_data[72]$_DFF_P_/CLK
+   clock_insertion: latest 539.7 ps at u_bank4/u_result_queue.entry[511]$_DFF_P_/CLK
+   CLOCK_INSERTION PASS: insertion 539.7 ps, skew 71.1 ps at SS (flat)
+   clock_insertion: earliest 289.3 ps at g_landing[4].u_landing.read_select[2]$_SDFF_PN0_/CLK
+   clock_insertion: latest 358.5 ps at g_landing[2].u_landing.landing_data[22]$_DFF_P_/CLK
+   CLOCK_INSERTION PASS: insertion 358.5 ps, skew 69.2 ps at FF (flat)
+   flat_timing: no pin over its slew limit, ok
+   FLAT_TIMING PASS: worst setup 288.2 ps, worst hold 60.7 ps at SS, mode func (flat)
+   flat_timing: no pin over its slew limit, ok
+   FLAT_TIMING PASS: worst setup 580.2 ps, worst hold 13.9 ps at FF, mode func (flat)
+   flat_timing: no pin over its slew limit, ok
+   FLAT_TIMING PASS: worst setup 5049.6 ps, worst hold 60.7 ps at SS, mode shift (flat)
+   flat_timing: no pin over its slew limit, ok
+   FLAT_TIMING PASS: worst setup 5404.0 ps, worst hold 13.9 ps at FF, mode shift (flat)
+   SCAN_SHIFT PASS: 3 chains of hju_bank shift every one of 5702 scan flops
+   SCAN_SHIFT PASS: 17 chains of hju_top shift every one of 58689 scan flops
+
+Every flat slew line reads no pin over its limit, in both modes at SS and at FF.
+``build/signoff.status`` read ``hju_bank: PASS`` and ``hju_top: PASS`` and named no failed part; the make target ended at 16:11 (5 h 52 min).
+
+The skew over both levels passes at both corners.
+At SS its ends now lie one in each level: a result lane register of the top (``out1_data[72]``) is the earliest sink and a result queue register of ``u_bank4`` the latest, where release-7 read 468.2 ps at a bank's SRAM write-data register and 574.2 ps at a landing register of the top.
+The routed top's registers lie between 468.5 and 535.7 ps at SS (mean 496.9 ps) in the flow's final clock report, inside the banks' span by the routed bank's report (452.6 to 544.8 ps), as the tree stage set them.
+The paths into the banks lose the banks' lead as hold margin: the request group's flat hold at FF is +13.9 ps on ``u_bank5`` (release-7: +34.9 ps), still above the bank's own +11.7 ps, while the result group's is +20.7 ps (``u_bank2``).
+
+The sign-off command was also run with ``--release`` at both levels on this run's outputs, each with its own output folder and from the run's clone: the bank's at 3 workers from 11:31 to 12:00, the top's at 4 workers from 14:24 to 15:49, beside the make target.
+
+.. code-block:: text
+
+   SIGNOFF PASS hju_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hju_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` and ``make handoff-readback`` ran on this run's build after the top's GDS (hand-off record handoff-4 in ``runs/handoff.rst``).
+This run backs release 1.0.

@@ -55,3 +55,4 @@ top-grt-7,6712f1c,hju_top,placement tree stage and global route of release-5's f
 release-6,b4d9c1a,both,make signoff from a clean checkout beside the lock (bank SIGNOFF PASS; top FAIL only on its stale pending slew row and SIGNOFF PASS when run again on the same build at 962e197 with the row removed: every slew item passes; worst 298.7 ps at SS; skew over both levels 84.8 ps; project checks of the commit pass; flat slew check of 0b7223a fails: 188 pins at FF and 218 at SS behind bank ports),SS setup / FF hold,5.2,0,6.4,0,0,10210,release.rst
 release-7,37c9167,both,make signoff from a clean checkout beside the lock (both levels SIGNOFF PASS in the same run and with --release; flat timing passes in both modes with no pin over its slew limit; scan shift xcheck vt-share outline pass; skew over both levels fails at SS: 106.0 ps from one 35.5 ps delay buffer ahead of the top tree for a 26.0 ps gap; hold buffers 8508 1587 160),SS setup / FF hold,5.2,0,4.5,0,0,10289,release.rst
 top-grt-8,3ed39f7,hju_top,tree stage and global route of release-7's placed top with the core clock balanced on the middle of both levels' spans (12 threads; trial): gap 0.4 ps and no delay buffer (release-7: 26.0 ps and one buffer of 35.5 ps); top registers 525.8 to 579.6 ps inside the banks' 488.7 to 585.8 ps at global route; hold buffers 7406 and 1642,SS setup / FF hold,-1.34,,10.24,0,,,closure.rst
+release-8,3ed39f7,both,make signoff from a clean checkout beside the lock (both levels SIGNOFF PASS in the same run and with --release; every project check passes: skew over both levels 71.1 ps at SS and 69.2 ps at FF; flat timing in both modes with no pin over its slew limit; scan shift xcheck vt-share outline; hold buffers 7406 1642 154),SS setup / FF hold,5.2,0,4.7,0,0,10214,release.rst

@@ -18,16 +18,16 @@ hju_bank,wire_length_um,201516
 hju_top,bench_cycles,6249
 hju_top,bench_latency_cycles,11
 hju_top,bench_probe_rows_per_kcycle,3911
-hju_top,cell_area_um2,10289.4
+hju_top,cell_area_um2,10214.1
 hju_top,core_area_um2,196674
 hju_top,die_area_um2,198619
 hju_top,excepted_endpoints,396
 hju_top,exceptions,13
-hju_top,hold_slack_ns,0.004546
+hju_top,hold_slack_ns,0.004716
 hju_top,max_delays_ns,1
 hju_top,period_ns,1
-hju_top,power_mw,322.81
-hju_top,setup_slack_ns,0.005177
+hju_top,power_mw,322.654
+hju_top,setup_slack_ns,0.005193
 hju_top,synth_cells,49662
 hju_top,timed_endpoints,56296
-hju_top,wire_length_um,961518
+hju_top,wire_length_um,958116

@@ -8,64 +8,65 @@ The top (`hju_top`) places the bank eight times in two rows around a horizontal 
 
 ![Routed top (left, power mesh drawn) and routed bank (right)](doc/layout.png)
 
-The picture shows the routed top and the routed and filled bank of `make signoff` on commit 37c9167 (run release-7).
+The picture shows the routed top and the routed and filled bank of `make signoff` on commit 3ed39f7 (run release-8).
 It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
-The unit is not signed off: the skew over both levels misses its limit at SS by 6.0 ps.
-The figures below come from one `make signoff` on a clean checkout of commit 37c9167 (run release-7, `runs/release.rst`), unless a row names another run.
-It built both levels from their sources to GDS (the top's GDS after 3 h 41 min), ran the sign-off command at both levels with the lock compared (the top's verdict after 4 h 54 min), then every project check, and ended after 5 h 30 min.
-Both levels give SIGNOFF PASS in that run, and again with `--release` on its outputs.
-Every project check passes except the skew over both levels at SS, which reads 106.0 ps against 100 ps: the tree stage put one 35.5 ps delay buffer ahead of the top's register tree for a 26.0 ps gap to the banks' registers, so the top's registers arrive about 20 ps late against the banks.
-Flat timing passes in both modes at SS and FF, with no pin of the flat design over its slew limit, since each level's timing view now carries the kit's transition limit on every pin (commit 6712f1c).
+Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
+The figures below come from one `make signoff` on a clean checkout of commit 3ed39f7 (run release-8, `runs/release.rst`), unless a row names another run.
+It built both levels from their sources to GDS (the top's GDS after 4 h 1 min), ran the sign-off command at both levels with the lock compared (the top's verdict after 5 h 14 min), then every project check, and ended after 5 h 52 min.
+Both levels give SIGNOFF PASS in that run, and again with `signoff run --release` on its outputs (bank 29 passed, top 30 passed).
+Every project check passes: the skew over both levels (71.1 ps at SS, 69.2 ps at FF), flat timing in both modes at SS and FF with no pin over its slew limit, scan shift through every chain, the unknown-output check, SLVT share and outline.
+The tree stage now balances the top's registers on the middle of both levels' clock spans rather than on their means (commit 3ed39f7), which closed release-7's skew miss of 106.0 ps.
 The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
-The open miss stands in `signoff/pending` with its figure and cause.
-The integration notes (`doc/integration.rst`) carry release-5's figures in their clock, power and scan sections; the bank budgets (`doc/budgets.rst`) give release-7's.
+`signoff/pending` is empty.
+The integration notes (`doc/integration.rst`), the bank budgets (`doc/budgets.rst`) and the hand-off record (`runs/handoff.rst`, views built and read back from this run's outputs) give release-8's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Probe throughput, uniform keys | at least 3,500 rows per 1,000 cycles | 3,911 | bench run `test=workload` in both levels' runs |
-| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL, on each level's netlists, and on both final netlists together in release-2; the bench's latency case fails a bank over 15 cycles since the commit after release-5, and failed as it must with the bound set to 10 (`latency 11 cycles exceeds 10`) | bench run `test=latency`; `runs/flat-release-2.rst` |
-| Bench | every run passes | 12 of 12 at both levels on the RTL; gate simulation 48 of 48 on each of the synthesized and final netlists of each level | release-7 |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 100% | release-7 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-7 |
-| Bank setup, both modes | WNS 0 at SS | +5.9 ps (func), +814.5 ps (shift) at SS | release-7 |
-| Bank hold, both modes | WNS 0 | +6.3 ps at FF, +15.9 ps at TT, +21.6 ps at SS | release-7 |
-| Top setup, functional mode | WNS 0 at SS | +5.2 ps at SS, +142.3 ps at TT, +211.3 ps at FF | release-7 |
-| Top setup, shift mode | WNS 0 at SS | +841.6 ps at SS | release-7 |
-| Top hold, both modes | WNS 0 | +4.5 ps at FF, +12.6 ps at TT, +15.8 ps at SS | release-7 |
-| Bank clock latency | 300 ps share of 595 ps | registers 205.7 to 292.6 ps at SS (mean 269.9 ps), SRAM clocks 225.4 to 270.6 ps | release-7, the bank's final clock report |
-| Top clock latency and clock pins | 295 ps share to the bank pins, clock-pin slew at most 60 ps at TT | sign-off's clock latency 498.0 ps at SS; clock-pin slew met on all 13,073 register clock pins (38.3 ps at TT); port registers within 23.0 ps of the mean at SS; bank pins 238.7 to 247.3 ps at SS in the flow's final clock report | release-7 |
-| Insertion over both levels | 595 ps | 574.2 ps at SS, 380.3 ps at FF (latest, a landing register of the top) | `checks/clock_insertion.tcl` on release-7 |
-| Skew over both levels | 100 ps | **106.0 ps at SS (fails)**, 78.8 ps at FF; release-6 read 84.8 ps at SS | `checks/clock_insertion.tcl` on release-7; `runs/release.rst` |
-| Flat timing across the bank ports | no negative slack, every group timed; no pin over its slew limit | every group passes in both modes: func SS setup +255.7 ps, hold +52.2 ps; FF hold +11.7 ps; shift SS setup +5,059.4 ps; no pin over its slew limit in either mode at SS or FF (release-6: 218 pins behind bank ports at SS) | `checks/flat_timing.tcl` on release-7 |
-| Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.69%; top VDD 1.64%, VSS 1.56% | release-7 |
-| Slew, capacitance, port buffers | no miss | none at either level; top worst slew 288.7 ps at FF, 282.8 ps at SS | release-7 |
-| DRC and LVS | no marker beyond a stock block's | both levels DRC 0 (top: 244,564 markers in rules that stock blocks break too) and LVS pass | release-7 |
-| Equivalence, RTL comparison, crossings | pass | both levels pass every item | release-7 |
-| Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,689 flops (both levels) on 17 chains | `checks/scan_shift` on release-7 |
-| SLVT share | at most 25% of cells | bank 1.2%, top 1.6% of logic cells | `checks/vt_share.tcl` on release-7 |
-| Unknown control outputs after reset | none | none | `checks/xcheck` on release-7 |
-| Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.7 mW a bank, 322.8 mW for the unit | release-7 |
-| Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 53.7% | `checks/outline.tcl` on release-7 |
-| Top outline | about 1.4:1, channels at most 12 um | die 523.206 x 379.620 um (198,619 um2, 1.38:1), core 196,674 um2, channels 12.0 um | release-7 |
-| Cells | bank 24,000 estimated, top 32,000 planned, 48,000 at most | bank 23,229 synthesized; top 49,662 synthesized, within the size check's bar; hold buffers 3,114 in the bank and 10,255 in the top (release-6: 9,243) | release-7 |
+| Latency, row in to first result out | at most 15 cycles, every bank | 11 cycles for each of the eight banks, on the RTL and on each level's synthesized and final netlists in release-8, and on both final netlists together in release-2; the bench's latency case fails a bank over 15 cycles, and failed as it must with the bound set to 10 (`latency 11 cycles exceeds 10`) | bench run `test=latency`; `runs/flat-release-2.rst` |
+| Bench | every run passes | 12 of 12 at both levels on the RTL; gate simulation 48 of 48 on each of the synthesized and final netlists of each level | release-8 |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 100% and 100% | release-8 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 20 of 20, bank 26 of 30 and 20 of 20 | `signoff run --only mutants -j 3`, commit 038532d; mutants passes in release-8 |
+| Bank setup, both modes | WNS 0 at SS | +5.9 ps (func), +814.5 ps (shift) at SS | release-8 |
+| Bank hold, both modes | WNS 0 | +6.3 ps at FF, +15.9 ps at TT, +21.6 ps at SS | release-8 |
+| Top setup, functional mode | WNS 0 at SS | +5.2 ps at SS, +143.3 ps at TT, +210.6 ps at FF | release-8 |
+| Top setup, shift mode | WNS 0 at SS | +839.7 ps at SS | release-8 |
+| Top hold, both modes | WNS 0 | +4.7 ps at FF, +14.1 ps at TT, +15.1 ps at SS | release-8 |
+| Bank clock latency | 300 ps share of 595 ps | registers 205.7 to 292.6 ps at SS (mean 269.9 ps), SRAM clocks 225.4 to 270.6 ps | release-8, the bank's final clock report |
+| Top clock latency and clock pins | 295 ps share to the bank pins, clock-pin slew at most 60 ps at TT | sign-off's clock latency 464.2 ps at SS; clock-pin slew met on all 13,073 register clock pins (37.4 ps at TT); bank pins 246.9 to 252.2 ps at SS in the flow's final clock report | release-8 |
+| Insertion over both levels | 595 ps | 539.7 ps at SS (a result queue register of `u_bank4`), 358.5 ps at FF (a landing register of the top) | `checks/clock_insertion.tcl` on release-8 |
+| Skew over both levels | 100 ps | 71.1 ps at SS, 69.2 ps at FF (release-7: 106.0 ps at SS, with the top balanced on the banks' mean) | `checks/clock_insertion.tcl` on release-8; `runs/release.rst` |
+| Flat timing across the bank ports | no negative slack, every group timed; no pin over its slew limit | every group passes in both modes: func SS setup +288.2 ps, hold +60.7 ps; FF setup +580.2 ps, hold +13.9 ps (request group of `u_bank5`, release-7 +34.9 ps); shift SS setup +5,049.6 ps, FF +5,404.0 ps; no pin over its slew limit in either mode at SS or FF | `checks/flat_timing.tcl` on release-8 |
+| Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.69%; top VDD 1.64%, VSS 1.56% | release-8 |
+| Slew, capacitance, port buffers | no miss | none at either level; top worst slew 309.6 ps at SS, 297.8 ps at FF, against 320 ps | release-8 |
+| DRC and LVS | no marker beyond a stock block's | both levels DRC 0 (top: 244,407 markers in rules that stock blocks break too) and LVS pass | release-8 |
+| Equivalence, RTL comparison, crossings | pass | both levels pass every item | release-8 |
+| Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,689 flops (both levels) on 17 chains | `checks/scan_shift` on release-8 |
+| SLVT share | at most 25% of cells | bank 1.2%, top 1.6% of logic cells | `checks/vt_share.tcl` on release-8 |
+| Unknown control outputs after reset | none | none | `checks/xcheck` on release-8 |
+| Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.7 mW a bank, 322.7 mW for the unit | release-8 |
+| Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 53.7% | `checks/outline.tcl` on release-8 |
+| Top outline | about 1.4:1, channels at most 12 um | die 523.206 x 379.620 um (198,619 um2, 1.38:1), core 196,674 um2, channels 12.0 um | release-8 |
+| Cells | bank 24,000 estimated, top 32,000 planned, 48,000 at most | bank 23,229 synthesized; top 49,662 synthesized, within the size check's bar; hold buffers 3,114 in the bank and 9,202 in the top (release-7: 10,255) | release-8 |
 
 The SRAMs have only a typical timing view, so every figure that depends on their timing or power is an estimate.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
-- both levels, routed with GDS and views, SIGNOFF PASS in one `make signoff` from a clean checkout with the lock compared (release-7), and again with `--release`;
-- flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-7's outputs;
-- `make handoff` and the pin orders of the three edges (`doc/pins/`, equal to release-7's routed top), built and read back on release-2's and release-5's outputs (`runs/handoff.rst`), `make handoff-readback` with its fault cases, the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-7) and the test plan (`doc/plan.rst`).
+- both levels, routed with GDS and views, SIGNOFF PASS in one `make signoff` from a clean checkout with the lock compared (release-8), and again with `signoff run --release`;
+- the skew and insertion over both levels, flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-8's outputs;
+- `make handoff` on release-8's build, every view read back by `make handoff-readback` (`runs/handoff.rst`; its fault cases ran on an earlier hand-off); the pin orders of the three edges (`doc/pins/`, equal to release-8's routed top), the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-8) and the test plan (`doc/plan.rst`).
 
-Open:
-- the skew over both levels at SS, 106.0 ps against 100 ps in release-7 (84.8 ps in release-6), from one 35.5 ps delay buffer that the tree stage put ahead of the top's register tree for a 26.0 ps gap; the fix is not yet written;
-- release 1.0, which waits for that miss;
-- `make handoff` on release-7's build was not run; the top's views before commit a7296c2 carried the clock port's driver in their clock-to-output arcs (5.3 to 13.5 ps too much at FF on release-6's top, `runs/handoff.rst`), so release-5's hand-off has that error;
-- four bank mutants that no test from the specification can observe (`runs/mutants.rst`).
+Open: nothing that the specification limits.
+
+Weaknesses that stand:
+- the request group's flat hold at FF is +13.9 ps (`u_bank5`; release-7 +34.9 ps), since the top's registers now lead the banks' mean register by about 20 ps;
+- four bank mutants that no test from the specification can observe (`runs/mutants.rst`);
+- the lane pin order of the west and east edges is still to be agreed with both neighbors, and the SRAMs have only a typical view, so their timing and all power figures are estimates.
 
 ## Building and testing
 
@@ -83,7 +84,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
 | `make handoff-readback` | each view of `build/handoff/` read back: LEF and Liberty into OpenROAD, GDS into KLayout, netlist, SPEF and SDC into OpenSTA at FF (`make handoff-readback-faults` shows each reader failing on a faulty copy) |
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
-| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 30 min in release-7 (the top's GDS after 3 h 41 min, its verdict after 4 h 54 min, then the project checks) |
+| `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 52 min in release-8 (the top's GDS after 4 h 1 min, its verdict after 5 h 14 min, then the project checks) |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
 The run table is `runs/runs.csv`, with a record of each run that decided something beside it.
