@@ -27,7 +27,7 @@ clock-insertion:
 	status=0; for corner in SS FF; do \
 	  env CORNER=$$corner $(checks_sta) checks/clock_insertion.tcl || status=1; done; exit $$status
 
-# Setup and hold across the bank ports, one corner and mode a session
+# Setup and hold across the bank ports and of every register path, one corner and mode a session
 flat-timing:
 	status=0; for mode in func shift; do for corner in SS FF; do \
 	  env CORNER=$$corner MODE=$$mode $(checks_sta) checks/flat_timing.tcl || status=1; done; done; exit $$status
@@ -79,6 +79,9 @@ checks-faults:
 	cp constraints/hju_top.func.sdc $(checks_faults)/slew.sdc
 	echo 'set_max_transition 10 [current_design]' >> $(checks_faults)/slew.sdc
 	$(call checks_expect_fail,flat_slew,env CORNER=FF MODE=func SDC=$(checks_faults)/slew.sdc $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: .* pins over their slew limit)
+	cp constraints/hju_top.func.sdc $(checks_faults)/hold.sdc
+	echo 'set_clock_uncertainty -hold 18 [all_clocks]' >> $(checks_faults)/hold.sdc
+	$(call checks_expect_fail,flat_registers,env CORNER=FF MODE=func SDC=$(checks_faults)/hold.sdc $(checks_sta) checks/flat_timing.tcl,FLAT_TIMING FAIL: register and SRAM paths fail)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/flat_bank $(checks_openroad) checks/faults/flat_bank.tcl
 	checks/faults/flat_top.py $(checks_faults)/flat_top
 	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers with loads have no parasitics)

@@ -82,6 +82,29 @@ foreach pair $arrivals {
 puts [format "$check_name: earliest %.1f ps at %s" $earliest $earliest_pin]
 puts [format "$check_name: latest %.1f ps at %s" $latest $latest_pin]
 puts [format "$check_name: latest at an SRAM %.1f ps" $sram_latest]
+
+# Report the mean arrival at each level's registers
+# The unit's port budgets count from the mean at the top's registers, which is where the chip's tree must clock the
+# neighbors' lane registers.
+if {$estimate eq ""} {
+  foreach region {top banks} {
+    set sum 0.0
+    set count 0
+    foreach pair $arrivals {
+      lassign $pair arrival name
+      if {[regexp {/(clk|rclk|wclk)$} $name]} continue
+      if {[regexp {^u_bank\d+/} $name] == ($region eq "banks")} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      fail "no register of clk in the $region"
+    }
+    puts [format "$check_name: mean at the %s registers %.1f ps over %d registers" [expr {$region eq "top" ? "top's" : "banks'"}] \
+      [expr {$sum / $count}] $count]
+  }
+}
 set label [expr {$estimate ne "" ? "ESTIMATE, $level alone, parasitics from placement" : "flat"}]
 set failures {}
 if {$latest > $insertion_limit} {

@@ -1,4 +1,4 @@
-# Flat timing across the bank boundary
+# Flat timing across both levels
 
 set check_name flat_timing
 set estimate_clocks ideal
@@ -151,6 +151,72 @@ if {$estimate eq ""} {
   puts "$check_name: slew not read on the estimate, whose port nets have no wire outside the bank"
 }
 
+# Register and SRAM paths of the whole flat design, the unit's own ports left out
+# The unit's port budgets count from the mean clock arrival at the top's registers, which the top's sign-off takes.
+# Read flat, the constraints take the register nearest the mean over both levels instead, which OpenSTA can't undo,
+# so only paths that a register or an SRAM launches are read here, and the port paths are left to the top's sign-off.
+set region_failures {}
+set region_summary {}
+if {$estimate eq ""} {
+  set launches [all_registers -clock_pins]
+  set endpoints [all_registers -data_pins]
+  foreach {master clock_pins} {fakeram_256x128 {clk} fakeregfile_64x64 {rclk wclk}} {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in $clock_pins} {
+          lappend launches $pin
+        } else {
+          lappend endpoints $pin
+        }
+      }
+    }
+  }
+  set inside {}
+  set outside {}
+  foreach pin $endpoints {
+    if {[regexp {^u_bank\d+/} [get_full_name $pin]]} {
+      lappend inside $pin
+    } else {
+      lappend outside $pin
+    }
+  }
+  puts "$check_name: [llength $inside] register and SRAM inputs inside the banks, [llength $outside] in the top"
+  foreach {region pins} [list banks $inside top $outside] {
+    if {[llength $pins] == 0} {
+      fail "no register or SRAM input in the $region"
+    }
+    set shown {}
+    set region_verdict ok
+    foreach side {max min} {
+      set worst ""
+      set worst_end ""
+      foreach path [find_timing_paths -from $launches -to $pins -path_delay $side -group_path_count 1 \
+          -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} continue
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_end [get_full_name [get_property $path endpoint]]
+        }
+      }
+      if {$worst eq ""} {
+        fail "no constrained $side path to a register or SRAM input in the $region"
+      }
+      lappend shown [format "%s %.1f ps at %s" [expr {$side eq "max" ? "setup" : "hold"}] $worst $worst_end]
+      if {$worst < 0} {
+        set region_verdict FAIL
+      }
+      dict set region_summary $region $side $worst
+    }
+    if {$region_verdict ne "ok"} {
+      lappend region_failures $region
+    }
+    puts "$check_name: register and SRAM paths in the $region, [join $shown {, }] $region_verdict"
+  }
+} else {
+  puts "$check_name: register paths not read on the estimate, which holds one bank and no top"
+}
+
 # Verdict
 if {$overall_setup eq "" || $overall_hold eq ""} {
   fail "no constrained path across the bank ports at $corner, mode $mode ($label)"
@@ -162,5 +228,12 @@ if {$slew_violators > 0} {
 }
 if {$failures > 0} {
   fail "$failures port groups fail, $summary"
+}
+if {[llength $region_failures] > 0} {
+  fail "register and SRAM paths fail in the [join $region_failures { and the }], $summary"
+}
+if {$estimate eq ""} {
+  append summary [format "; register and SRAM paths setup %.1f ps, hold %.1f ps in the banks, setup %.1f ps, hold %.1f ps in the top" \
+    [dict get $region_summary banks max] [dict get $region_summary banks min] [dict get $region_summary top max] [dict get $region_summary top min]]
 }
 puts "FLAT_TIMING [expr {$estimate ne "" ? "ESTIMATE PASS" : "PASS"}]: $summary"

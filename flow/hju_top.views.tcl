@@ -19,6 +19,38 @@ if {$corner eq "slow"} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Report the margin of each lane edge against its port budget
+# The port delays count from the register nearest the mean clock arrival at the top's registers, so a neighbor's
+# registers may be clocked that much later (setup of an input, hold of an output) or earlier (the other two).
+foreach {edge ports} {
+  "west inputs" {in*_valid in*_data*}
+  "west outputs" {in*_ready}
+  "east outputs" {out*_valid out*_data*}
+  "east inputs" {out*_ready}
+} {
+  set found [get_ports $ports]
+  set margins {}
+  foreach side {max min} {
+    if {[string match *inputs $edge]} {
+      set paths [find_timing_paths -from $found -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $found -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    }
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "no timed $side path at the $edge"
+    }
+    lappend margins [format "%s %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+  }
+  puts "views: $edge at $corner, [join $margins {, }]"
+}
+
 # Write the timing view without the port drivers
 # The timing model would otherwise count the driving cell of the clock port into every arc.
 # The ports' wires keep the reduction that the first timing made with the port drivers, so the extraction is read
