@@ -236,6 +236,12 @@ The clock and scan changes were then reviewed against the requirements and the s
      - The tree stage takes the core clock's gap between the middles of the two levels' spans, the banks' from the routed bank's clock report of its registers and SRAM clock pins; the paths into the banks lose the banks' lead as hold margin, which the top's hold repair reads through the bank's fast view.
      - ``checks/clock_insertion.tcl`` at SS and FF; flat timing of the request group's hold at FF.
      - trial top-grt-8; release-8 (skew 71.1 ps at SS and 69.2 ps at FF; request group's flat hold at FF +13.9 ps)
+   * - CL-12
+     - The integration notes of release-8 told the chip's tree to balance the unit's ``clk`` pin on the latest sink, 539.7 ps at SS, but the lane budgets count from the register nearest the mean at the top's registers, 496.9 ps. Neighbors balanced that way are clocked 42.8 ps late, and the west inputs have 10.2 ps of setup at SS. Read flat, the constraints take that reference among both levels' registers (509.1 ps), and the path from ``in1_valid`` reads -2.2 ps.
+     - high
+     - The notes give the mean at the top's registers as the arrival to balance the neighbors on, and each lane edge's setup and hold margin from the top's view sessions; the flat check reads every register and SRAM path of both levels and leaves the port paths to the top's sign-off.
+     - ``checks/flat_timing.tcl`` and ``checks/clock_insertion.tcl`` at SS and FF; the top's view sessions in ``make handoff``.
+     - flat-8 on release-8's outputs (register paths within 0.3 ps of each level's sign-off; west inputs +10.2 ps at SS)
    * - CR-1
      - The request registers arrive 30 ps after the target and are the latest sinks of the unit.
        With the top pin to bank pin share at 295 ps and the bank's mean at up to 285 ps, they would arrive at 610 to 625 ps against the 595 ps cap.

@@ -296,3 +296,13 @@ Each view session printed the slacks of the top's sign-off in release-8: setup +
 
 These are the first hand-off views written with the extraction read again after ``set_drive 0`` (commit a7296c2), and the first from a run whose two levels both give SIGNOFF PASS.
 The read-back's own timing of the top at FF (setup +210.9 ps in func, hold +4.7 ps in both modes) is within 0.3 ps of sign-off's; it times the flow's SPEF with the repository's SDC, where sign-off times its own extraction.
+
+``make handoff-readback-faults readback_dir=...`` at commit a1d9ede on the same hand-off folder then gave each reader its faulty copy, and each failed with its own line, so the target passed:
+
+.. code-block:: text
+
+   READBACK FAIL: 1 views differ
+   READBACK FAIL: 1 layouts or views differ
+   READBACK FAIL: hju_bank at FF, mode func: Error 138: hju_bank.func.sdc line 74, clock arg 'clk' clock not found.
+
+The first is the bank's fast view with ``res_valid`` renamed, the second the bank's LEF with its width cut to 118 um, the third the bank's functional SDC without its clocks.

@@ -56,3 +56,5 @@ release-6,b4d9c1a,both,make signoff from a clean checkout beside the lock (bank 
 release-7,37c9167,both,make signoff from a clean checkout beside the lock (both levels SIGNOFF PASS in the same run and with --release; flat timing passes in both modes with no pin over its slew limit; scan shift xcheck vt-share outline pass; skew over both levels fails at SS: 106.0 ps from one 35.5 ps delay buffer ahead of the top tree for a 26.0 ps gap; hold buffers 8508 1587 160),SS setup / FF hold,5.2,0,4.5,0,0,10289,release.rst
 top-grt-8,3ed39f7,hju_top,tree stage and global route of release-7's placed top with the core clock balanced on the middle of both levels' spans (12 threads; trial): gap 0.4 ps and no delay buffer (release-7: 26.0 ps and one buffer of 35.5 ps); top registers 525.8 to 579.6 ps inside the banks' 488.7 to 585.8 ps at global route; hold buffers 7406 and 1642,SS setup / FF hold,-1.34,,10.24,0,,,closure.rst
 release-8,3ed39f7,both,make signoff from a clean checkout beside the lock (both levels SIGNOFF PASS in the same run and with --release; every project check passes: skew over both levels 71.1 ps at SS and 69.2 ps at FF; flat timing in both modes with no pin over its slew limit; scan shift xcheck vt-share outline; hold buffers 7406 1642 154),SS setup / FF hold,5.2,0,4.7,0,0,10214,release.rst
+flat-8,3ed39f7,both,flat timing and clock insertion checks of commit a1d9ede on release-8's outputs (every register and SRAM path of both levels passes within 0.3 ps of each level's sign-off; port groups as in release-8; mean arrival at the top's registers 496.9 ps at SS and 313.7 ps at FF),SS setup / FF hold,5.2,,4.7,,,,flat-release-8.rst
+views-8,3ed39f7,hju_top,the top's view sessions of commit a1d9ede on release-8's routed top (views byte-equal to release-8's; lane margins west inputs setup 10.2 ps at SS and hold 14.9 ps at FF; east inputs 16.8 and 23.3 ps),SS setup / FF hold,5.2,,4.7,,,,flat-release-8.rst

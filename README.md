@@ -39,7 +39,7 @@ The integration notes (`doc/integration.rst`), the bank budgets (`doc/budgets.rs
 | Top clock latency and clock pins | 295 ps share to the bank pins, clock-pin slew at most 60 ps at TT | sign-off's clock latency 464.2 ps at SS; clock-pin slew met on all 13,073 register clock pins (37.4 ps at TT); bank pins 246.9 to 252.2 ps at SS in the flow's final clock report | release-8 |
 | Insertion over both levels | 595 ps | 539.7 ps at SS (a result queue register of `u_bank4`), 358.5 ps at FF (a landing register of the top) | `checks/clock_insertion.tcl` on release-8 |
 | Skew over both levels | 100 ps | 71.1 ps at SS, 69.2 ps at FF (release-7: 106.0 ps at SS, with the top balanced on the banks' mean) | `checks/clock_insertion.tcl` on release-8; `runs/release.rst` |
-| Flat timing across the bank ports | no negative slack, every group timed; no pin over its slew limit | every group passes in both modes: func SS setup +288.2 ps, hold +60.7 ps; FF setup +580.2 ps, hold +13.9 ps (request group of `u_bank5`, release-7 +34.9 ps); shift SS setup +5,049.6 ps, FF +5,404.0 ps; no pin over its slew limit in either mode at SS or FF | `checks/flat_timing.tcl` on release-8 |
+| Flat timing across the bank ports | no negative slack, every group timed; no pin over its slew limit | every group passes in both modes: func SS setup +288.2 ps, hold +60.7 ps; FF setup +580.2 ps, hold +13.9 ps (request group of `u_bank5`, release-7 +34.9 ps); shift SS setup +5,049.6 ps, FF +5,404.0 ps; no pin over its slew limit in either mode at SS or FF; every path between registers and SRAMs read flat passes too, within 0.3 ps of each level's sign-off (banks setup +5.6 ps at SS, hold +6.3 ps at FF; top +5.2 and +4.7 ps) | `checks/flat_timing.tcl` on release-8; register paths by the check of commit a1d9ede on release-8's outputs (`runs/flat-release-8.rst`) |
 | Static IR drop | bank 1.0%, top 2.0% of 3% | bank 0.69%; top VDD 1.64%, VSS 1.56% | release-8 |
 | Slew, capacitance, port buffers | no miss | none at either level; top worst slew 309.6 ps at SS, 297.8 ps at FF, against 320 ps | release-8 |
 | DRC and LVS | no marker beyond a stock block's | both levels DRC 0 (top: 244,407 markers in rules that stock blocks break too) and LVS pass | release-8 |
@@ -58,12 +58,13 @@ Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the reference model (`model/`), the self-checking testbench (`tb/`) with its generated cases (`tests/cases/`), coverage and the mutant draws of both levels;
 - both levels, routed with GDS and views, SIGNOFF PASS in one `make signoff` from a clean checkout with the lock compared (release-8), and again with `signoff run --release`;
-- the skew and insertion over both levels, flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-8's outputs;
-- `make handoff` on release-8's build, every view read back by `make handoff-readback` (`runs/handoff.rst`; its fault cases ran on an earlier hand-off); the pin orders of the three edges (`doc/pins/`, equal to release-8's routed top), the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-8) and the test plan (`doc/plan.rst`).
+- the skew and insertion over both levels, flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-8's outputs, and flat timing of every register and SRAM path of both levels (the checks of commit a1d9ede on the same outputs);
+- `make handoff` on release-8's build, every view read back by `make handoff-readback`, and each reader failing on a faulty copy of that hand-off in `make handoff-readback-faults` (`runs/handoff.rst`); the pin orders of the three edges (`doc/pins/`, equal to release-8's routed top), the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-8) and the test plan (`doc/plan.rst`).
 
 Open: nothing that the specification limits.
 
 Weaknesses that stand:
+- the west input lanes have +10.2 ps of setup at SS against their budget, so the chip's tree must clock the filter engine's registers within 10.2 ps after the mean arrival at the top's registers (496.9 ps at SS; `doc/integration.rst`, Clocks);
 - the request group's flat hold at FF is +13.9 ps (`u_bank5`; release-7 +34.9 ps), since the top's registers now lead the banks' mean register by about 20 ps;
 - four bank mutants that no test from the specification can observe (`runs/mutants.rst`);
 - the lane pin order of the west and east edges is still to be agreed with both neighbors, and the SRAMs have only a typical view, so their timing and all power figures are estimates.
