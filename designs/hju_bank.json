@@ -17,6 +17,7 @@
     "rtl/ring_frame.sv",
     "rtl/ring_handshake_acknowledge.sv",
     "rtl/ring_handshake_request.sv",
+    "rtl/ring_revision.sv",
     "rtl/sram_bucket.sv",
     "rtl/sram_match.sv",
     "rtl/sync_bit.sv"

@@ -425,6 +425,11 @@ Top registers (node 0)
      - R
      - 0
      - bit 0: lanes at the gate; bit 1: seed fetched since the last core reset; at the last snapshot
+   * - 0x1F
+     - ``REVISION``
+     - R
+     - 0x11
+     - layout revision of the top, major in bits 7 to 4 and minor in bits 3 to 0
 
 Bank registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,10 +507,19 @@ Bank registers (nodes 1 to 8)
      - R
      - 0
      - bit 0: sticky overflow; bit 1: table initialized; bit 2: injection armed
+   * - 0x1F
+     - ``REVISION``
+     - R
+     - 0x11
+     - layout revision of the bank, major in bits 7 to 4 and minor in bits 3 to 0
 
 An offer takes the seed from a copy made when its transfer starts, so ``SEED`` writes never disturb an offer under way.
 An ``UPDATE`` or ``COMMAND`` write that arrives while its transfer is under way starts one more transfer after it, with the values of that moment.
 A snapshot or command requested while the core is in reset completes once the core reset has ended, so its bit 0 reads 1 until then.
+
+``REVISION`` is a constant of the layout, not a register that holds state.
+It reads the same value before, during and after any reset of the core, and a write leaves it unchanged.
+A metal-only change of a level moves it to the next minor revision, so the host can tell the fixed unit from an earlier one.
 
 Counters are 16 bits, least significant byte first, and wrap.
 They and the sticky overflow flag are cleared by a core reset and by the clear command.

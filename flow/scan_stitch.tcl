@@ -373,8 +373,10 @@ foreach chain [lsort -dictionary -index 0 $chains] {
 close $declaration
 
 # Drop tie cells that drive nothing now
+# The revision pairs stay, since a metal change moves a revision bit onto the unused cell of its pair.
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {[string match *u_revision.* [$inst getName]]} continue
   set used 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {

@@ -1,6 +1,8 @@
 // Bank ring node
 
-module bank_ring (
+module bank_ring #(
+  parameter logic [7:0] REVISION = 8'h00
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_clk,
@@ -33,6 +35,7 @@ module bank_ring (
   logic [7:0]              address;
   logic                    write_strobe;
   logic [7:0]              read_data;
+  logic [7:0]              revision;
   logic [7:0]              register_bit0;
   logic [7:0]              register_bit1;
   logic                    register_match;
@@ -232,6 +235,13 @@ module bank_ring (
       status_copy <= status_hold;
   end
 
+  // Layout revision
+  ring_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read the addressed register
   assign status_byte = 8'({5'd0, status_copy} >> {address[3:0], 3'b000});
 
@@ -245,6 +255,7 @@ module bank_ring (
       8'h02: read_data = {6'd0, register_two, register_match};
       8'h03: read_data = {7'd0, command_busy};
       8'h04: read_data = {7'd0, snapshot_busy};
+      8'h1F: read_data = revision;
       default: begin
         if (status_addressed)
           read_data = status_byte;

@@ -1,7 +1,8 @@
 // Hash join bank
 
 module hju_bank #(
-  parameter int QUEUE_DEPTH = 12
+  parameter int QUEUE_DEPTH = 12,
+  parameter logic [7:0] REVISION = 8'h11
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -59,7 +60,9 @@ module hju_bank #(
   logic flag_initialized;
   logic flag_armed;
 
-  bank_ring u_ring (
+  bank_ring #(
+    .REVISION(REVISION)
+  ) u_ring (
     .clk                 (clk),
     .rst_n               (reset_n),
     .ring_clk            (ring_clk),

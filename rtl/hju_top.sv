@@ -1,6 +1,8 @@
 // Hash join unit top
 
-module hju_top (
+module hju_top #(
+  parameter logic [7:0] REVISION = 8'h11
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ring_clk,
@@ -337,7 +339,9 @@ module hju_top (
   );
 
   // Top ring node
-  top_ring u_ring (
+  top_ring #(
+    .REVISION(REVISION)
+  ) u_ring (
     .clk             (clk),
     .rst_n           (top_rst_n),
     .ring_clk        (ring_clk),

@@ -1,6 +1,8 @@
 // Top ring node
 
-module top_ring (
+module top_ring #(
+  parameter logic [7:0] REVISION = 8'h00
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_clk,
@@ -26,6 +28,7 @@ module top_ring (
   logic [7:0]             address;
   logic                   write_strobe;
   logic [7:0]             read_data;
+  logic [7:0]             revision;
   logic [31:0]            seed;
   logic                   seed_write;
   logic                   seed_clk;
@@ -218,6 +221,13 @@ module top_ring (
       status_copy <= status_hold;
   end
 
+  // Layout revision
+  ring_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // Read the addressed register
   assign seed_byte = 8'(seed >> {address[1:0], 3'b000});
   assign status_byte = 8'({6'd0, status_copy} >> {address[2:0], 3'b000});
@@ -230,6 +240,7 @@ module top_ring (
       8'h00, 8'h01, 8'h02, 8'h03: read_data = seed_byte;
       8'h04: read_data = {7'd0, offer_pending};
       8'h05: read_data = {7'd0, snapshot_busy};
+      8'h1F: read_data = revision;
       default: begin
         if (status_addressed)
           read_data = status_byte;
