@@ -17,6 +17,14 @@ KIND_END_JOIN = 5
 BUCKETS = 1024
 MATCH_WORDS = 64
 
+RING_READ = 0x80
+RING_WRITE = 0x81
+REVISION_ADDRESS = 0x1F
+TOP_REVISION = 0x11
+BANK_REVISION = 0x11
+TOP_ADDRESSES = frozenset(list(range(0x00, 0x06)) + list(range(0x10, 0x18)) + [REVISION_ADDRESS])
+BANK_ADDRESSES = frozenset(list(range(0x00, 0x05)) + list(range(0x10, 0x20)))
+
 
 class AmbiguousCase(Exception):
     """The specification leaves the outcome of this case free."""
@@ -57,6 +65,24 @@ def key_for(bank, bucket, seed, rng):
     """Return a random key that hashes to the given bank and bucket."""
     high = rng.getrandbits(19)
     return unhash((high << 13) | (bucket << 3) | bank, seed)
+
+
+# Ring registers
+def ring_constant(node, command, address, data):
+    """Return the data and status bytes that a frame carries on from its target node, for a register that holds
+    no state: REVISION and the unmapped addresses. No frame and no core reset changes what they read."""
+    mapped = TOP_ADDRESSES if node == 0 else BANK_ADDRESSES
+    if address == REVISION_ADDRESS:
+        value = TOP_REVISION if node == 0 else BANK_REVISION
+    elif address not in mapped:
+        value = 0
+    else:
+        raise ValueError("register %02x of node %d holds state" % (address, node))
+    if command == RING_READ:
+        return value, 1
+    if command == RING_WRITE:
+        return data, 1
+    raise ValueError("command %02x is not a ring access" % command)
 
 
 # Input items

@@ -12,6 +12,11 @@ module hju_top_tb;
   localparam int READY_EDGES = 8;
   localparam int RING_SETTLE = 4;
 
+  // Layout revisions
+  localparam logic [7:0] TOP_REVISION = 8'h11;
+  localparam logic [7:0] BANK_REVISION = 8'h11;
+  localparam logic [7:0] REVISION_ADDRESS = 8'h1F;
+
   // Clocks and resets
   real period_ns;
   real ring_period_ns;
@@ -109,9 +114,9 @@ module hju_top_tb;
   string test_name;
   longint unsigned cycle = 0;
 
-  task automatic fail(input string message);
+  task automatic fail(input string message, input string label = "ERROR");
     errors++;
-    $display("[%0d] ERROR %s", cycle, message);
+    $display("[%0d] %s %s", cycle, label, message);
     if (errors >= max_errors) begin
       $display("too many errors");
       $display("BENCH FAIL");
@@ -614,7 +619,11 @@ module hju_top_tb;
   endtask
 
   // Follow the lanes to the join after a core reset
+  int core_reset_ends = 0;
+  realtime core_reset_start_time = 0.0;
+
   always @(posedge rst_n) begin
+    core_reset_ends++;
     if (reset_seen) begin
       int next;
       next = join_after_reset();
@@ -682,10 +691,9 @@ module hju_top_tb;
     end
   endtask
 
-  task automatic do_check(input logic [7:0] node, input logic [7:0] address, input logic [7:0] value,
-                          input logic [7:0] mask);
-    logic [7:0] data;
-    bit lost;
+  // Read one register, and once more if a ring reset lost the frame
+  task automatic read_register(input logic [7:0] node, input logic [7:0] address, output logic [7:0] data,
+                               output bit lost);
     int number;
     ring_read(node, address, data, lost, number);
     if (lost && loss_allowed(number)) begin
@@ -693,11 +701,78 @@ module hju_top_tb;
                cycle, node, address, RING_SETTLE);
       ring_read(node, address, data, lost, number);
     end
+  endtask
+
+  task automatic do_check(input logic [7:0] node, input logic [7:0] address, input logic [7:0] value,
+                          input logic [7:0] mask);
+    logic [7:0] data;
+    bit lost;
+    read_register(node, address, data, lost);
     if (lost)
       fail($sformatf("ring read of node %0d address %02x lost", node, address));
     else if ((data & mask) != (value & mask))
       fail($sformatf("node %0d register %02x reads %02x, expected %02x (mask %02x)", node, address, data, value,
                      mask));
+  endtask
+
+  function automatic logic [7:0] expected_revision(input int node);
+    return node == 0 ? TOP_REVISION : BANK_REVISION;
+  endfunction
+
+  // Read REVISION in every node and say what the core did meanwhile
+  task automatic check_revisions();
+    logic [7:0] data;
+    bit lost;
+    bit reset_held;
+    int resets_before;
+    int items_before;
+    int results_before;
+    string values;
+    string during;
+    reset_held = !rst_n;
+    resets_before = core_reset_ends;
+    items_before = position[0] + position[1] + position[2] + position[3];
+    results_before = results_taken;
+    values = "";
+    for (int node = 0; node < 9; node++) begin
+      read_register(node[7:0], REVISION_ADDRESS, data, lost);
+      if (lost)
+        fail($sformatf("ring read of node %0d REVISION lost", node), "BENCH FAIL");
+      else if (data != expected_revision(node))
+        fail($sformatf("node %0d REVISION reads %02x, expected %02x", node, data, expected_revision(node)),
+             "BENCH FAIL");
+      values = {values, $sformatf(" %02x", data)};
+    end
+    during = $sformatf("%0d items taken and %0d results given",
+                       position[0] + position[1] + position[2] + position[3] - items_before,
+                       results_taken - results_before);
+    if (reset_held && !rst_n && core_reset_ends == resets_before)
+      during = {during, ", rst_n low throughout"};
+    $display("[%0d] REVISION of nodes 0 to 8:%s (expected %02x in node 0, %02x in the banks); %s during the reads",
+             cycle, values, TOP_REVISION, BANK_REVISION, during);
+  endtask
+
+  // Write the complement of REVISION in every node, then read it back
+  task automatic write_revisions();
+    bit lost;
+    int number;
+    string statuses;
+    statuses = "";
+    for (int node = 0; node < 9; node++) begin
+      send_frame(8'h81, node[7:0], REVISION_ADDRESS, ~expected_revision(node), number);
+      wait_frame(number, lost);
+      if (lost) begin
+        fail($sformatf("ring write of node %0d REVISION lost", node), "BENCH FAIL");
+        statuses = {statuses, " --"};
+      end else begin
+        if (!returned_frames[number][40])
+          fail($sformatf("node %0d did not take the write to REVISION: status %02x", node,
+                         returned_frames[number][47:40]), "BENCH FAIL");
+        statuses = {statuses, $sformatf(" %02x", returned_frames[number][47:40])};
+      end
+    end
+    $display("[%0d] REVISION written with its complement in nodes 0 to 8, status bytes:%s", cycle, statuses);
+    check_revisions();
   endtask
 
   task automatic do_poll(input logic [7:0] node, input logic [7:0] address, input logic [7:0] mask);
@@ -832,6 +907,23 @@ module hju_top_tb;
             end
           end
         end
+        "core_reset_start": begin
+          @(posedge clk);
+          #(period_ns * 0.3);
+          $display("[%0d] core reset starts", cycle);
+          core_reset_start_time = $realtime;
+          rst_n = 1'b0;
+        end
+        "core_reset_end": begin
+          @(posedge clk);
+          #(period_ns * 0.3);
+          if ($realtime - core_reset_start_time < 40.0 || $realtime - core_reset_start_time < period_ns * 4)
+            fail("core reset held for less than its minimum length");
+          $display("[%0d] core reset ends", cycle);
+          rst_n = 1'b1;
+        end
+        "revision": check_revisions();
+        "revision_write": write_revisions();
         "both_reset": begin
           @(posedge clk);
           #(period_ns * 0.3);
