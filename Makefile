@@ -52,8 +52,9 @@ bank-pdn: bank-floorplan
 # hju_bank global placement, scan stitching and timing
 bank-place: bank-pdn
 	$(stage) hju_bank 3_place build/hju_bank/3_place.odb build/hju_bank/2_2_pdn.key $(stage_inputs) \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement flow/settings/hju_bank.tcl#Scan \
-	  constraints/hju_bank.func.sdc -- env LEVEL=hju_bank $(bank_openroad) flow/place.tcl
+	  flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py flow/settings/hju_bank.tcl#Placement \
+	  flow/settings/hju_bank.tcl#Spares flow/settings/hju_bank.tcl#Scan constraints/hju_bank.func.sdc -- \
+	  env LEVEL=hju_bank $(bank_openroad) flow/place.tcl
 
 # hju_bank abstract and timing views at three corners, from the placed database until a routed one exists
 bank-views: bank-place
@@ -98,8 +99,9 @@ top-pdn: top-floorplan
 # hju_top global placement and timing of its own logic
 top-place: top-pdn
 	$(stage) hju_top 3_place build/hju_top/3_place.odb build/hju_top/2_2_pdn.key $(stage_inputs) \
-	  flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py \
-	  flow/settings/hju_top.tcl#Placement flow/settings/hju_top.tcl#Scan constraints/hju_top.func.sdc -- \
+	  flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_paths.tcl flow/save_image.py \
+	  flow/settings/hju_top.tcl#Placement flow/settings/hju_top.tcl#Spares flow/settings/hju_top.tcl#Scan \
+	  constraints/hju_top.func.sdc -- \
 	  env LEVEL=hju_top $(openroad) flow/place.tcl
 
 # hju_top placed design against the floorplan and scan targets
@@ -145,7 +147,7 @@ ci:
 # Every level from the sources to GDS, sign-off of each level with its figures recorded, then the project checks
 # The bank's sign-off runs beside the top's flow. A miss at one level or in one check stops none of the others;
 # the target lists each failed part in build/signoff.status and fails at the end if there is one.
-signoff_checks := xcheck vt-share outline clock-insertion flat-timing scan-shift
+signoff_checks := xcheck vt-share outline clock-insertion flat-timing scan-shift revision-ties
 
 signoff:
 	mkdir -p build && : > build/signoff.status

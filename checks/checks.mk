@@ -5,9 +5,9 @@ checks_openroad := openroad -exit -no_init -threads 1
 checks_sta := sta -no_init -no_splash -exit -threads 1
 checks_build := build/checks
 
-.PHONY: checks xcheck vt-share outline clock-insertion flat-timing scan-shift checks-estimate checks-faults
+.PHONY: checks xcheck vt-share outline clock-insertion flat-timing scan-shift revision-ties checks-estimate checks-faults
 
-checks: xcheck vt-share outline clock-insertion flat-timing scan-shift
+checks: xcheck vt-share outline clock-insertion flat-timing scan-shift revision-ties
 
 # Unknown control outputs after reset, four-state RTL simulation
 xcheck:
@@ -35,6 +35,11 @@ flat-timing:
 # Scan shift through every chain of each level's final netlist
 scan-shift:
 	status=0; for level in hju_bank hju_top; do env LEVEL=$$level checks/scan_shift || status=1; done; exit $$status
+
+# Revision tie pairs of each level's own ring node in its final database
+revision-ties:
+	status=0; for level in hju_bank hju_top; do \
+	  env LEVEL=$$level DESIGN=build/$$level/final.odb $(checks_openroad) checks/revision_ties.tcl || status=1; done; exit $$status
 
 # Estimates on a bank database with its clock tree, before the final netlists exist
 # The timing estimates print their verdicts but do not stop the target, because a figure of an unfinished
@@ -87,3 +92,10 @@ checks-faults:
 	$(call checks_expect_fail,flat_annotation,env TOP_OUT=$(checks_faults)/flat_top BANK_OUT=$(checks_faults)/flat_bank $(checks_sta) checks/clock_insertion.tcl,CLOCK_INSERTION FAIL: .* drivers with loads have no parasitics)
 	env DATABASE=build/hju_bank/3_place.odb OUTPUT=$(checks_faults)/scan.v $(checks_openroad) checks/faults/scan_shift.tcl
 	$(call checks_expect_fail,scan_shift,env NETLISTS=$(checks_faults)/scan.v SCAN_WORK=$(checks_faults)/scan_shift checks/scan_shift,SCAN_SHIFT FAIL)
+	echo 'read_db build/hju_bank/3_place.odb' > $(checks_faults)/revision_ties.tcl
+	echo 'set inst [[ord::get_db_block] findInst {u_ring.u_revision.g_bit\[3\].u_low}]' >> $(checks_faults)/revision_ties.tcl
+	echo '$$inst setDoNotTouch 0' >> $(checks_faults)/revision_ties.tcl
+	echo 'odb::dbInst_destroy $$inst' >> $(checks_faults)/revision_ties.tcl
+	echo 'write_db $(checks_faults)/revision_ties.odb' >> $(checks_faults)/revision_ties.tcl
+	$(checks_openroad) $(checks_faults)/revision_ties.tcl
+	$(call checks_expect_fail,revision_ties,env DESIGN=$(checks_faults)/revision_ties.odb $(checks_openroad) checks/revision_ties.tcl,REVISION_TIES FAIL: .*bit 3: u_low missing)

@@ -15,6 +15,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Add the spare cells and keep the revision pairs
+source flow/spares.tcl
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
@@ -29,6 +32,17 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose
+
+# Fix the spares and the revision pairs where they were legalized
+# FIRM keeps them out of every later legalization, which would otherwise push them aside for new buffers.
+set firm 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match *u_revision.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "spares: $firm spare and revision cells fixed in place"
 
 # Time the placed design with ideal clocks, scan shift held off again
 set_case_analysis 0 [get_ports scan_en]

@@ -33,6 +33,31 @@ set min_clock_layer M4
 set image_size {720 520}
 set max_route_layer M7
 
+# Spares
+set spare_share 0.015
+set spare_clock clk
+# Clusters cover the spine with the channel mouths beside it and around the edge pins, each mouth to this depth in
+# um, where the top's cells sit, with every point within the reach in um of one
+set spare_region spine
+set spare_mouth_depth 20.0
+set spare_reach 40.0
+# Each cluster's mix: kind, cell and the tie of its inputs, which rest every output low
+set spare_mix {
+  inverter_x1 INVx1_ASAP7_75t_L high
+  inverter_x4 INVx4_ASAP7_75t_L high
+  buffer_x2 BUFx2_ASAP7_75t_L low
+  buffer_x4 BUFx4_ASAP7_75t_L low
+  nand2 NAND2x1_ASAP7_75t_L high
+  nor2 NOR2x1_ASAP7_75t_L high
+  aoi21 AOI21x1_ASAP7_75t_L high
+  oai21 OAI21x1_ASAP7_75t_L high
+  xor2 XOR2x2_ASAP7_75t_L low
+  hold_1 HB1xp67_ASAP7_75t_L low
+  hold_2 HB2xp67_ASAP7_75t_L low
+  hold_4 HB4xp67_ASAP7_75t_L low
+  flop scan_flop low
+}
+
 # Scan chains: name, clock, source, end
 # Core chain k leaves chain k mod 2 of bank k/2 on the bank's scan output, runs through a share of the top's core
 # flops and ends on scan_out[k]. The ring chain leaves the last bank and runs through the top's ring flops.
