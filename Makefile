@@ -138,6 +138,9 @@ include flow/backend.mk
 # Project checks beside sign-off
 include checks/checks.mk
 
+# Metal-only ECOs on the final databases
+include flow/metal_eco.mk
+
 .PHONY: ci signoff
 
 # Checks run on every landing
@@ -201,3 +204,12 @@ handoff-readback-faults:
 # Pin orders of the top's edges, read from the routed top into doc/pins/
 pin-orders:
 	openroad -exit -no_init -threads 1 scripts/pin_order.tcl
+
+.PHONY: rehearsals
+
+# Metal-only rehearsal of each level on the final databases, not released: the bank's patch, carried through the top
+# with the top's own patch, then each sign-off and the flat checks over both patched levels
+rehearsals:
+	$(MAKE) bank-metal-eco-signoff ECO=rehearsal SIGNOFF_FLAGS=--record
+	$(MAKE) top-metal-eco-signoff ECO=rehearsal BANK_ECO=rehearsal SIGNOFF_FLAGS=--record
+	$(MAKE) metal-eco-flat-timing metal-eco-clock-insertion ECO=rehearsal BANK_ECO=rehearsal

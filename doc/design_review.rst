@@ -306,3 +306,55 @@ The clock and scan changes were then reviewed against the requirements and the s
        The chain ends also leave out the request registers, so that no register clocked apart ends a chain on a port path.
      - Sign-off exceptions and equiv.
      - ``make signoff``
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds a ``REVISION`` register in every ring node and spare cells at both levels, so that a logic fix after tape-out can be made in metal alone.
+Its plan was reviewed against the requirements and the implemented flow before the work began, and findings RV-1 to RV-5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 24 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Run
+   * - RV-1
+     - A ``REVISION`` value given as a parameter constant is folded into the read multiplexer and mapped onto one tie cell shared by the whole level.
+       The scan stitch step then removes every tie cell that drives nothing, so the cell of the other value is gone before the clock tree, and the first revision change needs a new cell.
+     - high
+     - Each ring node instantiates a kept tie-high and tie-low pair for every bit (``ring_revision``), wired to the cell of its value, and the stitch step's tie sweep leaves cells under ``u_revision`` alone.
+     - ``checks/revision_ties.tcl`` on each level's final database finds all sixteen cells of the node, each pair close together, and fails on a copy with one cell removed; the metal-only rehearsal moves a revision bit.
+     -
+   * - RV-2
+     - A spare flop marked dont_touch stops the tree builder (ODB-0370), and a free one with its clock tied fails the skew and insertion check, which takes every register clock pin.
+       A flop hung later on a routed leaf adds an unbalanced sink against about 29 ps of skew margin.
+     - high
+     - Each spare flop's clock is on the core clock before the tree, with D tied and no dont_touch, so the tree balances it.
+     - ``checks/clock_insertion.tcl`` over both levels at SS and FF.
+     -
+   * - RV-3
+     - The placed-bank floorplan check fails on a flop off a chain, and scan stitching stops on a flop with no clock.
+       An exclusion by name pattern would also keep excluding a spare flop after a fix had given it a function.
+     - medium
+     - The spare flop is the level's own scan flop, clocked as in RV-2 and stitched into a core chain, so no exclusion is needed.
+     - ``checks/scan_shift`` through every chain of both levels, its flop count including the spares.
+     -
+   * - RV-4
+     - Release 1.0 closed hold at FF with 6.3 ps in the bank and 4.7 ps in the top.
+       A metal fix that shortens a path, or feeds a spare flop through one gate from a nearby register, misses hold at FF, and a metal-only change cannot add a hold buffer.
+     - medium
+     - Every spare cluster holds hold buffers, so a metal fix closes hold at FF with spares alone.
+     - Sign-off of the metal-only rehearsal at FF.
+     -
+   * - RV-5
+     - The top's GDS is streamed with the bank's own final GDS, and the hand-off takes the bank views from the bank's build folder.
+       A bank ECO written to a folder of its own leaves eight unpatched banks in the unit, and the top's sign-off, flat timing and insertion check never see the fix.
+     - high
+     - A bank ECO also writes the bank's views, and the top is streamed again with the patched bank, after which the top's sign-off, flat timing and the skew and insertion check run on the result.
+     - The bank rehearsal, carried through the top's sign-off and the flat checks.
+     -
