@@ -58,3 +58,6 @@ top-grt-8,3ed39f7,hju_top,tree stage and global route of release-7's placed top 
 release-8,3ed39f7,both,make signoff from a clean checkout beside the lock (both levels SIGNOFF PASS in the same run and with --release; every project check passes: skew over both levels 71.1 ps at SS and 69.2 ps at FF; flat timing in both modes with no pin over its slew limit; scan shift xcheck vt-share outline; hold buffers 7406 1642 154),SS setup / FF hold,5.2,0,4.7,0,0,10214,release.rst
 flat-8,3ed39f7,both,flat timing and clock insertion checks of commit a1d9ede on release-8's outputs (every register and SRAM path of both levels passes within 0.3 ps of each level's sign-off; port groups as in release-8; mean arrival at the top's registers 496.9 ps at SS and 313.7 ps at FF),SS setup / FF hold,5.2,,4.7,,,,flat-release-8.rst
 views-8,3ed39f7,hju_top,the top's view sessions of commit a1d9ede on release-8's routed top (views byte-equal to release-8's; lane margins west inputs setup 10.2 ps at SS and hold 14.9 ps at FF; east inputs 16.8 and 23.3 ps),SS setup / FF hold,5.2,,4.7,,,,flat-release-8.rst
+spares-place-1,6dd03c2,both,global placement with spares and revision pairs (bank 27 clusters 351 cells farthest 17.0 um; top 58 clusters 754 cells farthest 35.2 um; equiv and rtl pass on both placed levels; placed utilization bank 56.8 to 57.1%),SS setup,-60.56,-237.7,,,,,release-1.1-trials.rst
+eco-trial-1,6dd03c2,hju_bank,metal-only ECO stage on a bank without spares moving REVISION 0x11 to 0x12 (4 nets; route 680.7 s; frozen base_layers placement pins outline pass; sign-off passes but for record),SS setup / FF hold,8.9,0,8.8,,0,4199.9,release-1.1-trials.rst
+bank-spares-1,89174c7,hju_bank,bank with spares and revision pairs from placement to GDS and sign-off (27 passed; DRC and LVS run again on the streamed GDS; hold buffers 3016; power 35.7 mW),SS setup / FF hold,5.0,0,6.1,0,,4232.4,release-1.1-trials.rst

@@ -13,13 +13,24 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
+Release 1.1 adds a read-only `REVISION` register at ring address 0x1F of every node, spare cell clusters at both levels and a metal-only ECO stage, so that a logic fix after tape-out needs new metal layers only (`doc/spares.rst`, `eco/README.rst`).
+It is in progress on main and not signed off: no `make signoff` has run on its sources yet, so the table below still gives release 1.0's figures.
+What it has so far was tried in runs of its own (`runs/release-1.1-trials.rst`):
+- the register, its testbench reads in every node (after reset, during traffic, with the core held in reset, and a write that changes nothing) and the model, with the bench, coverage and mutants passing at both levels;
+- spares at both levels (bank 27 clusters, 351 cells, farthest point 17.0 um from a cluster; top 58 clusters, 754 cells, 35.2 um), with equivalence and the RTL comparison passing on both placed levels;
+- a bank with spares built to GDS (run bank-spares-1): sign-off passes every check but DRC, which had not run at the time of writing, with setup +5.0 ps at SS and hold +6.1 ps at FF;
+- the ECO stage on the bank, which moved `REVISION` to 0x12 with `[frozen]` passing (run eco-trial-1).
+
+Open for release 1.1: one `make signoff` on a clean checkout, the top's back end with spares, both metal-only rehearsals (`make rehearsals`) on that run's final databases, the spare map and close-up picture from those databases (they now come from placed trial databases), the before-and-after table against release-8, and the hand-off.
+
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
 The figures below come from one `make signoff` on a clean checkout of commit 3ed39f7 (run release-8, `runs/release.rst`), unless a row names another run.
 It built both levels from their sources to GDS (the top's GDS after 4 h 1 min), ran the sign-off command at both levels with the lock compared (the top's verdict after 5 h 14 min), then every project check, and ended after 5 h 52 min.
 Both levels give SIGNOFF PASS in that run, and again with `signoff run --release` on its outputs (bank 29 passed, top 30 passed).
 Every project check passes: the skew over both levels (71.1 ps at SS, 69.2 ps at FF), flat timing in both modes at SS and FF with no pin over its slew limit, scan shift through every chain, the unknown-output check, SLVT share and outline.
 The tree stage now balances the top's registers on the middle of both levels' clock spans rather than on their means (commit 3ed39f7), which closed release-7's skew miss of 106.0 ps.
-The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test (the `REVISION` register answers review case RV-1).
+To rebuild release 1.0, check out commit 3ed39f7 and run `make signoff`.
 `signoff/pending` is empty.
 The integration notes (`doc/integration.rst`), the bank budgets (`doc/budgets.rst`) and the hand-off record (`runs/handoff.rst`, views built and read back from this run's outputs) give release-8's figures.
 
@@ -47,7 +58,7 @@ The integration notes (`doc/integration.rst`), the bank budgets (`doc/budgets.rs
 | Scan shift through every chain | every flop shifted | bank 5,702 flops on 3 chains, top 58,689 flops (both levels) on 17 chains | `checks/scan_shift` on release-8 |
 | SLVT share | at most 25% of cells | bank 1.2%, top 1.6% of logic cells | `checks/vt_share.tcl` on release-8 |
 | Unknown control outputs after reset | none | none | `checks/xcheck` on release-8 |
-| Power at TT (SRAMs at 3 mW and 1.5 mW each, as the specification estimates) | no limit set | 35.7 mW a bank, 322.7 mW for the unit | release-8 |
+| Power at TT (each SRAM's Liberty power plus the specification's estimate of 3 mW or 1.5 mW, which sign-off adds) | no limit set | 35.7 mW a bank (5.4 mW standard cells, 16.8 mW SRAM Liberty power, 13.5 mW estimates, in run bank-spares-1), 322.7 mW for the unit | release-8; split from the power analysis's instance table, `doc/integration.rst` |
 | Bank outline | one rectangle at 53% starting utilization | die 118.80 x 148.50 um (17,641.8 um2), core 116.64 x 146.34 um (17,069.1 um2), 53.7% | `checks/outline.tcl` on release-8 |
 | Top outline | about 1.4:1, channels at most 12 um | die 523.206 x 379.620 um (198,619 um2, 1.38:1), core 196,674 um2, channels 12.0 um | release-8 |
 | Cells | bank 24,000 estimated, top 32,000 planned, 48,000 at most | bank 23,229 synthesized; top 49,662 synthesized, within the size check's bar; hold buffers 3,114 in the bank and 9,202 in the top (release-7: 10,255) | release-8 |
@@ -81,11 +92,13 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make bank-place`, `make top-place` | synthesis, floorplan, power grid, scan and global placement of a level, in `build/LEVEL/`; the top is placed on the routed bank's views, so `make top-place` builds the bank to its views first |
 | `make bank-gds`, `make bank-routed-views` | clock tree, routing, the repair stage, GDS and the bank's LEF, Liberty, netlist and SPEF |
 | `make top-gds` | the top's clock tree, routing, repair stage and GDS, with the bank GDS merged; `make top-bumps` writes the bump sites that sign-off feeds the top's grid from |
-| `make checks` | the project's own checks in `checks/` |
+| `make checks` | the project's own checks in `checks/`, the `REVISION` tie pairs of each level's final database among them |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and the SDC of each mode of both levels in `build/handoff/`, with a manifest (`runs/handoff.rst`) |
 | `make handoff-readback` | each view of `build/handoff/` read back: LEF and Liberty into OpenROAD, GDS into KLayout, netlist, SPEF and SDC into OpenSTA at FF (`make handoff-readback-faults` shows each reader failing on a faulty copy) |
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
 | `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 52 min in release-8 (the top's GDS after 4 h 1 min, its verdict after 5 h 14 min, then the project checks) |
+| `make bank-metal-eco ECO=NAME`, `make top-metal-eco ECO=NAME BANK_ECO=BANK` | a metal-only ECO from `eco/LEVEL.NAME.eco` (and the RTL and testbench patch `eco/LEVEL.NAME.patch`) on the level's final database, in `build/eco/LEVEL-NAME/`; a bank ECO also streams the top again with the patched bank (`eco/README.rst`) |
+| `make rehearsals` | the metal-only rehearsal of both levels, not released: each ECO, its sign-off with `[frozen]` and `--record`, and the flat timing and clock insertion checks over both patched levels |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
 The run table is `runs/runs.csv`, with a record of each run that decided something beside it.
