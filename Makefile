@@ -205,7 +205,13 @@ handoff-readback-faults:
 pin-orders:
 	openroad -exit -no_init -threads 1 scripts/pin_order.tcl
 
-.PHONY: rehearsals
+.PHONY: rehearsals spare-map
+
+# Spare map and close-up picture in doc/, from both levels' final databases
+spare-map:
+	openroad -exit -no_init -threads 1 scripts/spare_map.tcl
+	$(PYTHON_EXE) scripts/spare_picture.py
+
 
 # Metal-only rehearsal of each level on the final databases, not released: the bank's patch, carried through the top
 # with the top's own patch, then each sign-off and the flat checks over both patched levels

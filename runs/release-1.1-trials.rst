@@ -74,7 +74,8 @@ Its spares were placed by the previous wording of ``flow/spares.tcl``, whose onl
    eco: after final swaps, fast: setup 131.5 ps (TNS 0.0 ps), hold 6.1 ps
    SIGNOFF FAIL hju_bank (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
 
-DRC and LVS failed only because the bank's GDS had not been streamed when that run began; a second run of those two checks on the streamed GDS gave ``PASS lvs 7 of 7``.
+DRC and LVS failed only because the bank's GDS had not been streamed when that run began.
+A second run of those two checks on the streamed GDS passed both (``PASS drc 3 of 3``, 13,280 markers in 14 rules that stock blocks break too; ``PASS lvs 7 of 7``), so every check of the bank passed on this build across the two runs.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,54 @@ Setup and hold were unchanged (SS +8.9 and +21.6 ps, FF +132.2 and +8.8 ps).
 Its sign-off with the ``[frozen]`` table passed every check but ``record``, which needs a row in the run table (``PASS frozen 4 of 4``, with ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2``).
 Two more runs wrote the same DEF, netlist, LEF and Liberty byte for byte; the SPEF and GDS differ only in their dates.
 The unused cells of that bank lay up to 190 um from their partners, so ``u_ring.revision[0]`` was routed again across the bank; the spares build places each pair together.
+
+The bank's own clock spread from 224.6 to 311.7 ps at SS (release-8: 205.7 to 292.6 ps).
+A bank built from the same sources without spares (the base of eco-trial-1) gave 225.7 to 304.4 ps, so most of that shift comes with the new placement of the changed netlist and about 7 ps with the spare flops.
+The latest register now lies 11.7 ps beyond the bank's 300 ps share of the insertion budget.
+
+Bank rehearsal on the bank with spares (bank-rehearsal-trial-1)
+---------------------------------------------------------------
+
+``make bank-metal-eco ECO=rehearsal`` ran on the final database of bank-spares-1 with the rehearsal's full patch: ``REVISION`` to 0x12 and the small spare buffer of cluster 2_0 put ahead of the D input of the ``INJECT_CTRL`` bit 1 register, which runs on ``ring_clk``.
+The bank part of the stage finished; the part that streams the top again stopped, as it must, since no routed top existed (``stage: hju_top 7_gds: missing input build/hju_top/final.def``).
+
+.. code-block:: text
+
+   metal_eco: 248902 cells, each with its master, place and orientation unchanged
+   metal_eco: the revision pairs now give 0x12
+   metal_eco: 7 nets changed
+   metal_eco: other nets whose wires the router moved (0):
+   metal_eco: route time 660.7 s
+   metal_eco: corner slack    before_ps   after_ps before_tns  after_tns
+   metal_eco: SS     setup          5.0        5.0        0.0        0.0
+   metal_eco: SS     hold          29.3       29.3
+   metal_eco: FF     setup        131.5      131.5        0.0        0.0
+   metal_eco: FF     hold           6.1        6.1
+
+Hold at FF stays closed with no cell added.
+
+Top tree with spares (top-spares-1)
+-----------------------------------
+
+The top was placed on the views of bank-spares-1 and taken through its tree stage.
+Its registers arrive about 50 ps later at that stage than in release-8, and the balancing then put a 30 ps delay buffer ahead of the banks:
+
+.. code-block:: text
+
+   clock: clk bank pins at 288.8 ps, bank sinks 513.4 to 600.5 ps by the routed bank's span, top registers 565.5 to 607.7 ps (mean 579.0), gap between the middles -29.6 ps
+   clock: clk 1 delay buffers ahead of the banks, 30.0 ps
+
+In release-8 the same line read ``top registers 512.5 to 554.5 ps (mean 528.6), gap between the middles 0.4 ps`` and no delay buffer was added.
+The trim stage's target, the arrival that covers 95% of the registers, rose to 576.3 ps, and the 58 spare flops arrive at 562.7 to 585.3 ps, inside the registers' span, so they are not the latest sinks.
+To find the cause, the tree stage ran again on a copy of the same placed top with the 58 spare flops' clock pins taken off the clock (4 threads, in a folder of its own):
+
+.. code-block:: text
+
+   clock: clk round 1, target 511.4 ps, 114 units from 304.6 to 534.9 ps, 104 changed
+   clock: clk bank pins at 284.4 ps, bank sinks 509.0 to 596.1 ps by the routed bank's span, top registers 496.4 to 549.3 ps (mean 518.2), gap between the middles 29.7 ps
+
+With the spare flops on the clock, round 1 read ``target 576.3 ps, 123 units from 300.5 to 582.3 ps``.
+The spare flops add nine balancing units, and the builder's tree reaches every unit about 48 ps later, so the spare flops at the channel mouths and on the south edge, away from the spine's registers, stretch the whole tree.
+Without them the top lands 29.7 ps early against the banks instead, because the bank's own span moved 19 ps later (above), and the stage adds a delay buffer ahead of the top's registers.
+The next step is to keep the spare flops among the spine's registers, where the tree already reaches, while the spare gates keep their grid, and to try that at the tree stage before the release run.
+If the routed top keeps the shift, the insertion over both levels (539.7 ps at SS in release-8, limit 595 ps) and the skew (71.1 ps, limit 100 ps) lose most of their margin, so the release run must be read for both first.

@@ -18,8 +18,10 @@ It is in progress on main and not signed off: no `make signoff` has run on its s
 What it has so far was tried in runs of its own (`runs/release-1.1-trials.rst`):
 - the register, its testbench reads in every node (after reset, during traffic, with the core held in reset, and a write that changes nothing) and the model, with the bench, coverage and mutants passing at both levels;
 - spares at both levels (bank 27 clusters, 351 cells, farthest point 17.0 um from a cluster; top 58 clusters, 754 cells, 35.2 um), with equivalence and the RTL comparison passing on both placed levels;
-- a bank with spares built to GDS (run bank-spares-1): sign-off passes every check but DRC, which had not run at the time of writing, with setup +5.0 ps at SS and hold +6.1 ps at FF;
-- the ECO stage on the bank, which moved `REVISION` to 0x12 with `[frozen]` passing (run eco-trial-1).
+- a bank with spares built to GDS (run bank-spares-1): every sign-off check passes, with setup +5.0 ps at SS and hold +6.1 ps at FF, though its latest register now arrives at 311.7 ps, beyond the bank's 300 ps share of the insertion budget;
+- the ECO stage on the bank, which moved `REVISION` to 0x12 with `[frozen]` passing (run eco-trial-1), and on the bank with spares, where the rehearsal's patch also put a spare buffer into a live net with no other wire moved and hold at FF unchanged at +6.1 ps (run bank-rehearsal-trial-1).
+
+The top's tree stage with spares (run top-spares-1) placed the top's registers about 50 ps later than release-8 did; with the spare flops taken off the clock the shift goes away, so the spare flops outside the spine stretch the top's tree, and they must move among the spine's registers before the release run, or the insertion and skew over both levels lose most of their margin.
 
 Open for release 1.1: one `make signoff` on a clean checkout, the top's back end with spares, both metal-only rehearsals (`make rehearsals`) on that run's final databases, the spare map and close-up picture from those databases (they now come from placed trial databases), the before-and-after table against release-8, and the hand-off.
 
@@ -98,6 +100,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `
 | `make pin-orders` | the pin order of the west, east and south edges from the routed top, into `doc/pins/` |
 | `make signoff` | every level to GDS, the sign-off command at both levels with `--record` (the bank's beside the top's flow), and every project check, each run through the others' misses; `build/signoff.status` lists each part that did not pass, and the target fails if one did. From a clean checkout it took 5 h 52 min in release-8 (the top's GDS after 4 h 1 min, its verdict after 5 h 14 min, then the project checks) |
 | `make bank-metal-eco ECO=NAME`, `make top-metal-eco ECO=NAME BANK_ECO=BANK` | a metal-only ECO from `eco/LEVEL.NAME.eco` (and the RTL and testbench patch `eco/LEVEL.NAME.patch`) on the level's final database, in `build/eco/LEVEL-NAME/`; a bank ECO also streams the top again with the patched bank (`eco/README.rst`) |
+| `make spare-map` | the spare map `doc/spares.rst` and its close-up picture, from both levels' final databases |
 | `make rehearsals` | the metal-only rehearsal of both levels, not released: each ECO, its sign-off with `[frozen]` and `--record`, and the flat timing and clock insertion checks over both patched levels |
 
 Each stage saves a database and runs again only when the content of one of its inputs changes.
