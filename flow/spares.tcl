@@ -82,9 +82,9 @@ foreach blockage [$block getBlockages] {
 
 # Outline the region of the clusters, the whole die or else the top's spine and channel mouths
 # The spine is the band between the macro rows that holds the die's centre, and the mouths reach the setting's depth
-# into the channels beside it and, where a channel holds pins at the die's edge, into that end too, since the port
-# buffers and the ring node's registers sit there. The rest of each channel and the outer margins hold few of the
-# top's cells.
+# into the channels beside it. The channels' ends at the die's edges are left out, although some port buffers sit
+# there, because a spare flop at the edge lies far from every register of the spine and stretched the top's whole
+# clock tree by about 48 ps.
 set die [$block getDieArea]
 set regions [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 if {$spare_region eq "spine"} {
@@ -101,21 +101,8 @@ if {$spare_region eq "spine"} {
   }
   set depth [expr {round($spare_mouth_depth * $dbu)}]
   set regions [list [list [$die xMin] [expr {$spine_low - $depth}] [$die xMax] [expr {$spine_high + $depth}]]]
-  set edge_pins 0
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMin] == [$die yMin]} {
-      lappend regions [list [expr {$x - $depth}] [$die yMin] [expr {$x + $depth}] [expr {[$die yMin] + $depth}]]
-      incr edge_pins
-    } elseif {[$box yMax] == [$die yMax]} {
-      lappend regions [list [expr {$x - $depth}] [expr {[$die yMax] - $depth}] [expr {$x + $depth}] [$die yMax]]
-      incr edge_pins
-    }
-  }
   puts "spares: spine from y [microns $spine_low] to [microns $spine_high] um,\
-    mouths [format %.1f $spare_mouth_depth] um deep beside it and at $edge_pins pins on the north and south edges"
+    mouths [format %.1f $spare_mouth_depth] um deep beside it"
 }
 
 # Cut each row to the region and around the keep-outs

@@ -140,6 +140,18 @@ The bank part of the stage finished; the part that streams the top again stopped
    metal_eco: FF     hold           6.1        6.1
 
 Hold at FF stays closed with no cell added.
+The rehearsal's own sign-off (``signoff/hju_bank.rehearsal.toml``, ``-j 6``) passed every check but ``record``, which asks for the run table's row that a ``--record`` run of the real rehearsal will write:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 89 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hju_bank.rehearsal: run once with --record, and commit it
+   SIGNOFF FAIL hju_bank.rehearsal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures read ``cells_added=0``, ``cells_removed=0``, ``cells_resized=0``, ``cells_moved=0`` and ``nets_rerouted=5``, with setup +5.0 ps and hold +6.1 ps as before.
+The bench, gate simulation of the patched netlist, equivalence and the RTL comparison all ran on the patched sources, so every bank node read 0x12.
 
 Top tree with spares (top-spares-1)
 -----------------------------------
@@ -164,5 +176,16 @@ To find the cause, the tree stage ran again on a copy of the same placed top wit
 With the spare flops on the clock, round 1 read ``target 576.3 ps, 123 units from 300.5 to 582.3 ps``.
 The spare flops add nine balancing units, and the builder's tree reaches every unit about 48 ps later, so the spare flops at the channel mouths and on the south edge, away from the spine's registers, stretch the whole tree.
 Without them the top lands 29.7 ps early against the banks instead, because the bank's own span moved 19 ps later (above), and the stage adds a delay buffer ahead of the top's registers.
-The next step is to keep the spare flops among the spine's registers, where the tree already reaches, while the spare gates keep their grid, and to try that at the tree stage before the release run.
-If the routed top keeps the shift, the insertion over both levels (539.7 ps at SS in release-8, limit 595 ps) and the skew (71.1 ps, limit 100 ps) lose most of their margin, so the release run must be read for both first.
+Two of the 58 clusters sat at the south edge, by the ring and clock pins, about 150 um below the spine, and their flops were the farthest sinks of the tree.
+The top's spare area is now the spine and the channel mouths beside it alone, as the plan gives it, and the pin ends of the channels are left out (``flow/spares.tcl``).
+Placed again, the top has 60 clusters of 780 cells (1.54% of 50,674 logic cells) on a grid of 15 columns by 4 rows, with every point of the area within 26.5 um of a cluster, and its tree stage printed:
+
+.. code-block:: text
+
+   clock: clk round 1, target 535.9 ps, 116 units from 307.8 to 551.2 ps, 110 changed
+   clock: clk bank pins at 284.7 ps, bank sinks 509.3 to 596.4 ps by the routed bank's span, top registers 523.1 to 562.7 ps (mean 542.4), gap between the middles 9.9 ps
+   clock: clk 0 delay buffers ahead of the registers, 0.0 ps
+
+The spread over both levels at this stage is 87.1 ps, as in release-8 (86.9 ps, 71.1 ps once routed), and the latest sink lies 19.0 ps later than release-8's at the same stage, the bank's own shift.
+The spare flops still cost the top about 24 ps of tree latency against none at all (target 535.9 ps against 511.4 ps).
+If the routed top keeps this, the insertion over both levels comes near 559 ps at SS (release-8 539.7 ps, limit 595 ps), and the release run must be read for it first.

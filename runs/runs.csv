@@ -61,3 +61,6 @@ views-8,3ed39f7,hju_top,the top's view sessions of commit a1d9ede on release-8's
 spares-place-1,6dd03c2,both,global placement with spares and revision pairs (bank 27 clusters 351 cells farthest 17.0 um; top 58 clusters 754 cells farthest 35.2 um; equiv and rtl pass on both placed levels; placed utilization bank 56.8 to 57.1%),SS setup,-60.56,-237.7,,,,,release-1.1-trials.rst
 eco-trial-1,6dd03c2,hju_bank,metal-only ECO stage on a bank without spares moving REVISION 0x11 to 0x12 (4 nets; route 680.7 s; frozen base_layers placement pins outline pass; sign-off passes but for record),SS setup / FF hold,8.9,0,8.8,,0,4199.9,release-1.1-trials.rst
 bank-spares-1,89174c7,hju_bank,bank with spares and revision pairs from placement to GDS and sign-off (27 passed; DRC and LVS run again on the streamed GDS; hold buffers 3016; power 35.7 mW),SS setup / FF hold,5.0,0,6.1,0,,4232.4,release-1.1-trials.rst
+bank-rehearsal-trial-1,099d09f,hju_bank,metal-only rehearsal patch on bank-spares-1 (REVISION 0x12 and a spare buffer in a ring_clk net; 7 nets; route 660.7 s; no other wire moved; sign-off 29 passed with frozen and goals; record row not yet written),SS setup / FF hold,5.0,0,6.1,0,0,4232.4,release-1.1-trials.rst
+top-spares-1,89174c7,hju_top,tree stage of the top with spares on bank-spares-1's views (top registers 565.5 to 607.7 ps mean 579.0 against release-8's 512.5 to 554.5; with the spare flops' clocks off 496.4 to 549.3; the two clusters at the south edge taken out next),SS setup / FF hold,,,,,,,release-1.1-trials.rst
+top-spares-2,2f191b3,hju_top,tree stage of the top with the spares on the spine and channel mouths only (60 clusters 780 cells farthest 26.5 um; top registers 523.1 to 562.7 ps mean 542.4; bank sinks 509.3 to 596.4 ps; gap 9.9 ps and no delay buffer),SS setup / FF hold,,,,,,,release-1.1-trials.rst

@@ -27,7 +27,7 @@ proc open_block {path level} {
 }
 
 # Rows of the spare area, cut as flow/spares.tcl cuts them: every row, or those of the spine with the channel mouths
-# beside it and around the edge pins, less the macros with their halo and the hard blockages
+# beside it, less the macros with their halo and the hard blockages
 proc spare_rows {block} {
   global macro_halo spare_region spare_mouth_depth
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -63,16 +63,6 @@ proc spare_rows {block} {
     }
     set depth [expr {round($spare_mouth_depth * $dbu)}]
     set regions [list [list [$die xMin] [expr {$spine_low - $depth}] [$die xMax] [expr {$spine_high + $depth}]]]
-    foreach bterm [$block getBTerms] {
-      if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$box yMin] == [$die yMin]} {
-        lappend regions [list [expr {$x - $depth}] [$die yMin] [expr {$x + $depth}] [expr {[$die yMin] + $depth}]]
-      } elseif {[$box yMax] == [$die yMax]} {
-        lappend regions [list [expr {$x - $depth}] [expr {[$die yMax] - $depth}] [expr {$x + $depth}] [$die yMax]]
-      }
-    }
   }
   set segments {}
   foreach row [$block getRows] {
@@ -282,8 +272,8 @@ dict for {level data} $levels {
   puts $file $title
   puts $file [string repeat - [string length $title]]
   puts $file ""
-  set area [expr {[dict get $data region] eq "spine" ? "the rows of the spine, of the channel mouths beside it and by\
-    the pins on the north and south edges" : "every standard-cell row"}]
+  set area [expr {[dict get $data region] eq "spine" ? "the rows of the spine and of the channel mouths beside it" :\
+    "every standard-cell row"}]
   puts $file [format "%s has %d spare cells in %d clusters, %.2f%% of its %d logic cells, on a grid of %d rows by\
     %d columns over %s." $level [dict get $data spares] [llength [dict get $data places]] \
     [expr {100.0 * [dict get $data spares] / [dict get $data logic]}] [dict get $data logic] [dict get $data rows] \

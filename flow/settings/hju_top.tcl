@@ -36,7 +36,7 @@ set max_route_layer M7
 # Spares
 set spare_share 0.015
 set spare_clock clk
-# Clusters cover the spine with the channel mouths beside it and around the edge pins, each mouth to this depth in
+# Clusters cover the spine with the channel mouths beside it, each mouth to this depth in
 # um, where the top's cells sit, with every point within the reach in um of one
 set spare_region spine
 set spare_mouth_depth 20.0

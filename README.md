@@ -17,11 +17,11 @@ Release 1.1 adds a read-only `REVISION` register at ring address 0x1F of every n
 It is in progress on main and not signed off: no `make signoff` has run on its sources yet, so the table below still gives release 1.0's figures.
 What it has so far was tried in runs of its own (`runs/release-1.1-trials.rst`):
 - the register, its testbench reads in every node (after reset, during traffic, with the core held in reset, and a write that changes nothing) and the model, with the bench, coverage and mutants passing at both levels;
-- spares at both levels (bank 27 clusters, 351 cells, farthest point 17.0 um from a cluster; top 58 clusters, 754 cells, 35.2 um), with equivalence and the RTL comparison passing on both placed levels;
+- spares at both levels (bank 27 clusters, 351 cells, farthest point 17.0 um from a cluster; top 60 clusters, 780 cells, 26.5 um), with equivalence and the RTL comparison passing on both placed levels;
 - a bank with spares built to GDS (run bank-spares-1): every sign-off check passes, with setup +5.0 ps at SS and hold +6.1 ps at FF, though its latest register now arrives at 311.7 ps, beyond the bank's 300 ps share of the insertion budget;
 - the ECO stage on the bank, which moved `REVISION` to 0x12 with `[frozen]` passing (run eco-trial-1), and on the bank with spares, where the rehearsal's patch also put a spare buffer into a live net with no other wire moved and hold at FF unchanged at +6.1 ps (run bank-rehearsal-trial-1).
 
-The top's tree stage with spares (run top-spares-1) placed the top's registers about 50 ps later than release-8 did; with the spare flops taken off the clock the shift goes away, so the spare flops outside the spine stretch the top's tree, and they must move among the spine's registers before the release run, or the insertion and skew over both levels lose most of their margin.
+The top's tree stage with spares (run top-spares-1) placed the top's registers about 50 ps later than release-8 did, because two clusters sat at the south edge, far from the spine; with the spares on the spine and channel mouths alone (60 clusters, 780 cells, farthest point 26.5 um, run top-spares-2) the tree stage gives the same spread over both levels as release-8 (87.1 ps) and a latest sink 19.0 ps later, from the bank's own tree, so the insertion over both levels is expected near 559 ps at SS against 595 ps.
 
 Open for release 1.1: one `make signoff` on a clean checkout, the top's back end with spares, both metal-only rehearsals (`make rehearsals`) on that run's final databases, the spare map and close-up picture from those databases (they now come from placed trial databases), the before-and-after table against release-8, and the hand-off.
 
