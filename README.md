@@ -23,7 +23,8 @@ What it has so far was tried in runs of its own (`runs/release-1.1-trials.rst`):
 
 The top's tree stage with spares (run top-spares-1) placed the top's registers about 50 ps later than release-8 did, because two clusters sat at the south edge, far from the spine; with the spares on the spine and channel mouths alone (60 clusters, 780 cells, farthest point 26.5 um, run top-spares-2) the tree stage gives the same spread over both levels as release-8 (87.1 ps) and a latest sink 19.0 ps later, from the bank's own tree, so the insertion over both levels is expected near 559 ps at SS against 595 ps.
 
-Open for release 1.1: one `make signoff` on a clean checkout, the top's back end with spares, both metal-only rehearsals (`make rehearsals`) on that run's final databases, the spare map and close-up picture from those databases (they now come from placed trial databases), the before-and-after table against release-8, and the hand-off.
+Open for release 1.1: one `make signoff` on a clean checkout, the top's back end with spares (only its tree stage has run), both metal-only rehearsals (`make rehearsals`) on that run's final databases, the spare map and close-up picture from those databases (they now come from placed trial databases), the before-and-after table against release-8, the power split from that run's instance table, the integration notes on the `REVISION` register, the spare map and the metal-fix procedure, and the hand-off.
+Weaknesses seen so far: the bank's latest register arrives 11.7 ps beyond its 300 ps share of the insertion budget (run bank-spares-1), the top's spare flops still add about 24 ps to the top's tree, and no mutant drawn at either level fell in the `REVISION` logic, so only the testbench's fault runs with `REVISION` at 0x12 show that its reads are checked.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
 The figures below come from one `make signoff` on a clean checkout of commit 3ed39f7 (run release-8, `runs/release.rst`), unless a row names another run.
