@@ -597,7 +597,11 @@ An item taken, or a result given, at edges 1 to 3 meets logic that is not yet in
 Likewise, counting edges of ``ring_clk`` from the first at which ``ring_rst_n`` is low, ``ring_out`` falls to 0x00 at edge 3, and ``ring_in`` is ignored from then until the ring reset has ended.
 In test mode (``test_mode`` high) the synchronizers are bypassed and both resets act on the first edge.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
-A core reset in mid-join loses that join: the lanes go to the gate and drop items until every lane reaches the join start of one later join.
+A core reset in mid-join loses that join.
+A lane that has taken a join start and not yet the end-of-probe marker that follows it when the core reset comes drops every item that it takes after the reset up to and including that marker, whatever their start fields carry.
+Every lane then opens the next join at its next join start, as after any core reset.
+A lane keeps track of the join that its sender is in through a core reset alone, but forgets it while both resets are low together, because the unit cannot tell that from a power-up.
+So hold both resets low together for at least 4 cycles of ``clk`` at power-up, and after a reset of both start every lane with a join start.
 A seed offer that the core has taken before a core reset is fetched again when the reset ends.
 
 The minimum low time of ``rst_n`` spans four cycles of ``ring_clk``.

@@ -42,6 +42,7 @@ module hju_top #(
 );
 
   logic         port_rst_n;
+  logic         track_rst_n;
   logic         top_rst_n;
   logic         top_ring_rst_n;
   logic [7:0]   bank_rst_n;
@@ -52,6 +53,7 @@ module hju_top #(
   logic [3:0]   in_ready;
   logic [3:0]   head_valid;
   logic [135:0] head_data [4];
+  logic [3:0]   head_lost;
   logic [3:0]   pop;
   logic [3:0]   issue;
   logic [3:0]   hashed_valid;
@@ -122,6 +124,7 @@ module hju_top #(
     .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
     .port_rst_n      (port_rst_n),
+    .track_rst_n     (track_rst_n),
     .top_rst_n       (top_rst_n),
     .top_ring_rst_n  (top_ring_rst_n),
     .bank_rst_n      (bank_rst_n),
@@ -160,16 +163,18 @@ module hju_top #(
     logic [145:0] window_request [2];
 
     top_lane u_lane (
-      .clk        (clk),
-      .rst_n      (top_rst_n),
-      .port_rst_n (port_rst_n),
-      .scan_en    (scan_en),
-      .in_valid   (in_valid[l]),
-      .in_data    (in_data[l]),
-      .in_ready   (in_ready[l]),
-      .head_valid (head_valid[l]),
-      .head_data  (head_data[l]),
-      .pop        (pop[l])
+      .clk         (clk),
+      .rst_n       (top_rst_n),
+      .port_rst_n  (port_rst_n),
+      .track_rst_n (track_rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (in_valid[l]),
+      .in_data     (in_data[l]),
+      .in_ready    (in_ready[l]),
+      .head_valid  (head_valid[l]),
+      .head_data   (head_data[l]),
+      .head_lost   (head_lost[l]),
+      .pop         (pop[l])
     );
 
     top_hash u_hash (
@@ -216,6 +221,7 @@ module hju_top #(
     .rst_n        (top_rst_n),
     .head_valid   (head_valid),
     .head_data    (head_data),
+    .head_lost    (head_lost),
     .room         (room),
     .lane_empty   (lane_empty),
     .credit_all   (credit_all),

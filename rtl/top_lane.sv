@@ -4,17 +4,25 @@ module top_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         track_rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [135:0] in_data,
   output logic         in_ready,
   output logic         head_valid,
   output logic [135:0] head_data,
+  output logic         head_lost,
   input  logic         pop
 );
 
   logic [3:0]   entry_valid;
-  logic [135:0] entry_data [4];
+  logic [136:0] entry_data [4];
+  logic [136:0] in_entry;
+  logic         in_join;
+  logic         in_join_next;
+  logic         lost;
+  logic         join_start;
+  logic         join_end;
   logic         take;
   logic [4:0]   filled;
   logic [4:0]   filled_below;
@@ -27,7 +35,39 @@ module top_lane (
 
   assign take = in_valid & in_ready;
   assign head_valid = entry_valid[0];
-  assign head_data = entry_data[0];
+  assign head_data = entry_data[0][135:0];
+  assign head_lost = entry_data[0][136];
+
+  // Follow the joins that the sender offers, through core resets
+  // A lane is in a join from the taking of a join start to the taking of an end-of-probe marker. A core reset in a
+  // join marks the lane lost, and every item taken up to its end-of-probe marker is then tagged, so the gate never
+  // takes one for a join start, whatever its start fields carry.
+  assign join_start = !in_data[128] && in_data[56];
+  assign join_end = (in_data[129:128] == 2'd3);
+  assign in_entry = {lost, in_data};
+
+  always_comb begin
+    in_join_next = in_join;
+    if (take && join_end) begin
+      in_join_next = 1'b0;
+    end else if (take && join_start) begin
+      in_join_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!track_rst_n) begin
+      in_join <= 1'b0;
+      lost <= 1'b0;
+    end else begin
+      in_join <= in_join_next;
+      if (!port_rst_n) begin
+        lost <= in_join_next;
+      end else if (take && join_end) begin
+        lost <= 1'b0;
+      end
+    end
+  end
 
   // Place a new row behind the last entry that stays
   // Every enable and select is prepared for both outcomes of the late pop, which then only selects, so the
@@ -66,7 +106,7 @@ module top_lane (
   // Move the rows down one entry on a pop
   // Entry 0 is always the head, and the hash starts from a flop rather than from a read multiplexer.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic [135:0] data;
+    logic [136:0] data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -77,11 +117,11 @@ module top_lane (
 
     if (i < 3) begin : g_shift
       always_ff @(posedge entry_clk[i]) begin
-        data <= (pop && !load_popped[i]) ? entry_data[i + 1] : in_data;
+        data <= (pop && !load_popped[i]) ? entry_data[i + 1] : in_entry;
       end
     end else begin : g_last
       always_ff @(posedge entry_clk[i]) begin
-        data <= in_data;
+        data <= in_entry;
       end
     end
 

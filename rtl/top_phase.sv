@@ -5,6 +5,7 @@ module top_phase (
   input  logic         rst_n,
   input  logic [3:0]   head_valid,
   input  logic [135:0] head_data [4],
+  input  logic [3:0]   head_lost,
   input  logic [3:0]   room,
   input  logic [3:0]   lane_empty,
   input  logic         credit_all,
@@ -49,7 +50,7 @@ module top_phase (
   // Decode the item at the head of every lane
   for (genvar l = 0; l < 4; l++) begin : g_head
     assign item_phase[l] = head_data[l][129:128];
-    assign join_start[l] = head_valid[l] && !item_phase[l][0] && head_data[l][56];
+    assign join_start[l] = head_valid[l] && !head_lost[l] && !item_phase[l][0] && head_data[l][56];
     assign join_number[l] = head_data[l][71:64];
   end
 

@@ -68,7 +68,7 @@ reason = "the core loads the status word on the edge that raises the acknowledge
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken into its own clock domain by a sync_bit in top_reset; test_mode is held low in func, so the raw pins reach nothing else"
+reason = "asynchronous reset pins, each taken into its own clock domain by a sync_bit in top_reset, and ring_rst_n into clk by one more sync_bit that clears the lanes' join tracking only while both resets are low; test_mode is held low in func, so the raw pins reach nothing else"
 
 [[crossing]]
 scheme = "other"

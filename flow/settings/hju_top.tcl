@@ -68,6 +68,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 lappend scan_chains {ring ring_clk pin:u_bank7/ring_scan_out port:ring_scan_out}
 # End every chain on the flop nearest its port, because the ports lie far from most slices
 set scan_end_near_port 1
-# Leave the request registers out of the chain ends, since the clock tree places them 30 ps after the other
+# Leave the request registers out of the chain ends, since the clock tree clocks them 10 ps after the other
 # registers and a chain's last flop is a register on a port path
 set scan_end_exclude {req_data* req_valid*}
