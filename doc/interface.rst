@@ -243,7 +243,7 @@ The hash ``h`` is the murmur3 32-bit finalizer of ``key ^ s``::
 
 Bits h[2:0] select the bank and h[12:3] the bucket in that bank.
 
-A build row is written into a free entry of its bucket.
+A build row is written into a free entry of its bucket, entry 0 when both are free.
 If both entries are taken, the row is returned at once as an overflow result, and the bank sets its sticky overflow flag.
 The flag stays set until a core reset or a clear command (see Bank registers), so you can read it after the join and repartition.
 
@@ -332,12 +332,13 @@ The seed is a ring register of the top.
 A ring write goes to the ring-side copy, and an update command offers that copy to the core.
 The core takes the offered seed at once, and applies it only at the join gate, just before the gate opens.
 While an offer is under way at the gate, the gate stays closed until the core has taken it.
-So a seed offered before the first join start of the next join reaches the core governs that join, and a seed offered during a join governs the next one.
+The seed that the core has taken last when the gate opens governs that join, and an offer that the core takes after the gate has opened governs the next one.
 The ``UPDATE`` register shows when the core has taken the offer.
 To be sure that a new seed governs the next join, wait for ``UPDATE`` bit 0 to clear before the filter engine sends the next join start.
 
 After a core reset the applied seed returns to zero, and the core fetches the ring-side seed once.
-The gate stays closed until that fetch has been applied, so rows of the first join after a core reset are hashed with the programmed seed.
+The gate stays closed until the core has taken the fetched seed, which it applies as the gate opens, so rows of the first join after a core reset are hashed with the programmed seed.
+From a core reset until the gate opens, a snapshot shows ``APPLIED_SEED`` as zero.
 
 Register ring
 -------------
@@ -362,7 +363,7 @@ A frame has six bytes:
      - target node: 0 the top, 1 to 8 bank 0 to 7
    * - 2
      - hop
-     - send 0; each node forwards it plus one, and a node's number is the hop count that reaches it
+     - send 0; the top node and every bank forward it plus one, and a node's number is the hop count that reaches it; the final register forwards it unchanged, so it returns as 9
    * - 3
      - address
      - register address in the node
@@ -376,7 +377,7 @@ A frame has six bytes:
 Frames may follow each other with no idle byte between them.
 The target node sets the status bit for every address, mapped or not, and for writes to read-only registers, which change nothing.
 The banks are copies of one macro and have no fixed number, so each learns its number from the hop count of every frame.
-Unmapped addresses read as zero and ignore writes.
+Unmapped addresses, and register bits that the tables do not define, read as zero and ignore writes.
 A frame with another command byte passes unchanged.
 
 Top registers (node 0)
@@ -461,7 +462,7 @@ Bank registers (nodes 1 to 8)
      - ``COMMAND``
      - RW
      - 0
-     - write 1 to bit 0 to arm the injection, 1 to bit 1 to clear the counters and the sticky overflow flag; after any write with either bit set, bit 0 reads 1 until the core has taken the command
+     - write 1 to bit 0 to arm the injection, 1 to bit 1 to clear the counters and the sticky overflow flag; after any write with either bit set, bit 0 reads 1 until the core has taken the command; bit 1 reads as zero
    * - 0x04
      - ``SNAPSHOT``
      - RW
@@ -496,7 +497,7 @@ Bank registers (nodes 1 to 8)
      - ``CORRECTED``
      - R
      - 0
-     - decodes that corrected a single-bit error, in bucket and match words, on every access including the scan
+     - decodes that corrected a single-bit error, in bucket and match words, on every access including the scan, which decodes each match word once
    * - 0x1C, 0x1D
      - ``UNCORRECTABLE``
      - R
@@ -513,8 +514,8 @@ Bank registers (nodes 1 to 8)
      - 0x11
      - layout revision of the bank, major in bits 7 to 4 and minor in bits 3 to 0
 
-An offer takes the seed from a copy made when its transfer starts, so ``SEED`` writes never disturb an offer under way.
-An ``UPDATE`` or ``COMMAND`` write that arrives while its transfer is under way starts one more transfer after it, with the values of that moment.
+An offer takes the seed, and a command takes ``INJECT_BIT0``, ``INJECT_BIT1`` and ``INJECT_CTRL``, from a copy made when its transfer starts, so writes to these registers never disturb a transfer under way.
+An ``UPDATE``, ``SNAPSHOT`` or ``COMMAND`` write that arrives while its transfer is under way starts one more transfer after it.
 A snapshot or command requested while the core is in reset completes once the core reset has ended, so its bit 0 reads 1 until then.
 
 ``REVISION`` is a constant of the layout, not a register that holds state.
@@ -531,6 +532,7 @@ Error injection
 An armed injection inverts one or two bits of the next word that the bank writes into the target memory, whatever the write is for (a build, a match-bit update, a scan clear or the initialization).
 It then disarms itself.
 The initialization and the scan clear write the four bucket SRAMs of one address at once, and an armed bucket injection then goes into the word of the lowest bucket of that address only (bucket bits [1:0] zero).
+Both walk the addresses upward from 0.
 A build that overflows still writes its bucket word back, with any corrections, so it takes an armed bucket injection too.
 If both bit indices name the same bit and the second bit is enabled, that bit is inverted once.
 A bit index beyond the target word (39 and above for a match word, 128 and above for a bucket word) inverts nothing.

@@ -294,13 +294,16 @@ The SRAMs have only a typical timing view and take a 10% derate.
 Each level builds its own register tree and then balances it by units, where a unit is a clock gate or the ungated registers of one leaf net.
 Delay buffers go ahead of every unit whose registers' mean arrival lies more than 15 ps before a target near the latest units, and a unit that overshoots loses one again.
 In the bank each SRAM's clock pins are then driven from the tap of the register tree whose arrival puts them at the registers' mean on the placement estimate at the slow corner, and routing brings them about 25 to 50 ps ahead of it, which gives the SRAM read paths that much more time.
-The top's request registers are balanced 30 ps after the target, because the request crossbar's arbitration and select fan-out fill the cycle from the lane windows, while their own path to the bank pins keeps about 200 ps of its budget.
-The top's tree drives the eight bank clock pins from trunks of their own and delays either the banks or its own registers, so that its registers' mean arrival meets the routed bank's registers' mean arrival at the slow corner.
-The skew budget of 100 ps over both levels then holds the spread of the bank's registers and SRAMs, the spread of the top's registers and the request registers' 30 ps.
+The top's request registers are balanced 10 ps after the target, because the request crossbar's arbitration and select fan-out fill the cycle from the lane windows, while their own path to the bank pins keeps about 200 ps of its budget.
+The top's tree drives the eight bank clock pins from trunks of their own and delays either the banks or its own registers at the slow corner.
+For the core clock it brings the middle of the span of its own registers onto the middle of the routed bank's span of registers and SRAM clock pins.
+Only the ring clock is balanced on the mean arrivals of the two levels' registers.
+The skew budget of 100 ps over both levels then holds the spread of the bank's registers and SRAMs, the spread of the top's registers and the request registers' 10 ps.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low at the top's pins.
 The top synchronizes each in its own domain with a ``sync_bit`` (two flops), and ``test_mode`` selects the raw pin in place of the synchronizer output.
-The synchronized resets are registered and sent to all eight banks with equal latency, and a bank may register them once more.
+The synchronized resets are registered and sent to all eight banks with equal latency.
+The bank registers ``rst_n`` once more and acts on ``ring_rst_n`` at the first edge of ``ring_clk`` at which it is low.
 Every flop uses a synchronous reset, since no ASAP7 scan flop has an asynchronous one, and only control state is reset.
 Each reset's minimum low time, and what each reset does alone, are specified in *Ballito-HJU interface*, Resets.
 
@@ -360,11 +363,11 @@ The top sends at most one request to a bank per cycle, and only while it holds a
    * - ``res_valid``, ``res_data``
      - 1, 160
      - out
-     - a result in the unit's result format, or a done token
+     - a result in the unit's result format, or a done token (kind 4 or 5 with every other field zero)
    * - ``res_credit``
      - 1
      - in
-     - one-cycle pulse from a top register for each freed landing entry, four after reset
+     - one-cycle pulse from a top register for each freed landing entry; the bank holds no landing credit after reset, and the top sends four pulses once its reset ends
    * - ``ring_in``, ``ring_out``
      - 8, 8
      - in, out
