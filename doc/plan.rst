@@ -483,7 +483,7 @@ Test plan
 
 The self-checking testbench ``tb/hju_top_tb.sv`` drives the unit from its ports and checks every result against the reference model's expected results.
 Each of its runs reads a case from ``tests/cases/``, which the reference model's generator writes.
-Sign-off runs the twelve runs below at both levels, named by their plusargs, on the RTL and, in its gate simulation, on the synthesized and the final netlist of the level, with the other level as RTL, from three random starts and from all ones.
+Sign-off runs the thirteen runs below at both levels, named by their plusargs, on the RTL and, in its gate simulation, on the synthesized and the final netlist of the level, with the other level as RTL, from three random starts and from all ones.
 The table maps each test that the specification asks for to the run that carries it, and says plainly where no run covers a requirement.
 
 .. list-table::
@@ -498,6 +498,10 @@ The table maps each test that the specification asks for to the run that carries
      - ``test=resets``
      - yes
      - a core reset alone in mid-build, in mid-probe with the senders carrying on, during the scan, and between the lanes' end-of-build markers; every later join must match the model, and no transfer may happen from edge 4 of the reset
+   * - a core reset in mid-join whose build-phase items all carry the start fields
+     - ``test=lost_join``
+     - yes
+     - join 63 with ``payload[24]`` and the join number on every build row and end-of-build marker, a core reset of 40 ns once every lane has taken ten of its items, and the senders carrying on with the rest of join 63 and then join 64; join 64 must match the model, and after the lanes drain ``JOINS`` must read 1
    * - each reset alone: ``ring_rst_n``
      - ``test=resets``
      - yes

@@ -210,10 +210,11 @@ class Case:
 
     def join(self, builds, probes, busy=0.8, marker_gaps=None, in_join_junk=0, seed=None, lost=False,
              build_gaps=None, probe_gaps=None, seed_free=False, before_build=None, before_probe=None,
-             before_scan=None):
+             before_scan=None, every_start=False):
         """Add one join.
 
         builds: per lane, a list of (key, row, tag); probes: per lane, a list of (key, tag).
+        every_start sets the join start and number on every build-phase item, not only on each lane's first.
         Returns the join's sequence number; its results go into the expected list.
         """
         seed = self.join_seed if seed is None else seed
@@ -224,12 +225,12 @@ class Case:
             first = True
             for index, (key, row, tag) in enumerate(builds[lane]):
                 gap = build_gaps[lane][index] if build_gaps else self.gap(busy)
-                entries.append((gap, self.build_item(key, row, tag, start=first)))
+                entries.append((gap, self.build_item(key, row, tag, start=first or every_start)))
                 first = False
                 if in_join_junk and self.rng.random() < 0.05:
                     entries.append((self.gap(busy), self.junk_item((PHASE_PROBE, PHASE_END_PROBE))))
             gap = marker_gaps[lane][0] if marker_gaps else self.gap(busy)
-            entries.append((gap, self.end_build_item(start=first)))
+            entries.append((gap, self.end_build_item(start=first or every_start)))
             for index, (key, tag) in enumerate(probes[lane]):
                 gap = probe_gaps[lane][index] if probe_gaps else self.gap(busy)
                 entries.append((gap, self.probe_item(key, tag)))
@@ -1204,6 +1205,37 @@ def case_resets():
     case.op("core_reset_end")
     case.release_join(following)
     case.op("wait_join", 0, 0, following)
+    case.check_top(applied_seed=0, joins=1, state=3)
+
+    # Reset the core in mid-build of a join whose build-phase items all carry its start fields
+    case.note("core reset in mid-build of join 63, every build-phase item carrying the join start and number")
+    case.number = 63
+    rows = random_rows(case, 200)
+    if min(len(lane) for lane in rows) < 30:
+        raise ValueError("a lane of the lost join has too few build rows to be reset in mid-build")
+    probes = probes_of(case, rows, 0.5, 90)
+    lost = case.join(rows, probes, lost=True, every_start=True)
+    case.unit.core_reset()
+
+    # Follow it with a join that starts on its first build-phase item alone
+    rows = random_rows(case, 120)
+    probes = probes_of(case, rows, 0.5, 40)
+    following = case.join(rows, probes)
+    case.release_join(following)
+
+    # Reset the core once every lane has taken ten items of the lost join
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_start(lane, lost) + 10)
+    case.op("core_reset", 0, 0, 0)
+    case.op("wait_join", 0, 0, following)
+
+    # Wait for the lanes to drain and the result lanes to idle
+    # A join opened from the rest of the lost join then ends before the snapshot, so JOINS counts it.
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_limit(lane, following))
+    case.op("wait_idle", 0, 0, 1500)
+
+    # Check that the following join alone ended after the reset
     case.check_top(applied_seed=0, joins=1, state=3)
     return case
 
