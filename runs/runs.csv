@@ -64,3 +64,5 @@ bank-spares-1,89174c7,hju_bank,bank with spares and revision pairs from placemen
 bank-rehearsal-trial-1,099d09f,hju_bank,metal-only rehearsal patch on bank-spares-1 (REVISION 0x12 and a spare buffer in a ring_clk net; 7 nets; route 660.7 s; no other wire moved; sign-off 29 passed with frozen and goals; record row not yet written),SS setup / FF hold,5.0,0,6.1,0,0,4232.4,release-1.1-trials.rst
 top-spares-1,89174c7,hju_top,tree stage of the top with spares on bank-spares-1's views (top registers 565.5 to 607.7 ps mean 579.0 against release-8's 512.5 to 554.5; with the spare flops' clocks off 496.4 to 549.3; the two clusters at the south edge taken out next),SS setup / FF hold,,,,,,,release-1.1-trials.rst
 top-spares-2,2f191b3,hju_top,tree stage of the top with the spares on the spine and channel mouths only (60 clusters 780 cells farthest 26.5 um; top registers 523.1 to 562.7 ps mean 542.4; bank sinks 509.3 to 596.4 ps; gap 9.9 ps and no delay buffer),SS setup / FF hold,,,,,,,release-1.1-trials.rst
+lost-join-before,218efd7,hju_top,bench with the lost-join section of the resets case on the RTL before the mend (14 of 16; both resets runs fail as the rest of join 63 opens as join 17),,,,,,,,lost-join.rst
+lost-join-after,1a4f72c,hju_top,"bench, coverage and mutants with the lost-join section on the mended RTL (bench 16 of 16 at both levels; coverage 3 of 3; top mutants 30 of 30 and 20 of 20, none drawn in the new lane tracking)",,,,,,,,lost-join.rst
