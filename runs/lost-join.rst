@@ -40,4 +40,6 @@ On the mended RTL (commit 1a4f72c with the case of commit fab86c4), ``signoff ru
    2155 results checked, 179 ring frames
    BENCH PASS
 
+The top's mutants pass on the mended RTL (``signoff run --only mutants -j 4``, 568 s): 30 of 30 caught and 20 of 20 in control, none of them drawn in the new lane tracking.
+
 Not tested: the same case with a reset in mid-probe or between the end-of-build markers, a reset of both together on such a join, and the ``DROPPED`` count after the reset.
