@@ -66,3 +66,5 @@ top-spares-1,89174c7,hju_top,tree stage of the top with spares on bank-spares-1'
 top-spares-2,2f191b3,hju_top,tree stage of the top with the spares on the spine and channel mouths only (60 clusters 780 cells farthest 26.5 um; top registers 523.1 to 562.7 ps mean 542.4; bank sinks 509.3 to 596.4 ps; gap 9.9 ps and no delay buffer),SS setup / FF hold,,,,,,,release-1.1-trials.rst
 lost-join-before,218efd7,hju_top,bench with the lost-join section of the resets case on the RTL before the mend (14 of 16; both resets runs fail as the rest of join 63 opens as join 17),,,,,,,,lost-join.rst
 lost-join-after,1a4f72c,hju_top,"bench, coverage and mutants with the lost-join section on the mended RTL (bench 16 of 16 at both levels; coverage 3 of 3; top mutants 30 of 30 and 20 of 20, none drawn in the new lane tracking)",,,,,,,,lost-join.rst
+release-9-bank,1a4f72c,hju_bank,"make signoff on a clean checkout, the bank to GDS and sign-off with --record (SIGNOFF PASS, 28 passed; detailed route 5,426 s at 6 threads; hold buffers 3,016; 35.7 mW); the top not finished in the session",SS setup / FF hold,5.0,0,6.1,0,0,4232.4,release.rst
+bank-rehearsal-1,1a4f72c,hju_bank,"metal-only rehearsal on release-9's bank (REVISION 0x12 and a spare buffer ahead of INJECT_CTRL bit 1; 7 nets; route 1,394.5 s; no other wire moved; SIGNOFF PASS 29 passed with frozen 4 of 4 and goals 5 of 5, --record)",SS setup / FF hold,5.0,0,6.1,0,0,4232.4,rehearsals.rst
