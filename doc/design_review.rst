@@ -329,7 +329,7 @@ Its plan was reviewed against the requirements and the implemented flow before t
      - high
      - Each ring node instantiates a kept tie-high and tie-low pair for every bit (``ring_revision``), wired to the cell of its value, and the stitch step's tie sweep leaves cells under ``u_revision`` alone.
      - ``checks/revision_ties.tcl`` on each level's final database finds all sixteen cells of the node, each pair close together, and fails on a copy with one cell removed; the metal-only rehearsal moves a revision bit.
-     -
+     - bank-rehearsal-1 (bank: the check passes on release-9's bank and reads 0x12 after the patch); the top is still to run
    * - RV-2
      - A spare flop marked dont_touch stops the tree builder (ODB-0370), and a free one with its clock tied fails the skew and insertion check, which takes every register clock pin.
        A flop hung later on a routed leaf adds an unbalanced sink against about 29 ps of skew margin.
@@ -343,14 +343,14 @@ Its plan was reviewed against the requirements and the implemented flow before t
      - medium
      - The spare flop is the level's own scan flop, clocked as in RV-2 and stitched into a core chain, so no exclusion is needed.
      - ``checks/scan_shift`` through every chain of both levels, its flop count including the spares.
-     -
+     - release-9, the bank alone (5,729 scan flops, the 27 spare flops among them); the top is still to run
    * - RV-4
      - Release 1.0 closed hold at FF with 6.3 ps in the bank and 4.7 ps in the top.
        A metal fix that shortens a path, or feeds a spare flop through one gate from a nearby register, misses hold at FF, and a metal-only change cannot add a hold buffer.
      - medium
      - Every spare cluster holds hold buffers, so a metal fix closes hold at FF with spares alone.
      - Sign-off of the metal-only rehearsal at FF.
-     -
+     - bank-rehearsal-1 (bank: hold at FF +6.1 ps before and after); the top is still to run
    * - RV-5
      - The top's GDS is streamed with the bank's own final GDS, and the hand-off takes the bank views from the bank's build folder.
        A bank ECO written to a folder of its own leaves eight unpatched banks in the unit, and the top's sign-off, flat timing and insertion check never see the fix.
