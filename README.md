@@ -13,26 +13,42 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
-Release 1.1 adds a read-only `REVISION` register at ring address 0x1F of every node, spare cell clusters at both levels and a metal-only ECO stage, so that a logic fix after tape-out needs new metal layers only (`doc/spares.rst`, `eco/README.rst`).
-It is in progress on main and not signed off: no `make signoff` has run on its sources yet, so the table below still gives release 1.0's figures.
-What it has so far was tried in runs of its own (`runs/release-1.1-trials.rst`):
-- the register, its testbench reads in every node (after reset, during traffic, with the core held in reset, and a write that changes nothing) and the model, with the bench, coverage and mutants passing at both levels;
-- spares at both levels (bank 27 clusters, 351 cells, farthest point 17.0 um from a cluster; top 60 clusters, 780 cells, 26.5 um), with equivalence and the RTL comparison passing on both placed levels;
-- a bank with spares built to GDS (run bank-spares-1): every sign-off check passes, with setup +5.0 ps at SS and hold +6.1 ps at FF, though its latest register now arrives at 311.7 ps, beyond the bank's 300 ps share of the insertion budget;
-- the ECO stage on the bank, which moved `REVISION` to 0x12 with `[frozen]` passing (run eco-trial-1), and on the bank with spares, where the rehearsal's patch also put a spare buffer into a live net with no other wire moved and hold at FF unchanged at +6.1 ps (run bank-rehearsal-trial-1).
+Release 1.1 is in progress on main and not signed off.
+Its sources are complete at commit 1a4f72c: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below.
+No RTL, constraint, flow setting or sign-off configuration has changed since commit 1a4f72c; later commits change documents, the testbench's resets case, the top's rehearsal patch and run records.
 
-The top's tree stage with spares (run top-spares-1) placed the top's registers about 50 ps later than release-8 did, because two clusters sat at the south edge, far from the spine; with the spares on the spine and channel mouths alone (60 clusters, 780 cells, farthest point 26.5 um, run top-spares-2) the tree stage gives the same spread over both levels as release-8 (87.1 ps) and a latest sink 19.0 ps later, from the bank's own tree, so the insertion over both levels is expected near 559 ps at SS against 595 ps.
+The lane mend closes a fault of release 1.0.
+A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
+Each input lane now keeps track of its sender's join through a core reset and drops the rest of a lost join, whatever its start fields carry; only both resets low together clear that record, so hold both low together at power-up (`doc/interface.rst`, Resets).
+The testbench's resets case ends with such a reset; it fails on release 1.0's RTL and passes on the mend, with the bench 16 of 16 at both levels, coverage 100% and 100%, the top's mutants 30 of 30 and 20 of 20, and the unknown-output check passing (`runs/lost-join.rst`).
+With release 1.0, set `payload[24]` only on the first build-phase item of each join on each lane.
 
-Open for release 1.1: one `make signoff` on a clean checkout, the top's back end with spares (only its tree stage has run), both metal-only rehearsals (`make rehearsals`) on that run's final databases, the spare map and close-up picture from those databases (they now come from placed trial databases), the before-and-after table against release-8, the power split from that run's instance table, the integration notes on the `REVISION` register, the spare map and the metal-fix procedure, and the hand-off.
-Weaknesses seen so far: the bank's latest register arrives 11.7 ps beyond its 300 ps share of the insertion budget (run bank-spares-1), the top's spare flops still add about 24 ps to the top's tree, and no mutant drawn at either level fell in the `REVISION` logic, so only the testbench's fault runs with `REVISION` at 0x12 show that its reads are checked.
+The release run, one `make signoff` on a clean checkout of commit 1a4f72c (run release-9, `runs/release.rst`), started at 13:17 UTC on 2026-12-27 and had not ended at this commit: this machine runs the flow about 2.3 times slower than the one that ran release-8 (the bank's detailed route took 5,426 s at 6 threads, against 2,363 s for the same bank in trial bank-spares-1).
+Every stage saves its database and is keyed by the content of its inputs, so the run goes on from its last finished stage.
+What it has given so far:
+- the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW) and again with `signoff run --release` on its outputs (29 passed, the record compared);
+- the top through global route (tree stage 1,589 s, global route 2,419 s), with its detailed route running at this commit; at the end of its tree stage the top's registers lie at 520.1 to 581.6 ps at SS, within the banks' span of 505.0 to 593.9 ps.
+
+Also done for release 1.1, on release-9's outputs:
+- the bank's metal-only rehearsal: `REVISION` to 0x12 and a spare buffer into a `ring_clk` net, 7 nets changed and no other wire moved, route 1,394.5 s, slack unchanged (SS setup +5.0 ps, FF hold +6.1 ps), and its sign-off SIGNOFF PASS with the frozen check and the no-cell goals (`runs/rehearsals.rst`);
+- the spare map and picture (`doc/spares.rst`; bank 27 clusters, 351 spare cells, farthest point 17.1 um; top 60 clusters, 780 spare cells, 27.0 um, read from the placed top), the integration notes on the `REVISION` register, the spares and the steps of a metal fix, and the bank's power split (`doc/integration.rst`).
+
+Open for release 1.1: the rest of release-9 (the top's routing, repair stage, GDS and sign-off, and the project checks over both levels), `signoff run --release` of the top, the top's rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks, the before-and-after table against release-8, `make handoff` and `make handoff-readback` on release-9's build, and the review cases' runs (`doc/design_review.rst`, RV-1 to RV-5).
+The rehearsal patches in `eco/` apply to the final databases of commit 1a4f72c's build: the bank's was run on release-9's bank, and the top's names cells and nets of release-9's placed top.
+Weaknesses seen so far:
+- the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps (release-9's bank);
+- the top's tree stage reads the latest bank sink at 597.9 ps at SS by the routed bank's span, 20.5 ps later than release-8's 577.4 ps at the same stage, whose final check read 539.7 ps against the 595 ps limit, and it needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
+- no mutant drawn at either level fell in the `REVISION` logic or in the new lane tracking, so only the testbench's runs with `REVISION` at 0x12 and the resets case on release 1.0's RTL show that these are checked;
+- the lost-join case covers a reset in mid-build only, not one in mid-probe or a reset of both together on such a join, and does not check `DROPPED`.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
+Its RTL carries the lost-join fault above, which no run of release 1.0 tried.
 The figures below come from one `make signoff` on a clean checkout of commit 3ed39f7 (run release-8, `runs/release.rst`), unless a row names another run.
 It built both levels from their sources to GDS (the top's GDS after 4 h 1 min), ran the sign-off command at both levels with the lock compared (the top's verdict after 5 h 14 min), then every project check, and ended after 5 h 52 min.
 Both levels give SIGNOFF PASS in that run, and again with `signoff run --release` on its outputs (bank 29 passed, top 30 passed).
 Every project check passes: the skew over both levels (71.1 ps at SS, 69.2 ps at FF), flat timing in both modes at SS and FF with no pin over its slew limit, scan shift through every chain, the unknown-output check, SLVT share and outline.
 The tree stage now balances the top's registers on the middle of both levels' clock spans rather than on their means (commit 3ed39f7), which closed release-7's skew miss of 106.0 ps.
-The RTL is frozen at commit 038532d: later RTL changes need a reason from a report, a review or a failing test (the `REVISION` register answers review case RV-1).
+The RTL is frozen: since commit 038532d it has changed only for the `REVISION` register (review case RV-1) and the lane mend (commit 1a4f72c).
 To rebuild release 1.0, check out commit 3ed39f7 and run `make signoff`.
 `signoff/pending` is empty.
 The integration notes (`doc/integration.rst`), the bank budgets (`doc/budgets.rst`) and the hand-off record (`runs/handoff.rst`, views built and read back from this run's outputs) give release-8's figures.
@@ -75,7 +91,7 @@ Closed:
 - the skew and insertion over both levels, flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-8's outputs, and flat timing of every register and SRAM path of both levels (the checks of commit a1d9ede on the same outputs);
 - `make handoff` on release-8's build, every view read back by `make handoff-readback`, and each reader failing on a faulty copy of that hand-off in `make handoff-readback-faults` (`runs/handoff.rst`); the pin orders of the three edges (`doc/pins/`, equal to release-8's routed top), the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-8) and the test plan (`doc/plan.rst`).
 
-Open: nothing that the specification limits.
+Open: the lost-join fault of release 1.0's RTL; its mend (commit 1a4f72c) passes the bench and is still to be signed off in layout with release 1.1.
 
 Weaknesses that stand:
 - the west input lanes have +10.2 ps of setup at SS against their budget, so the chip's tree must clock the filter engine's registers within 10.2 ps after the mean arrival at the top's registers (496.9 ps at SS; `doc/integration.rst`, Clocks);
