@@ -15,7 +15,7 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 Release 1.1 is in progress on main and not signed off.
 Its sources are complete at commit 1a4f72c: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below.
-No RTL, constraint, flow setting or sign-off configuration has changed since commit 1a4f72c; later commits change documents, the testbench's resets case, the top's rehearsal patch and run records.
+No RTL, constraint, flow setting or sign-off configuration has changed since commit 1a4f72c; later commits change documents, the spare map, the case generator and its resets case, the top's rehearsal patch and run records.
 
 The lane mend closes a fault of release 1.0.
 A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
@@ -39,6 +39,7 @@ Weaknesses seen so far:
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps (release-9's bank);
 - the top's tree stage reads the latest bank sink at 597.9 ps at SS by the routed bank's span, 20.5 ps later than release-8's 577.4 ps at the same stage, whose final check read 539.7 ps against the 595 ps limit, and it needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
 - no mutant drawn at either level fell in the `REVISION` logic or in the new lane tracking, so only the testbench's runs with `REVISION` at 0x12 and the resets case on release 1.0's RTL show that these are checked;
+- a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
 - the lost-join case covers a reset in mid-build only, not one in mid-probe or a reset of both together on such a join, and does not check `DROPPED`.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
