@@ -42,4 +42,9 @@ On the mended RTL (commit 1a4f72c with the case of commit fab86c4), ``signoff ru
 
 The top's mutants pass on the mended RTL (``signoff run --only mutants -j 4``, 568 s): 30 of 30 caught and 20 of 20 in control, none of them drawn in the new lane tracking.
 
-Not tested: the same case with a reset in mid-probe or between the end-of-build markers, a reset of both together on such a join, and the ``DROPPED`` count after the reset.
+Two more sections were tried and not kept: a core reset in mid-probe of such a join, and one between the lanes' end-of-build markers with lanes 0 and 1 past theirs.
+Both passed on the mended RTL (``test=resets`` at both levels), and also on the RTL before the mend, each in a variant of the case without the mid-build section: after a reset in mid-probe no build-phase item of the lost join is left, and between the markers the lanes still on the lost join's end-of-build marker are behind the others and drop it by the gate's own rule.
+They therefore show nothing about the mend, and they pushed the bench's run time over the 40 s at which sign-off's gate simulation and mutants slow down (41 s at the bank).
+A variant with every lane held short of its end-of-build marker failed on the RTL before the mend, as the kept mid-build section does.
+
+Not tested: a reset of both together on such a join, and the ``DROPPED`` count after the reset.

@@ -40,7 +40,7 @@ Weaknesses seen so far:
 - the top's tree stage reads the latest bank sink at 597.9 ps at SS by the routed bank's span, 20.5 ps later than release-8's 577.4 ps at the same stage, whose final check read 539.7 ps against the 595 ps limit, and it needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
 - no mutant drawn at either level fell in the `REVISION` logic or in the new lane tracking, so only the testbench's runs with `REVISION` at 0x12 and the resets case on release 1.0's RTL show that these are checked;
 - a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
-- the lost-join case covers a reset in mid-build only, not one in mid-probe or a reset of both together on such a join, and does not check `DROPPED`.
+- the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join and `DROPPED` after the reset are not checked.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
 Its RTL carries the lost-join fault above, which no run of release 1.0 tried.
