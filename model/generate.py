@@ -1237,6 +1237,10 @@ def case_resets():
 
     # Check that the following join alone ended after the reset
     case.check_top(applied_seed=0, joins=1, state=3)
+
+    # Check that the lanes dropped every item of the lost join taken after the reset, and no item of the next
+    # The bench counts these items, because how many each lane takes before the reset depends on the design's timing.
+    case.op("lost_join_dropped", 0, 0, lost)
     return case
 
 

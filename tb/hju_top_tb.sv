@@ -621,9 +621,12 @@ module hju_top_tb;
   // Follow the lanes to the join after a core reset
   int core_reset_ends = 0;
   realtime core_reset_start_time = 0.0;
+  int reset_end_position [4] = '{default: -1};
 
   always @(posedge rst_n) begin
     core_reset_ends++;
+    for (int lane = 0; lane < 4; lane++)
+      reset_end_position[lane] = position[lane];
     if (reset_seen) begin
       int next;
       next = join_after_reset();
@@ -817,6 +820,55 @@ module hju_top_tb;
       fail($sformatf("latency %0d cycles exceeds %0d", latency, bound));
   endtask
 
+  // Check DROPPED at the last snapshot against the items of a lost join taken after the last core reset
+  task automatic check_lost_join_dropped(input int join_index);
+    logic [7:0] low;
+    logic [7:0] high;
+    bit low_lost;
+    bit high_lost;
+    int expected;
+    int measured;
+    string per_lane;
+    expected = 0;
+    per_lane = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      int first;
+      int limit;
+      first = -1;
+      limit = -1;
+      for (int index = 0; index < lane_count[lane]; index++)
+        if (int'(lane_entry(lane, index)[159:144]) == join_index) begin
+          if (first < 0)
+            first = index;
+          limit = index + 1;
+        end
+      if (first < 0) begin
+        fail($sformatf("join %0d has no items on lane %0d", join_index, lane));
+        return;
+      end
+      if (reset_end_position[lane] <= first || reset_end_position[lane] >= limit) begin
+        fail($sformatf("lane %0d had taken %0d items when rst_n rose, outside join %0d (items %0d to %0d)", lane,
+                       reset_end_position[lane], join_index, first, limit - 1));
+        return;
+      end
+      expected += limit - reset_end_position[lane];
+      per_lane = {per_lane, $sformatf(" %0d", limit - reset_end_position[lane])};
+    end
+
+    read_register(8'h00, 8'h14, low, low_lost);
+    read_register(8'h00, 8'h15, high, high_lost);
+    if (low_lost || high_lost || $isunknown({high, low})) begin
+      fail($sformatf("DROPPED not read: %s %s", low_lost ? "--" : $sformatf("%02x", low),
+                     high_lost ? "--" : $sformatf("%02x", high)));
+      return;
+    end
+    measured = int'({high, low});
+    $display("[%0d] DROPPED %0d, expected %0d (lanes 0 to 3 took%s items of join %0d after rst_n rose)", cycle,
+             measured, expected, per_lane, join_index);
+    if (measured != (expected & 16'hFFFF))
+      fail($sformatf("DROPPED reads %0d, expected %0d", measured, expected & 16'hFFFF));
+  endtask
+
   task automatic run_script();
     string path;
     int count;
@@ -978,6 +1030,12 @@ module hju_top_tb;
           if (span_last - span_first + 1 > c)
             fail($sformatf("%0d matched results took %0d cycles, more than %0d", b, span_last - span_first + 1,
                            c));
+        end
+        "lost_join_dropped": begin
+          if (count != 4)
+            fail({"unparsed script line: ", line});
+          else
+            check_lost_join_dropped(int'(c));
         end
         "seed_either": begin
           logic [31:0] seed;
