@@ -210,11 +210,13 @@ class Case:
 
     def join(self, builds, probes, busy=0.8, marker_gaps=None, in_join_junk=0, seed=None, lost=False,
              build_gaps=None, probe_gaps=None, seed_free=False, before_build=None, before_probe=None,
-             before_scan=None, every_start=False):
+             before_scan=None, every_start=False, probe_extra=None):
         """Add one join.
 
         builds: per lane, a list of (key, row, tag); probes: per lane, a list of (key, tag).
         every_start sets the join start and number on every build-phase item, not only on each lane's first.
+        probe_extra: per lane, a list of (index, gap, item) placed as items of this join just before that lane's
+        probe row of that index, or just before its end-of-probe marker when index is the number of probe rows.
         Returns the join's sequence number; its results go into the expected list.
         """
         seed = self.join_seed if seed is None else seed
@@ -232,11 +234,16 @@ class Case:
             gap = marker_gaps[lane][0] if marker_gaps else self.gap(busy)
             entries.append((gap, self.end_build_item(start=first or every_start)))
             for index, (key, tag) in enumerate(probes[lane]):
+                if probe_extra:
+                    entries += [(spacing, value) for place, spacing, value in probe_extra[lane] if place == index]
                 gap = probe_gaps[lane][index] if probe_gaps else self.gap(busy)
                 entries.append((gap, self.probe_item(key, tag)))
                 if in_join_junk and self.rng.random() < 0.05:
                     junk = self.junk_item((PHASE_BUILD, PHASE_END_BUILD))
                     entries.append((self.gap(busy), junk))
+            if probe_extra:
+                entries += [(spacing, value) for place, spacing, value in probe_extra[lane]
+                            if place == len(probes[lane])]
             gap = marker_gaps[lane][1] if marker_gaps else self.gap(busy)
             entries.append((gap, self.end_probe_item()))
             lane_items.append(entries)
@@ -1241,6 +1248,107 @@ def case_resets():
     # Check that the lanes dropped every item of the lost join taken after the reset, and no item of the next
     # The bench counts these items, because how many each lane takes before the reset depends on the design's timing.
     case.op("lost_join_dropped", 0, 0, lost)
+
+    # Reset the ring alone while the lanes take the rest of a join lost in a core reset
+    case.note("ring reset alone while the lanes take the rest of join %d, lost in a core reset" % case.number)
+    rows = random_rows(case, 200)
+    if min(len(lane) for lane in rows) < 31:
+        raise ValueError("a lane of the lost join has too few build rows to be reset in mid-build")
+    probes = probes_of(case, rows, 0.5, 90)
+    lost = case.join(rows, probes, lost=True, every_start=True)
+    case.unit.core_reset()
+    rows = random_rows(case, 120)
+    probes = probes_of(case, rows, 0.5, 40)
+    following = case.join(rows, probes)
+
+    # Reset the core once every lane has taken ten items, with every lane held within its build rows
+    for lane in range(4):
+        case.release_lane(lane, case.lane_start(lane, lost) + 30)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_start(lane, lost) + 10)
+    case.op("core_reset", 0, 0, 0)
+
+    # Reset the ring once every lane has taken ten more, then send the rest and the following join
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_start(lane, lost) + 20)
+    case.op("ring_reset", 0, 0, 4)
+    case.release_join(following)
+    case.op("wait_join", 0, 0, following)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_limit(lane, following))
+    case.op("wait_idle", 0, 0, 200)
+
+    # Check that the ring reset left the core's counters and the lanes' record of the lost join
+    case.check_top(applied_seed=0, joins=1, state=3)
+    case.op("lost_join_dropped", 0, 0, lost)
+
+    # Reset the core in mid-probe, with build-phase items carrying the lost join's start ahead of its end marker
+    case.note("core reset in mid-probe of join %d, then build rows and an end-of-build marker carrying its start"
+              % case.number)
+    taken = 4
+    rows = random_rows(case, 120)
+    probes = probes_of(case, rows, 0.5, 60)
+    if min(len(lane) for lane in probes) < taken + 3:
+        raise ValueError("a lane of the lost join has too few probe rows to be reset in mid-probe")
+    strays = []
+    for lane in range(4):
+        strays.append([(taken + 2, 0, case.build_item(case.fresh_key(), 0xE10000 + 2 * lane, start=True)),
+                       (taken + 2, 0, case.build_item(case.fresh_key(), 0xE10001 + 2 * lane, start=True)),
+                       (taken + 2, 0, case.end_build_item(start=True))])
+    lost = case.join(rows, probes, lost=True, probe_extra=strays)
+    case.unit.core_reset()
+    rows = random_rows(case, 120)
+    probes = probes_of(case, rows, 0.5, 40)
+    following = case.join(rows, probes)
+
+    # Hold every lane after its end-of-build marker and four probe rows, then reset the core
+    stops = [case.marker_index(lane, lost, PHASE_END_BUILD) + 1 + taken for lane in range(4)]
+    for lane in range(4):
+        case.release_lane(lane, stops[lane])
+    case.op("wait_eob", 0, 0, lost)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, stops[lane])
+    case.op("wait_cycles", 0, 0, 20)
+    case.op("core_reset", 0, 0, 0)
+    case.release_join(following)
+    case.op("wait_join", 0, 0, following)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_limit(lane, following))
+    case.op("wait_idle", 0, 0, 200)
+
+    # Check that every item from the reset to the end-of-probe marker was dropped, the stray starts too
+    lost_dropped = sum(case.lane_limit(lane, lost) - stops[lane] for lane in range(4))
+    case.check_top(applied_seed=0, dropped=lost_dropped, joins=1, state=3)
+    case.op("lost_join_dropped", 0, 0, lost)
+
+    # Drop one probe row at the gate of every lane, after a join that ended
+    case.note("a probe row dropped at the gate of every lane, then a core reset before the next join start")
+    for lane in range(4):
+        case.add_gate_items(lane, [case.junk_item((PHASE_PROBE,))])
+        case.release_lane(lane, len(case.lanes[lane]))
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, len(case.lanes[lane]))
+    case.op("wait_cycles", 0, 0, 20)
+    case.check_top(dropped=lost_dropped + 4, joins=1, state=3)
+
+    # Reset the core with no join under way, then run a join
+    case.op("core_reset", 0, 0, 0)
+    case.unit.core_reset()
+    rows = random_rows(case, 120)
+    probes = probes_of(case, rows, 0.5, 40)
+    following = case.join(rows, probes)
+    case.release_join(following)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_limit(lane, following))
+    case.op("wait_cycles", 0, 0, 20)
+
+    # Read DROPPED before waiting for the join
+    # A lane that took the dropped row as the start of a join would drop the whole of this one after the reset, so
+    # the counter shows it before the wait for the join runs into the watchdog.
+    case.check_top(dropped=0)
+    case.op("wait_join", 0, 0, following)
+    case.op("wait_idle", 0, 0, 200)
+    case.check_top(applied_seed=0, dropped=0, joins=1, state=3)
     return case
 
 
