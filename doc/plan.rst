@@ -502,9 +502,13 @@ The table maps each test that the specification asks for to the run that carries
      - yes
      - a core reset alone in mid-build, in mid-probe with the senders carrying on, during the scan, and between the lanes' end-of-build markers; every later join must match the model, and no transfer may happen from edge 4 of the reset
    * - a core reset in mid-join whose build-phase items all carry the start fields
-     - ``test=lost_join``
+     - ``test=resets``
      - yes
-     - join 63 with ``payload[24]`` and the join number on every build row and end-of-build marker, a core reset of 40 ns once every lane has taken ten of its items, and the senders carrying on with the rest of join 63 and then join 64; join 64 must match the model, and after the lanes drain ``JOINS`` must read 1
+     - join 63 with ``payload[24]`` and the join number on every build row and end-of-build marker, a core reset of 40 ns once every lane has taken ten of its items, and the senders carrying on with the rest of join 63 and then join 64; join 64 must match the model, ``JOINS`` must read 1 after the lanes drain, and ``DROPPED`` must equal the items of join 63 that the lanes took after the reset
+   * - the lanes' record of a lost join
+     - ``test=resets``
+     - yes
+     - the same with a ring reset alone while the lanes take the rest of the lost join; a core reset in mid-probe followed by build rows and an end-of-build marker that carry the lost join's start ahead of its end-of-probe marker; a probe row dropped at the gate of every lane before a core reset with no join under way; the next join must match the model each time, with ``JOINS`` and ``DROPPED`` checked
    * - each reset alone: ``ring_rst_n``
      - ``test=resets``
      - yes

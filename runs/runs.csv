@@ -68,3 +68,5 @@ lost-join-before,218efd7,hju_top,bench with the lost-join section of the resets 
 lost-join-after,1a4f72c,hju_top,"bench, coverage and mutants with the lost-join section on the mended RTL (bench 16 of 16 at both levels; coverage 3 of 3; top mutants 30 of 30 and 20 of 20, none drawn in the new lane tracking)",,,,,,,,lost-join.rst
 release-9-bank,1a4f72c,hju_bank,"make signoff on a clean checkout, the bank to GDS and sign-off with --record (SIGNOFF PASS, 28 passed; detailed route 5,426 s at 6 threads; hold buffers 3,016; 35.7 mW); the top not finished in the session",SS setup / FF hold,5.0,0,6.1,0,0,4232.4,release.rst
 bank-rehearsal-1,1a4f72c,hju_bank,"metal-only rehearsal on release-9's bank (REVISION 0x12 and a spare buffer ahead of INJECT_CTRL bit 1; 7 nets; route 1,394.5 s; no other wire moved; SIGNOFF PASS 29 passed with frozen 4 of 4 and goals 5 of 5, --record)",SS setup / FF hold,5.0,0,6.1,0,0,4232.4,rehearsals.rst
+lane-mutants-1,05dec29,hju_top,"bench on 12 hand mutants of the lane tracking (8 fail, 4 pass, and the 4 pass again with the DROPPED check of 223ca2a: three had no input in any case, one equivalent)",,,,,,,,lost-join.rst
+lane-mutants-2,7c121ef,hju_top,"bench on the same 12 hand mutants with the three new sections of the resets case (11 fail, the equivalent one passes)",,,,,,,,lost-join.rst

@@ -15,12 +15,12 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 Release 1.1 is in progress on main and not signed off.
 Its sources are complete at commit 1a4f72c: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below.
-No RTL, constraint, flow setting or sign-off configuration has changed since commit 1a4f72c; later commits change documents, the spare map, the case generator and its resets case, the top's rehearsal patch and run records.
+No RTL, constraint, flow setting or sign-off configuration has changed since commit 1a4f72c; later commits change documents, the spare map, the testbench, the case generator and its resets case, hand mutants of the lane tracking (`tests/mutants/`), the top's rehearsal patch and run records.
 
 The lane mend closes a fault of release 1.0.
 A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
 Each input lane now keeps track of its sender's join through a core reset and drops the rest of a lost join, whatever its start fields carry; only both resets low together clear that record, so hold both low together at power-up (`doc/interface.rst`, Resets).
-The testbench's resets case ends with such a reset; it fails on release 1.0's RTL and passes on the mend, with the bench 16 of 16 at both levels, coverage 100% and 100%, the top's mutants 30 of 30 and 20 of 20, and the unknown-output check passing (`runs/lost-join.rst`).
+The testbench's resets case has such a reset, with `DROPPED` checked after it, and three more sections on the lanes' record of a lost join; the case fails on release 1.0's RTL and passes on the mend, with the bench 16 of 16 at both levels, and 11 of 12 hand mutants of the lane tracking fail the bench, the twelfth being equivalent (`runs/lost-join.rst`). On the mend before those sections, coverage read 100% and 100%, the top's mutant draw 30 of 30 and 20 of 20, and the unknown-output check passed.
 With release 1.0, set `payload[24]` only on the first build-phase item of each join on each lane.
 
 The release run, one `make signoff` on a clean checkout of commit 1a4f72c (run release-9, `runs/release.rst`), started at 13:17 UTC on 2026-12-27 and had not ended at this commit: this machine runs the flow about 2.3 times slower than the one that ran release-8 (the bank's detailed route took 5,426 s at 6 threads, against 2,363 s for the same bank in trial bank-spares-1).
@@ -38,9 +38,9 @@ The rehearsal patches in `eco/` apply to the final databases of commit 1a4f72c's
 Weaknesses seen so far:
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps (release-9's bank);
 - the top's tree stage reads the latest bank sink at 597.9 ps at SS by the routed bank's span, 20.5 ps later than release-8's 577.4 ps at the same stage, whose final check read 539.7 ps against the 595 ps limit, and it needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
-- no mutant drawn at either level fell in the `REVISION` logic or in the new lane tracking, so only the testbench's runs with `REVISION` at 0x12 and the resets case on release 1.0's RTL show that these are checked;
+- no mutant drawn by sign-off at either level fell in the `REVISION` logic or in the lane tracking, so only the testbench's runs with `REVISION` at 0x12 show that the register is checked, and the hand mutants that the lane tracking is;
 - a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
-- the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join and `DROPPED` after the reset are not checked.
+- the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join and `DROPPED` wrapping at 2^16 are not checked.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
 Its RTL carries the lost-join fault above, which no run of release 1.0 tried.
