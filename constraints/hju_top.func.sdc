@@ -72,3 +72,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Ring reset into the core's tracking synchronizer
+# ring_rst_n reaches clk only through the sync_bit that clears the lanes' join tracking while both resets are low.
+# Its input delay of 500 ps from the ring clock's mean arrival already spends the core cycle of the bound above, and
+# a single bit has no bundle to hold together, so the bound leaves the path inside the unit about one core cycle.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]

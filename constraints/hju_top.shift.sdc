@@ -55,3 +55,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Ring reset into the lanes' join tracking
+# With the synchronizers bypassed, ring_rst_n reaches the tracking registers in clk through the reset logic. The pin
+# is held high while the chains shift, and its input delay of 4000 ps from the ring clock's mean arrival already
+# exceeds the bound above, so this bound leaves the path inside the unit about 1.5 ns.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]

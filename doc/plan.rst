@@ -333,7 +333,7 @@ Because each is a four-phase handshake or a level, a reset of either side alone 
      - four-phase, as the seed offer
    * - ``rst_n``, ``ring_rst_n``
      - pin to each domain
-     - two-flop synchronizer at the top, then registered distribution
+     - two-flop synchronizer at the top, then registered distribution; ``ring_rst_n`` also enters ``clk`` through a synchronizer of its own, which clears the lanes' join tracking while both resets are low
 
 Partitions and floorplan
 ------------------------
