@@ -14,27 +14,30 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 ## Status
 
 Release 1.1 is in progress on main and not signed off.
-Its sources are complete at commit 1a4f72c: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below.
-No RTL, constraint, flow setting or sign-off configuration has changed since commit 1a4f72c; later commits change documents, the spare map, the testbench, the case generator and its resets case, hand mutants of the lane tracking (`tests/mutants/`), the top's rehearsal patch and run records.
+Its sources are complete at commit cc1f262: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below with the top's constraint for it.
+No RTL, flow setting or sign-off configuration has changed since commit 1a4f72c, and no constraint since commit cc1f262; later commits change documents and run records.
 
 The lane mend closes a fault of release 1.0.
 A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
 Each input lane now keeps track of its sender's join through a core reset and drops the rest of a lost join, whatever its start fields carry; only both resets low together clear that record, so hold both low together at power-up (`doc/interface.rst`, Resets).
-The testbench's resets case has such a reset, with `DROPPED` checked after it, and three more sections on the lanes' record of a lost join; the case fails on release 1.0's RTL and passes on the mend, with the bench 16 of 16 at both levels, and 11 of 12 hand mutants of the lane tracking fail the bench, the twelfth being equivalent (`runs/lost-join.rst`). On the mend before those sections, coverage read 100% and 100%, the top's mutant draw 30 of 30 and 20 of 20, and the unknown-output check passed.
+The testbench's resets case has such a reset, with `DROPPED` checked after it, and three more sections on the lanes' record of a lost join; the case fails on release 1.0's RTL and passes on the mend, and 11 of 12 hand mutants of the lane tracking (`tests/mutants/`) fail the bench, the twelfth being equivalent (`runs/lost-join.rst`).
+On commit cc1f262 the bench passes 16 of 16 at both levels, the top's coverage reads 944 of 944 lines and 405 of 405 branches, its mutant draw 30 of 30 and 20 of 20, and the bank's sign-off passes with the new case in its bench and gate simulation; the unknown-output check passed on the mend.
+The mend's synchronizer of `ring_rst_n` into `clk` needed a bound of its own in the top's constraints (commit cc1f262), since the ring-to-core bound of 1,000 ps could never be met from that pin.
 With release 1.0, set `payload[24]` only on the first build-phase item of each join on each lane.
 
-The release run, one `make signoff` on a clean checkout of commit 1a4f72c (run release-9, `runs/release.rst`), started at 13:17 UTC on 2026-12-27 and had not ended at this commit: this machine runs the flow about 2.3 times slower than the one that ran release-8 (the bank's detailed route took 5,426 s at 6 threads, against 2,363 s for the same bank in trial bank-spares-1).
+The release run, `make signoff` from a clean checkout (run release-9, `runs/release.rst`), started on commit 1a4f72c at 13:17 UTC on 2026-12-27 and goes on from its saved stages in clean checkouts of later commits; it had not ended at this commit.
+This machine runs the flow about 2.3 times slower than the one that ran release-8 (the bank's detailed route took 5,426 s at 6 threads, against 2,363 s for the same bank in trial bank-spares-1).
 Every stage saves its database and is keyed by the content of its inputs, so the run goes on from its last finished stage.
 What it has given so far:
-- the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW) and again with `signoff run --release` on its outputs (29 passed, the record compared);
-- the top through global route (tree stage 1,589 s, global route 2,419 s), with its detailed route running at this commit; at the end of its tree stage the top's registers lie at 520.1 to 581.6 ps at SS, within the banks' span of 505.0 to 593.9 ps.
+- the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW), again with `signoff run --release` on its outputs (29 passed, the record compared), and again on commit 7c121ef's resets case (28 passed, the same figures);
+- the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow, worst setup -1.9 ps on the estimate), with its detailed route running from 22:15 at this commit; at the end of its tree stage the top's registers lie at 520.1 to 581.6 ps at SS, within the banks' span of 505.0 to 593.9 ps.
 
 Also done for release 1.1, on release-9's outputs:
 - the bank's metal-only rehearsal: `REVISION` to 0x12 and a spare buffer into a `ring_clk` net, 7 nets changed and no other wire moved, route 1,394.5 s, slack unchanged (SS setup +5.0 ps, FF hold +6.1 ps), and its sign-off SIGNOFF PASS with the frozen check and the no-cell goals (`runs/rehearsals.rst`);
 - the spare map and picture (`doc/spares.rst`; bank 27 clusters, 351 spare cells, farthest point 17.1 um; top 60 clusters, 780 spare cells, 27.0 um, read from the placed top), the integration notes on the `REVISION` register, the spares and the steps of a metal fix, and the bank's power split (`doc/integration.rst`).
 
 Open for release 1.1: the rest of release-9 (the top's routing, repair stage, GDS and sign-off, and the project checks over both levels), `signoff run --release` of the top, the top's rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks, the before-and-after table against release-8, `make handoff` and `make handoff-readback` on release-9's build, and the review cases' runs (`doc/design_review.rst`, RV-1 to RV-5).
-The rehearsal patches in `eco/` apply to the final databases of commit 1a4f72c's build: the bank's was run on release-9's bank, and the top's names cells and nets of release-9's placed top.
+The rehearsal patches in `eco/` apply to the final databases of release-9: the bank's was run on release-9's bank, and the top's names cells and nets of the top's first placement in release-9, on commit 1a4f72c's constraints, as do the top's half of the spare map and its picture; the top's placement on commit cc1f262 is still to be read for both.
 Weaknesses seen so far:
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps (release-9's bank);
 - the top's tree stage reads the latest bank sink at 597.9 ps at SS by the routed bank's span, 20.5 ps later than release-8's 577.4 ps at the same stage, whose final check read 539.7 ps against the 595 ps limit, and it needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
