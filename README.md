@@ -30,7 +30,7 @@ This machine runs the flow about 2.3 times slower than the one that ran release-
 Every stage saves its database and is keyed by the content of its inputs, so the run goes on from its last finished stage.
 What it has given so far:
 - the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW), again with `signoff run --release` on its outputs (29 passed, the record compared), and again on commit 7c121ef's resets case (28 passed, the same figures);
-- the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow, worst setup -1.9 ps on the estimate), with its detailed route running from 22:15 at this commit; at the end of its tree stage the top's registers lie at 520.1 to 581.6 ps at SS, within the banks' span of 505.0 to 593.9 ps.
+- the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow, worst setup -1.9 ps on the estimate), with its detailed route, started at 22:15, down to 5 violations and not yet saved at this commit; at the end of its tree stage the top's registers lie at 520.1 to 581.6 ps at SS, within the banks' span of 505.0 to 593.9 ps.
 
 Also done for release 1.1, on release-9's outputs:
 - the bank's metal-only rehearsal: `REVISION` to 0x12 and a spare buffer into a `ring_clk` net, 7 nets changed and no other wire moved, route 1,394.5 s, slack unchanged (SS setup +5.0 ps, FF hold +6.1 ps), and its sign-off SIGNOFF PASS with the frozen check and the no-cell goals (`runs/rehearsals.rst`);
