@@ -4,7 +4,7 @@
 revision 0 low
 revision 1 high
 
-# Buffer the D input of SEED bit 2 with the small spare buffer of cluster 1_1, about 7 um away
+# Buffer the D input of SEED bit 2 with the small spare buffer of cluster 1_1, about 8 um away
 # The register is on ring_clk, so the buffer costs nothing against a 10 ns period and adds to its hold margin.
 net eco_rehearsal_seed_2
 disconnect spare_1_1_buffer_x2 A
