@@ -30,17 +30,18 @@ This machine runs the flow about 2.3 times slower than the one that ran release-
 Every stage saves its database and is keyed by the content of its inputs, so the run goes on from its last finished stage.
 What it has given so far:
 - the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW), again with `signoff run --release` on its outputs (29 passed, the record compared), and again on commit 7c121ef's resets case (28 passed, the same figures);
-- the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow, worst setup -1.9 ps on the estimate), with its detailed route, started at 22:15, down to 5 violations and not yet saved at this commit; at the end of its tree stage the top's registers lie at 520.1 to 581.6 ps at SS, within the banks' span of 505.0 to 593.9 ps.
+- the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above, to GDS and timing views on 2026-12-28: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow), detailed route 8,223 s (0 violations), repair stage 4,649 s (165 cells added, 153 of them hold buffers; the flow's figures on its own extraction: setup +5.0 ps at SS, hold +5.4 ps at FF, no pin over the slew or capacitance limit, clock-pin slew at most 40.6 ps), final stage 302 s; its final clock report puts the top's registers at 480.9 to 571.7 ps at SS (mean 515.9 ps) and the bank pins at 238.8 to 248.7 ps;
+- ahead of the make target's sign-off, on the top's final outputs: `signoff run --only timing` (its own output folder) passed parasitics 3 of 3, electrical 13 of 13, slack 30 of 30 and corners 11 of 11, and the project checks, run by hand on that run's extraction and the bank's sign-off outputs, printed `CLOCK_INSERTION PASS` at SS (insertion 571.7 ps, skew 90.9 ps) and at FF (375.6 ps, 79.8 ps) and `FLAT_TIMING PASS` in both modes at SS and FF with no pin over its slew limit; none of these is the run of record, which is still to come.
 
 Also done for release 1.1, on release-9's outputs:
 - the bank's metal-only rehearsal: `REVISION` to 0x12 and a spare buffer into a `ring_clk` net, 7 nets changed and no other wire moved, route 1,394.5 s, slack unchanged (SS setup +5.0 ps, FF hold +6.1 ps), and its sign-off SIGNOFF PASS with the frozen check and the no-cell goals (`runs/rehearsals.rst`);
-- the spare map and picture (`doc/spares.rst`; bank 27 clusters, 351 spare cells, farthest point 17.1 um; top 60 clusters, 780 spare cells, 27.0 um, read from the placed top), the integration notes on the `REVISION` register, the spares and the steps of a metal fix, and the bank's power split (`doc/integration.rst`).
+- the spare map and picture (`doc/spares.rst`; bank 27 clusters, 351 spare cells, farthest point 17.1 um; top 60 clusters, 780 spare cells, 27.0 um), read from both levels' final databases, the integration notes on the `REVISION` register, the spares and the steps of a metal fix, and the bank's power split (`doc/integration.rst`).
 
-Open for release 1.1: the rest of release-9 (the top's routing, repair stage, GDS and sign-off, and the project checks over both levels), `signoff run --release` of the top, the top's rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks, the before-and-after table against release-8, `make handoff` and `make handoff-readback` on release-9's build, and the review cases' runs (`doc/design_review.rst`, RV-1 to RV-5).
-The rehearsal patches in `eco/` apply to the final databases of release-9: the bank's was run on release-9's bank, and the top's names cells and nets of the top's first placement in release-9, on commit 1a4f72c's constraints, as do the top's half of the spare map and its picture; the top's placement on commit cc1f262 is still to be read for both.
+Open for release 1.1: the rest of release-9 (the sign-off of both levels with the lock compared and every project check in `make signoff`, on a clean checkout with the release build), `signoff run --release` of the top, the top's rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks, the before-and-after table against release-8, `make handoff` and `make handoff-readback` on release-9's build, and the review cases' runs (`doc/design_review.rst`, RV-1 to RV-5).
+The rehearsal patches in `eco/` apply to the final databases of release-9: the bank's was run on release-9's bank, and every cell and net that the top's names was found in release-9's final top by a query of the database (the patch has not yet been run as a rehearsal).
 Weaknesses seen so far:
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps (release-9's bank);
-- the top's tree stage reads the latest bank sink at 597.9 ps at SS by the routed bank's span, 20.5 ps later than release-8's 577.4 ps at the same stage, whose final check read 539.7 ps against the 595 ps limit, and it needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
+- the top's registers spread over 90.8 ps at SS in the final clock report (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS in the early read above with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
 - no mutant drawn by sign-off at either level fell in the `REVISION` logic or in the lane tracking, so only the testbench's runs with `REVISION` at 0x12 show that the register is checked, and the hand mutants that the lane tracking is;
 - a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
 - the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join and `DROPPED` wrapping at 2^16 are not checked.
