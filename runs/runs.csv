@@ -70,4 +70,4 @@ release-9-bank,1a4f72c,hju_bank,"make signoff on a clean checkout, the bank to G
 bank-rehearsal-1,1a4f72c,hju_bank,"metal-only rehearsal on release-9's bank (REVISION 0x12 and a spare buffer ahead of INJECT_CTRL bit 1; 7 nets; route 1,394.5 s; no other wire moved; SIGNOFF PASS 29 passed with frozen 4 of 4 and goals 5 of 5, --record)",SS setup / FF hold,5.0,0,6.1,0,0,4232.4,rehearsals.rst
 lane-mutants-1,05dec29,hju_top,"bench on 12 hand mutants of the lane tracking (8 fail, 4 pass, and the 4 pass again with the DROPPED check of 223ca2a: three had no input in any case, one equivalent)",,,,,,,,lost-join.rst
 lane-mutants-2,7c121ef,hju_top,"bench on the same 12 hand mutants with the three new sections of the resets case (11 fail, the equivalent one passes)",,,,,,,,lost-join.rst
-release-9-top,cc1f262,hju_top,"make signoff on clean checkouts, the top to GDS and views (detailed route 8,223 s at 12 threads, 0 violations; repair stage 4,649 s, 165 cells added; flow figures on its own extraction); signoff --only timing passed parasitics, electrical, slack and corners (no sign-off, not recorded); the top's sign-off still to come",SS setup / FF hold,5.0,0,5.4,0,0,,release.rst
+release-9-top,cc1f262,hju_top,"make signoff on clean checkouts, the top to GDS and views (detailed route 8,223 s at 12 threads, 0 violations; repair stage 4,649 s, 165 cells added; flow figures on its own extraction); signoff --only timing passed its 8 checks, setup +5.0 ps and hold +5.4 ps (no sign-off, not recorded); the top's sign-off still to come",SS setup / FF hold,5.0,0,5.4,0,0,,release.rst
