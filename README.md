@@ -31,7 +31,7 @@ Every stage saves its database and is keyed by the content of its inputs, so the
 What it has given so far:
 - the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW), again with `signoff run --release` on its outputs (29 passed, the record compared), and again on commit 7c121ef's resets case (28 passed, the same figures);
 - the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above, to GDS and timing views on 2026-12-28: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow), detailed route 8,223 s (0 violations), repair stage 4,649 s (165 cells added, 153 of them hold buffers; the flow's figures on its own extraction: setup +5.0 ps at SS, hold +5.4 ps at FF, no pin over the slew or capacitance limit, clock-pin slew at most 40.6 ps), final stage 302 s; its final clock report puts the top's registers at 480.9 to 571.7 ps at SS (mean 515.9 ps) and the bank pins at 238.8 to 248.7 ps;
-- ahead of the make target's sign-off, on the top's final outputs: `signoff run --only timing` (its own output folder) passed all eight timing checks (slack 30 of 30 with setup +5.0 ps and hold +5.4 ps, clocks 16 of 16, electrical 13 of 13, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, parasitics, corners), and the project checks, run by hand on that run's extraction and the bank's sign-off outputs, printed `CLOCK_INSERTION PASS` at SS (insertion 571.7 ps, skew 90.9 ps) and at FF (375.6 ps, 79.8 ps) and `FLAT_TIMING PASS` in both modes at SS and FF with no pin over its slew limit; none of these is the run of record, which is still to come.
+- ahead of the make target's sign-off, on the top's final outputs: `signoff run --only timing` (its own output folder) passed all eight timing checks (slack 30 of 30 with setup +5.0 ps and hold +5.4 ps, clocks 16 of 16, electrical 13 of 13, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, parasitics, corners), and the project checks, run by hand on that run's extraction and the bank's sign-off outputs, printed `CLOCK_INSERTION PASS` at SS (insertion 571.7 ps, skew 90.9 ps) and at FF (375.6 ps, 79.8 ps) and `FLAT_TIMING PASS` in both modes at SS and FF with no pin over its slew limit, and `REVISION_TIES`, `VT_SHARE`, `OUTLINE` and `SCAN_SHIFT` passed at both levels (the top's 17 chains shift all 58,992 scan flops); none of these is the run of record, which is still to come.
 
 Also done for release 1.1, on release-9's outputs:
 - the bank's metal-only rehearsal: `REVISION` to 0x12 and a spare buffer into a `ring_clk` net, 7 nets changed and no other wire moved, route 1,394.5 s, slack unchanged (SS setup +5.0 ps, FF hold +6.1 ps), and its sign-off SIGNOFF PASS with the frozen check and the no-cell goals (`runs/rehearsals.rst`);
