@@ -336,14 +336,14 @@ Its plan was reviewed against the requirements and the implemented flow before t
      - high
      - Each spare flop's clock is on the core clock before the tree, with D tied and no dont_touch, so the tree balances it.
      - ``checks/clock_insertion.tcl`` over both levels at SS and FF.
-     -
+     - release-9 (skew 90.9 ps at SS, 79.8 ps at FF, the spare flops among the sinks)
    * - RV-3
      - The placed-bank floorplan check fails on a flop off a chain, and scan stitching stops on a flop with no clock.
        An exclusion by name pattern would also keep excluding a spare flop after a fix had given it a function.
      - medium
      - The spare flop is the level's own scan flop, clocked as in RV-2 and stitched into a core chain, so no exclusion is needed.
      - ``checks/scan_shift`` through every chain of both levels, its flop count including the spares.
-     - release-9, the bank alone (5,729 scan flops, the 27 spare flops among them); the top is still to run
+     - release-9 (bank 5,729 scan flops on 3 chains, top 58,992 on 17 chains, the spare flops among them)
    * - RV-4
      - Release 1.0 closed hold at FF with 6.3 ps in the bank and 4.7 ps in the top.
        A metal fix that shortens a path, or feeds a spare flop through one gate from a nearby register, misses hold at FF, and a metal-only change cannot add a hold buffer.

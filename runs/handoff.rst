@@ -306,3 +306,28 @@ The read-back's own timing of the top at FF (setup +210.9 ps in func, hold +4.7 
    READBACK FAIL: hju_bank at FF, mode func: Error 138: hju_bank.func.sdc line 74, clock arg 'clk' clock not found.
 
 The first is the bank's fast view with ``res_valid`` renamed, the second the bank's LEF with its width cut to 118 um, the third the bank's functional SDC without its clocks.
+
+handoff-5: ``make handoff`` on the build of release-9, read back
+-----------------------------------------------------------------
+
+``make handoff``, ``make handoff-readback`` and ``make handoff-readback-faults`` ran on 2026-12-28 from 10:08 in a clean clone of commit 293dae3 with release-9's build folder, after both levels' verdicts.
+Every stage was up to date by content except the top's GDS, which the stage streamed again since its key holds the checkout's path (``runs/release.rst``, release-9).
+It wrote 21 files (580 MB) into ``build/handoff/`` with the manifest, which names commit 293dae3 and a clean tree; the three pin order files equal ``doc/pins/``.
+The read-back passed:
+
+.. code-block:: text
+
+   READBACK PASS: abstracts and timing views of both levels
+   READBACK PASS: layouts of both levels and the corners of every timing view
+   READBACK PASS: hju_bank at FF, mode func, worst setup 131.0 ps, worst hold 6.1 ps
+   READBACK PASS: hju_bank at FF, mode shift, worst setup 930.0 ps, worst hold 6.1 ps
+   READBACK PASS: hju_top at FF, mode func, worst setup 218.6 ps, worst hold 5.4 ps
+   READBACK PASS: hju_top at FF, mode shift, worst setup 922.6 ps, worst hold 6.3 ps
+
+Each reader failed on its faulty copy, so the faults target passed:
+
+.. code-block:: text
+
+   READBACK FAIL: 1 views differ
+   READBACK FAIL: 1 layouts or views differ
+   READBACK FAIL: hju_bank at FF, mode func: Error 138: hju_bank.func.sdc line 74, clock arg 'clk' clock not found.

@@ -8,12 +8,12 @@ The top (`hju_top`) places the bank eight times in two rows around a horizontal 
 
 ![Routed top (left, power mesh drawn) and routed bank (right)](doc/layout.png)
 
-The picture shows the routed top and the routed and filled bank of `make signoff` on commit 3ed39f7 (run release-8).
+The picture shows the routed top and the routed and filled bank of run release-9 (`make signoff` on a clean checkout of commit 951bdc5, sources of commit cc1f262).
 It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
-Release 1.1 is in progress on main and not signed off.
+Release 1.1 is signed off in layout on main; its metal-only rehearsal of the top is still open, so it is not yet tagged.
 Its sources are complete at commit cc1f262: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below with the top's constraint for it.
 No RTL, flow setting or sign-off configuration has changed since commit 1a4f72c, and no constraint since commit cc1f262; later commits change documents and run records.
 
@@ -21,30 +21,31 @@ The lane mend closes a fault of release 1.0.
 A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
 Each input lane now keeps track of its sender's join through a core reset and drops the rest of a lost join, whatever its start fields carry; only both resets low together clear that record, so hold both low together at power-up (`doc/interface.rst`, Resets).
 The testbench's resets case has such a reset, with `DROPPED` checked after it, and three more sections on the lanes' record of a lost join; the case fails on release 1.0's RTL and passes on the mend, and 11 of 12 hand mutants of the lane tracking (`tests/mutants/`) fail the bench, the twelfth being equivalent (`runs/lost-join.rst`).
-On commit cc1f262 the bench passes 16 of 16 at both levels, the top's coverage reads 944 of 944 lines and 405 of 405 branches, its mutant draw 30 of 30 and 20 of 20, and the bank's sign-off passes with the new case in its bench and gate simulation; the unknown-output check passed on the mend.
 The mend's synchronizer of `ring_rst_n` into `clk` needed a bound of its own in the top's constraints (commit cc1f262), since the ring-to-core bound of 1,000 ps could never be met from that pin.
 With release 1.0, set `payload[24]` only on the first build-phase item of each join on each lane.
 
-The release run, `make signoff` from a clean checkout (run release-9, `runs/release.rst`), started on commit 1a4f72c at 13:17 UTC on 2026-12-27 and goes on from its saved stages in clean checkouts of later commits; it had not ended at this commit.
-This machine runs the flow about 2.3 times slower than the one that ran release-8 (the bank's detailed route took 5,426 s at 6 threads, against 2,363 s for the same bank in trial bank-spares-1).
-Every stage saves its database and is keyed by the content of its inputs, so the run goes on from its last finished stage.
-What it has given so far:
-- the bank to GDS, with SIGNOFF PASS (28 passed; setup +5.0 ps at SS, hold +6.1 ps at FF, 3,016 hold buffers, 35.7 mW), again with `signoff run --release` on its outputs (29 passed, the record compared), and again on commit 7c121ef's resets case (28 passed, the same figures);
-- the top, built again from its floorplan on commit cc1f262 after its first routing stood on the ring reset bound above, to GDS and timing views on 2026-12-28: placement 526 s, tree 1,420 s (6,877 hold buffers), global route 1,819 s (1,022 hold buffers, no overflow), detailed route 8,223 s (0 violations), repair stage 4,649 s (165 cells added, 153 of them hold buffers; the flow's figures on its own extraction: setup +5.0 ps at SS, hold +5.4 ps at FF, no pin over the slew or capacitance limit, clock-pin slew at most 40.6 ps), final stage 302 s; its final clock report puts the top's registers at 480.9 to 571.7 ps at SS (mean 515.9 ps) and the bank pins at 238.8 to 248.7 ps;
-- ahead of the make target's sign-off, on the top's final outputs: `signoff run --only timing` (its own output folder) passed all eight timing checks (slack 30 of 30 with setup +5.0 ps and hold +5.4 ps, clocks 16 of 16, electrical 13 of 13, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, parasitics, corners), and the project checks, run by hand on that run's extraction and the bank's sign-off outputs, printed `CLOCK_INSERTION PASS` at SS (insertion 571.7 ps, skew 90.9 ps) and at FF (375.6 ps, 79.8 ps) and `FLAT_TIMING PASS` in both modes at SS and FF with no pin over its slew limit, and `REVISION_TIES`, `VT_SHARE`, `OUTLINE` and `SCAN_SHIFT` passed at both levels (the top's 17 chains shift all 58,992 scan flops); none of these is the run of record, which is still to come.
+The release run, `make signoff` from a clean checkout (run release-9, `runs/release.rst`), started on commit 1a4f72c on 2026-12-27 and went on from its saved stages, keyed by content, in clean checkouts of later commits with the same sources.
+Its last part, on a clean checkout of commit 951bdc5 on 2026-12-28, found every stage up to date and ran the sign-off of both levels with the lock compared, then every project check; it ended after 3 h 32 min with exit status 0:
+- both levels SIGNOFF PASS (bank 28 passed, top 29 passed), and the top again with `signoff run --release` (30 passed, the record compared against `runs/signoff.csv` of commit 293dae3);
+- top: setup +5.0 ps at SS, +146.7 ps at TT, +218.1 ps at FF in func and +852.1 ps at SS in shift; hold +25.4, +15.5 and +5.4 ps at SS, TT and FF; worst slew 312.5 ps at FF against 320 ps; clock-pin slew 36.3 ps at TT; IR drop VDD 1.65%, VSS 1.56%; DRC 0 and LVS pass; 322.9 mW; coverage 944 of 944 lines and 405 of 405 branches; mutants 30 of 30 and 20 of 20; bench 16 of 16, gate simulation 24 of 24, latency 11 cycles in every bank;
+- bank: setup +5.0 ps at SS, hold +6.1 ps at FF, IR drop 0.69%, DRC 0, LVS pass, 35.7 mW;
+- project checks: skew over both levels 90.9 ps at SS and 79.8 ps at FF (insertion 571.7 and 375.6 ps), flat timing in both modes at SS and FF with no pin over its slew limit, scan shift through all 17 chains of the top (58,992 flops) and the bank's 3 (5,729), the unknown-output check, SLVT share (1.1% and 1.6%), outline and the `REVISION` tie pairs of both levels.
+The before-and-after tables of both levels against release-8 are in `runs/release.rst`.
+`make handoff`, `make handoff-readback` and `make handoff-readback-faults` passed on release-9's build (handoff-5, `runs/handoff.rst`).
 
 Also done for release 1.1, on release-9's outputs:
 - the bank's metal-only rehearsal: `REVISION` to 0x12 and a spare buffer into a `ring_clk` net, 7 nets changed and no other wire moved, route 1,394.5 s, slack unchanged (SS setup +5.0 ps, FF hold +6.1 ps), and its sign-off SIGNOFF PASS with the frozen check and the no-cell goals (`runs/rehearsals.rst`);
 - the spare map and picture (`doc/spares.rst`; bank 27 clusters, 351 spare cells, farthest point 17.1 um; top 60 clusters, 780 spare cells, 27.0 um), read from both levels' final databases, the integration notes on the `REVISION` register, the spares and the steps of a metal fix, and the bank's power split (`doc/integration.rst`).
 
-Open for release 1.1: the rest of release-9 (the sign-off of both levels with the lock compared and every project check in `make signoff`, on a clean checkout with the release build), `signoff run --release` of the top, the top's rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks, the before-and-after table against release-8, `make handoff` and `make handoff-readback` on release-9's build, and the review cases' runs (`doc/design_review.rst`, RV-1 to RV-5).
+Open for release 1.1: the top's metal-only rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks (review cases RV-1, RV-4 and RV-5 in `doc/design_review.rst`), then the release tag; the integration notes and budgets still give release-8's figures.
 The rehearsal patches in `eco/` apply to the final databases of release-9: the bank's was run on release-9's bank, and every cell and net that the top's names was found in release-9's final top by a query of the database (the patch has not yet been run as a rehearsal).
-Weaknesses seen so far:
-- the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps (release-9's bank);
-- the top's registers spread over 90.8 ps at SS in the final clock report (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS in the early read above with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
+Weaknesses of release-9:
+- the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps;
+- the top's registers spread over 90.8 ps at SS (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
+- the top's GDS stage names the bank's abstract by its absolute path, so a checkout at another path streams the top's GDS again (45 s); a comparison of two streams found them equal apart from their dates (`runs/release.rst`);
 - no mutant drawn by sign-off at either level fell in the `REVISION` logic or in the lane tracking, so only the testbench's runs with `REVISION` at 0x12 show that the register is checked, and the hand mutants that the lane tracking is;
 - a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
-- the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join and `DROPPED` wrapping at 2^16 are not checked.
+- the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join, a join start or end-of-probe marker taken at edges 1 to 3 of a reset, and `DROPPED` wrapping at 2^16 are not checked.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
 Its RTL carries the lost-join fault above, which no run of release 1.0 tried.
@@ -96,7 +97,7 @@ Closed:
 - the skew and insertion over both levels, flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-8's outputs, and flat timing of every register and SRAM path of both levels (the checks of commit a1d9ede on the same outputs);
 - `make handoff` on release-8's build, every view read back by `make handoff-readback`, and each reader failing on a faulty copy of that hand-off in `make handoff-readback-faults` (`runs/handoff.rst`); the pin orders of the three edges (`doc/pins/`, equal to release-8's routed top), the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-8) and the test plan (`doc/plan.rst`).
 
-Open: the lost-join fault of release 1.0's RTL; its mend (commit 1a4f72c) passes the bench and is still to be signed off in layout with release 1.1.
+Open in release 1.0: the lost-join fault of its RTL; the mend (commit 1a4f72c) is signed off in layout in release-9 (release 1.1, above).
 
 Weaknesses that stand:
 - the west input lanes have +10.2 ps of setup at SS against their budget, so the chip's tree must clock the filter engine's registers within 10.2 ps after the mean arrival at the top's registers (496.9 ps at SS; `doc/integration.rst`, Clocks);
