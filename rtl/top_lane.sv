@@ -20,8 +20,11 @@ module top_lane (
   logic [136:0] in_entry;
   logic         in_join;
   logic         in_join_next;
+  logic         in_probe;
+  logic         in_probe_next;
   logic         lost;
   logic         join_start;
+  logic         build_end;
   logic         join_end;
   logic         take;
   logic [4:0]   filled;
@@ -39,32 +42,43 @@ module top_lane (
   assign head_lost = entry_data[0][136];
 
   // Follow the joins that the sender offers, through core resets
-  // A lane is in a join from the taking of a join start to the taking of an end-of-probe marker. A core reset in a
-  // join marks the lane lost, and every item taken up to its end-of-probe marker is then tagged, so the gate never
-  // takes one for a join start, whatever its start fields carry.
+  // A lane is in a join from the taking of a join start, and in its probe phase from the taking of the end-of-build
+  // marker that follows, up to the taking of the end-of-probe marker that follows that. An item whose phase code does
+  // not fit neither starts nor ends a join. A core reset in a join marks the lane lost, and every item taken up to the
+  // end of that join is then tagged, so the gate never takes one for a join start, whatever its start fields carry.
   assign join_start = !in_data[128] && in_data[56];
+  assign build_end = (in_data[129:128] == 2'd2);
   assign join_end = (in_data[129:128] == 2'd3);
   assign in_entry = {lost, in_data};
 
   always_comb begin
     in_join_next = in_join;
-    if (take && join_end) begin
-      in_join_next = 1'b0;
-    end else if (take && join_start) begin
-      in_join_next = 1'b1;
+    in_probe_next = in_probe;
+    if (take) begin
+      if (!in_join) begin
+        in_join_next = join_start;
+        in_probe_next = join_start && build_end;
+      end else if (!in_probe) begin
+        in_probe_next = build_end;
+      end else if (join_end) begin
+        in_join_next = 1'b0;
+        in_probe_next = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!track_rst_n) begin
       in_join <= 1'b0;
+      in_probe <= 1'b0;
       lost <= 1'b0;
     end else begin
       in_join <= in_join_next;
+      in_probe <= in_probe_next;
       if (!port_rst_n) begin
         lost <= in_join_next;
-      end else if (take && join_end) begin
-        lost <= 1'b0;
+      end else begin
+        lost <= lost && in_join_next;
       end
     end
   end
