@@ -210,11 +210,15 @@ class Case:
 
     def join(self, builds, probes, busy=0.8, marker_gaps=None, in_join_junk=0, seed=None, lost=False,
              build_gaps=None, probe_gaps=None, seed_free=False, before_build=None, before_probe=None,
-             before_scan=None, every_start=False, probe_extra=None):
+             before_scan=None, every_start=False, probe_extra=None, build_extra=None, start_from=None):
         """Add one join.
 
         builds: per lane, a list of (key, row, tag); probes: per lane, a list of (key, tag).
         every_start sets the join start and number on every build-phase item, not only on each lane's first.
+        start_from sets them on every build-phase item from that lane item on, counting from the lane's first item
+        of the join.
+        build_extra: per lane, a list of (index, gap, item) placed as items of this join just before that lane's
+        build row of that index, or just before its end-of-build marker when index is the number of build rows.
         probe_extra: per lane, a list of (index, gap, item) placed as items of this join just before that lane's
         probe row of that index, or just before its end-of-probe marker when index is the number of probe rows.
         Returns the join's sequence number; its results go into the expected list.
@@ -226,13 +230,20 @@ class Case:
             entries = []
             first = True
             for index, (key, row, tag) in enumerate(builds[lane]):
+                if build_extra:
+                    entries += [(spacing, value) for place, spacing, value in build_extra[lane] if place == index]
                 gap = build_gaps[lane][index] if build_gaps else self.gap(busy)
-                entries.append((gap, self.build_item(key, row, tag, start=first or every_start)))
+                start = first or every_start or (start_from is not None and len(entries) >= start_from)
+                entries.append((gap, self.build_item(key, row, tag, start=start)))
                 first = False
                 if in_join_junk and self.rng.random() < 0.05:
                     entries.append((self.gap(busy), self.junk_item((PHASE_PROBE, PHASE_END_PROBE))))
+            if build_extra:
+                entries += [(spacing, value) for place, spacing, value in build_extra[lane]
+                            if place == len(builds[lane])]
             gap = marker_gaps[lane][0] if marker_gaps else self.gap(busy)
-            entries.append((gap, self.end_build_item(start=first or every_start)))
+            start = first or every_start or (start_from is not None and len(entries) >= start_from)
+            entries.append((gap, self.end_build_item(start=start)))
             for index, (key, tag) in enumerate(probes[lane]):
                 if probe_extra:
                     entries += [(spacing, value) for place, spacing, value in probe_extra[lane] if place == index]
@@ -1349,7 +1360,72 @@ def case_resets():
     case.op("wait_join", 0, 0, following)
     case.op("wait_idle", 0, 0, 200)
     case.check_top(applied_seed=0, dropped=0, joins=1, state=3)
+
+    # Lose a join with a misfit marker taken before the core reset, and later start fields that must not reopen it
+    misfit_join(case, marker=4, taken=10, start_from=31)
+
+    # Clear DROPPED with no join under way, then lose a join with its misfit marker taken after the core reset
+    # The stray start in the probe phase must not start the record again, or the lane drops the next join too.
+    case.op("core_reset", 0, 0, 0)
+    case.unit.core_reset()
+    misfit_join(case, marker=24, taken=12, start_from=0, stray=True)
     return case
+
+
+def misfit_join(case, marker, taken, start_from, stray=False):
+    """Add a join with an end-of-probe marker in its build phase, lose it in a core reset, and run the next join.
+
+    marker is the lane item, counted from 0, that holds the misfit marker. Build-phase items carry the join start
+    from item start_from on, besides each lane's first. Every lane is held after taken items, then offers the rest
+    while the core reset comes, so it takes a few more (four at most in the bench) before the reset acts. stray adds
+    a build row that carries the join start and number after the third probe row of every lane.
+    """
+    case.note("join %d with an end-of-probe marker as item %d of every lane%s, lost in a core reset after item %d"
+              % (case.number, marker + 1, " and a stray start among its probe rows" if stray else "", taken))
+
+    # Give every lane 44 build rows, no bucket shared between lanes
+    rows = empty()
+    places = set()
+    for lane in range(4):
+        rows[lane] = random_rows(case, 44, lanes=(lane,), start_row=44 * lane, avoid=places)[lane]
+        places |= {(bank_of(key, case.join_seed), bucket_of(key, case.join_seed)) for key, _, _ in rows[lane]}
+    probes = probes_of(case, rows, 0.5, 100)
+    markers = [[(marker, 0, case.end_probe_item())] for _ in range(4)]
+    strays = None
+    if stray:
+        strays = [[(3, 0, case.build_item(case.fresh_key(), 0xE20000 + lane, start=True))] for lane in range(4)]
+        if min(len(lane) for lane in probes) < 4:
+            raise ValueError("a lane of the join with a misfit marker has too few probe rows for a stray start")
+    build_gaps = [[0] * len(lane) for lane in rows]
+    lost = case.join(rows, probes, lost=True, build_extra=markers, start_from=start_from, build_gaps=build_gaps,
+                     probe_extra=strays)
+    for lane in range(4):
+        if (case.lanes[lane][case.lane_start(lane, lost) + marker][3] >> 128) & 3 != PHASE_END_PROBE:
+            raise ValueError("the misfit marker is not item %d of lane %d" % (marker + 1, lane))
+    case.unit.core_reset()
+    rows = random_rows(case, 120)
+    probes = probes_of(case, rows, 0.5, 40)
+    following = case.join(rows, probes)
+
+    # Hold every lane after its first items, and check that only the misfit markers among them were dropped
+    for lane in range(4):
+        case.release_lane(lane, case.lane_start(lane, lost) + taken)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_start(lane, lost) + taken)
+    case.op("wait_cycles", 0, 0, 20)
+    case.check_top(dropped=4 if marker < taken else 0)
+
+    # Reset the core with every lane offering its next items
+    case.release_join(following)
+    case.op("core_reset", 0, 0, 0)
+    case.op("wait_join", 0, 0, following)
+    for lane in range(4):
+        case.op("wait_lane", lane, 0, case.lane_limit(lane, following))
+    case.op("wait_idle", 0, 0, 200)
+
+    # Check that the following join alone ended after the reset, and that the rest of the lost join was dropped
+    case.check_top(applied_seed=0, joins=1, state=3)
+    case.op("lost_join_dropped", 0, 0, lost)
 
 
 def case_sweep(name, seed, kinds, delays):
