@@ -600,7 +600,9 @@ Likewise, counting edges of ``ring_clk`` from the first at which ``ring_rst_n`` 
 In test mode (``test_mode`` high) the synchronizers are bypassed and both resets act on the first edge.
 Every crossing between the clocks is a four-phase request and acknowledge, so a reset of either side alone ends the handshake cleanly.
 A core reset in mid-join loses that join.
-A lane that has taken a join start and not yet the end-of-probe marker that follows it when the core reset comes drops every item that it takes after the reset up to and including that marker, whatever their start fields carry, and counts each in the top status (dropped items).
+A lane's sender is in a join from the lane's taking of a join start to its taking of the end-of-probe marker that follows that join's end-of-build marker.
+An item whose phase code does not fit the phase of the sender's join neither starts nor ends it, so an end-of-probe marker ahead of the end-of-build marker ends nothing.
+A lane whose sender is in a join when the core reset comes drops every item that it takes after the reset up to and including the end-of-probe marker that ends that join, whatever their start fields carry, and counts each in the top status (dropped items).
 Every lane then opens the next join at its next join start, as after any core reset.
 A lane keeps track of the join that its sender is in through a core reset alone, but forgets it while both resets are low together, because the unit cannot tell that from a power-up.
 So hold both resets low together for at least 4 cycles of ``clk`` at power-up, and after a reset of both start every lane with a join start.

@@ -176,8 +176,9 @@ Phase control
 Each lane keeps its own phase (gate, build, build hold, probe, probe hold), and the phase rules are given in *Ballito-HJU interface*, Phases and lanes.
 Every lane starts at the join gate after a core reset.
 The gate opens only when all four lanes stand on a join start (payload[24] set on the first build-phase item) with the same join number in payload[39:32], and the seed has been applied.
-Each lane records, ahead of its buffer, whether its sender is in a join, from the taking of a join start to the taking of an end-of-probe marker, and a core reset alone leaves that record.
-A core reset while the lane is in a join marks the lane lost, and every item that the lane takes until that end-of-probe marker carries a tag bit through the lane buffer, so the gate never takes it for a join start, whatever its start fields carry.
+Each lane records, ahead of its buffer, whether its sender is in a join and whether the lane has taken that join's end-of-build marker, and a core reset alone leaves that record.
+The record opens at a join start and ends at the first end-of-probe marker after the join's end-of-build marker, and an item whose phase code does not fit the recorded phase changes nothing.
+A core reset while the lane is in a join marks the lane lost, and every item that the lane takes up to the end-of-probe marker that ends the join carries a tag bit through the lane buffer, so the gate never takes it for a join start, whatever its start fields carry.
 Both resets low together clear the record, since the unit cannot tell that from a power-up.
 A core reset in mid-join therefore loses that join on every lane, and one between the lanes' end-of-build markers cannot pair the rest of one join on some lanes with the start of the next join on the others.
 
