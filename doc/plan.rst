@@ -510,6 +510,10 @@ The table maps each test that the specification asks for to the run that carries
      - ``test=resets``
      - yes
      - the same with a ring reset alone while the lanes take the rest of the lost join; a core reset in mid-probe followed by build rows and an end-of-build marker that carry the lost join's start ahead of its end-of-probe marker; a probe row dropped at the gate of every lane before a core reset with no join under way; the next join must match the model each time, with ``JOINS`` and ``DROPPED`` checked
+   * - an end-of-probe marker in the build phase of a lost join
+     - ``test=resets``
+     - yes
+     - an end-of-probe marker as the fifth item of every lane and the start fields from the 32nd item on, with a core reset after ten items; the start fields on every build-phase item, the marker as the 25th item and a build row with the start fields among the probe rows, with a core reset after twelve items; the next join must match the model, ``JOINS`` must read 1, and ``DROPPED`` must count the lost join's items taken after the reset
    * - each reset alone: ``ring_rst_n``
      - ``test=resets``
      - yes

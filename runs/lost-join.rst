@@ -134,3 +134,52 @@ Three mutants fail only one of the two resets runs, so each run is needed.
 The mutants' runs took 66 to 129 s each.
 
 Not tested: a reset of both together on such a join, ``DROPPED`` wrapping at 2^16, and a join start or end-of-probe marker taken at edges 1 to 3 of a reset, which the interface does not settle.
+
+A misfit end-of-probe marker
+----------------------------
+
+The lane's record of its sender's join ended on every end-of-probe marker that the lane took, whatever the phase.
+An end-of-probe marker in the build phase does not fit the phase, so the phase rules drop it and the join goes on, but the record ended there.
+A join whose build phase held such a marker ahead of a core reset was therefore not marked lost, and one whose lane took the marker after the reset stopped dropping there.
+In both, the rest of the lost join opened again as a join of its own at the next build-phase item that carried the start fields, with the same partial results and correct end results as the fault above.
+
+Each lane now also records whether it has taken its join's end-of-build marker, and the record ends only on an end-of-probe marker taken after it (commit cf1fcbb).
+An item whose phase code does not fit the recorded phase neither starts nor ends the record, so a build-phase item with the start fields in the probe phase starts nothing.
+The mend adds one flop to each lane; the top's synthesis gave 49,739 cells (49,622 in release-9, whose netlist differs in more than the lane).
+*Ballito-HJU interface*, Resets, and the specification's Phase control now say which end-of-probe marker ends the record.
+
+The resets case has two more sections at its end (commit 9c3f4e6), written from the interface by a different author than the mend:
+
+* join number 70 (the bench's join 23), every lane's fifth item an end-of-probe marker, the join start and number on the first build row and on every build-phase item from the 32nd on, a core reset once every lane has taken ten items;
+* after a core reset with no join under way, join number 72 (the bench's join 25), the join start on every build-phase item, the misfit marker as the 25th item and a build row with the start fields after the third probe row of every lane, a core reset once every lane has taken twelve items.
+
+Each lane has 44 build rows.
+The following join must match the model, ``JOINS`` must read 1 once the lanes have drained, and ``DROPPED`` must count the lost join's items taken after ``rst_n`` rose.
+Ahead of its reset the first section checks that ``DROPPED`` reads 4, the four misfit markers (as it also does on the RTL before the mend), and the second that it reads 0.
+The resets run grew from 57,233 to 66,293 cycles.
+
+On the RTL of commit b898c2b, with the new case (``signoff run --only bench -j 3``), both resets runs fail at the first section, and each section alone fails in a variant of the case without the other (the last line, from the variant with the second section alone, where the bench counts it as join 23):
+
+.. code-block:: text
+
+   [57805] core reset ends: join 23 abandoned, join 24 is next
+   [58119] ERROR unexpected result on lane 0 in join 24: kind 1 ... key b6a75a19
+   [58425] ERROR unexpected result on lane 0 in join 24: kind 0 ... key 38e2c6e3 row 000049
+
+On commit cf1fcbb with the new case, ``signoff run --only lock,design,bench,coverage`` passed at both levels (top bench 16 of 16 in 108 s, coverage 3 of 3):
+
+.. code-block:: text
+
+   DROPPED 332, expected 332 (lanes 0 to 3 took 80 85 79 88 items of join 23 after rst_n rose)
+   DROPPED 322, expected 322 (lanes 0 to 3 took 89 72 87 74 items of join 25 after rst_n rose)
+
+The lanes had taken 14 and 15 items when ``rst_n`` rose, short of the 32nd item in the first section and of the misfit marker in the second.
+The bench does not check that at run time.
+The bank's bench runs took 39.9 s together in that run, against sign-off's advice of 40 s, and 41 to 47 s in some runs while the machine was loaded.
+
+The hand mutants were cut again for the mended lane, and three were added: any end-of-probe marker ends the record (the fault), the probe phase recorded on any item, and a build-phase item with the start fields in the probe phase starting the record again.
+Against the bench of commit 9c3f4e6, 13 of the 15 fail and 2 pass (table in ``tests/mutants/README.rst``).
+Both that pass are equivalent: ``lane_lost_from_in_join`` as before, and ``lane_lost_every_core_reset``, which the bench caught before the mend, because the mended lost flag is kept only while the lane stays in a join and no item is taken before the first edge after the port reset.
+Only the stray start among the probe rows of the second section catches the mutant that starts the record again in the probe phase, and only through the bench's watchdog after 400,000 cycles.
+
+Not tested: a misfit item at the gate after a reset of both together, and misfit items of other kinds (a probe row in the build phase, an end-of-build marker in the probe phase) around a core reset.
