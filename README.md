@@ -13,18 +13,23 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
-Release 1.1 is signed off in layout on main; its metal-only rehearsal of the top is still open, so it is not yet tagged.
-Its sources are complete at commit cc1f262: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the lane mend below with the top's constraint for it.
-No RTL, flow setting or sign-off configuration has changed since commit 1a4f72c, and no constraint since commit cc1f262; later commits change documents and run records.
+Release 1.1 is not signed off in layout on main.
+Its sources are complete at commit cf1fcbb: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the two lane mends below with the top's constraint for the first.
+The second mend (commit cf1fcbb) changes the top's RTL after run release-9, so the top is being laid out again from those sources in run release-10 (`runs/release.rst`); the bank's RTL is unchanged, and its stages are release-9's.
+Until release-10 is signed off, the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
 
 The lane mend closes a fault of release 1.0.
 A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
 Each input lane now keeps track of its sender's join through a core reset and drops the rest of a lost join, whatever its start fields carry; only both resets low together clear that record, so hold both low together at power-up (`doc/interface.rst`, Resets).
-The testbench's resets case has such a reset, with `DROPPED` checked after it, and three more sections on the lanes' record of a lost join; the case fails on release 1.0's RTL and passes on the mend, and 11 of 12 hand mutants of the lane tracking (`tests/mutants/`) fail the bench, the twelfth being equivalent (`runs/lost-join.rst`).
+The testbench's resets case has such a reset, with `DROPPED` checked after it, and three more sections on the lanes' record of a lost join; the case fails on release 1.0's RTL and passes on the mend (`runs/lost-join.rst`).
+The second mend closes a fault of the first: the record ended on any end-of-probe marker, also one that falls in the build phase and is dropped there, so the rest of a join with such a marker could still open as a join after a core reset.
+Each lane now also records whether it has taken its join's end-of-build marker, and ends the record only on an end-of-probe marker after it (`doc/plan.rst`, Phase control).
+Two more sections of the resets case lose joins with such markers; they fail on commit b898c2b and pass on the second mend, and 13 of 15 hand mutants of the lane tracking fail the bench, the other two being equivalent (`tests/mutants/README.rst`).
 The mend's synchronizer of `ring_rst_n` into `clk` needed a bound of its own in the top's constraints (commit cc1f262), since the ring-to-core bound of 1,000 ps could never be met from that pin.
 With release 1.0, set `payload[24]` only on the first build-phase item of each join on each lane.
 
 The release run, `make signoff` from a clean checkout (run release-9, `runs/release.rst`), started on commit 1a4f72c on 2026-12-27 and went on from its saved stages, keyed by content, in clean checkouts of later commits with the same sources.
+Its figures are of the sources of commit cc1f262, without the second lane mend.
 Its last part, on a clean checkout of commit 951bdc5 on 2026-12-28, found every stage up to date and ran the sign-off of both levels with the lock compared, then every project check; it ended after 3 h 32 min with exit status 0:
 - both levels SIGNOFF PASS (bank 28 passed, top 29 passed), and the top again with `signoff run --release` (30 passed, the record compared against `runs/signoff.csv` of commit 293dae3);
 - top: setup +5.0 ps at SS, +146.7 ps at TT, +218.1 ps at FF in func and +852.1 ps at SS in shift; hold +25.4, +15.5 and +5.4 ps at SS, TT and FF; worst slew 312.5 ps at FF against 320 ps; clock-pin slew 36.3 ps at TT; IR drop VDD 1.65%, VSS 1.56%; DRC 0 and LVS pass; 322.9 mW; coverage 944 of 944 lines and 405 of 405 branches; mutants 30 of 30 and 20 of 20; bench 16 of 16, gate simulation 24 of 24, latency 11 cycles in every bank;
@@ -38,13 +43,16 @@ Also done for release 1.1, on release-9's outputs:
 - the spare map and picture (`doc/spares.rst`; bank 27 clusters, 351 spare cells, farthest point 17.1 um; top 60 clusters, 780 spare cells, 27.0 um), read from both levels' final databases, the integration notes on the `REVISION` register, the spares and the steps of a metal fix, and the bank's power split (`doc/integration.rst`).
 
 Open for release 1.1: the top's metal-only rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks (review cases RV-1, RV-4 and RV-5 in `doc/design_review.rst`), then the release tag; the integration notes and budgets still give release-8's figures.
-The rehearsal patches in `eco/` apply to the final databases of release-9: the bank's was run on release-9's bank, and every cell and net that the top's names was found in release-9's final top by a query of the database (the patch has not yet been run as a rehearsal).
-Weaknesses of release-9:
+The rehearsal patches in `eco/` apply to the final databases of release-9, which `make rehearsals` reads at commit b898c2b with release-9's build: the bank's was run on release-9's bank, and every cell and net that the top's names was found in release-9's final top by a query of the database (the patch has not yet been run as a rehearsal).
+The top's patch names nets of release-9's synthesized netlist, so it may not fit release-10's top.
+Weaknesses of release-9 and of the testbench on main:
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps;
 - the top's registers spread over 90.8 ps at SS (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
 - the top's GDS stage names the bank's abstract by its absolute path, so a checkout at another path streams the top's GDS again (45 s); a comparison of two streams found them equal apart from their dates (`runs/release.rst`);
 - no mutant drawn by sign-off at either level fell in the `REVISION` logic or in the lane tracking, so only the testbench's runs with `REVISION` at 0x12 show that the register is checked, and the hand mutants that the lane tracking is;
 - a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
+- only the stray start among the probe rows of the last lost join in the resets case catches the hand mutant that starts the record again in the probe phase, and only through the bench's watchdog; the bench does not check at run time how many items each lane has taken when a reset acts;
+- the bank's bench runs took 39.9 s together on commit 9c3f4e6, against sign-off's advice of 40 s, and over 40 s on a loaded machine, which slows sign-off's gate simulation and mutants;
 - the lost-join case resets in mid-build, where the fault shows; resets in mid-probe and between the end-of-build markers of such a join pass on the RTL before the mend too, so they were not kept, and a reset of both together on such a join, a join start or end-of-probe marker taken at edges 1 to 3 of a reset, and `DROPPED` wrapping at 2^16 are not checked.
 
 Release 1.0 is commit 3ed39f7: the unit is signed off at the specification's targets, with both levels giving SIGNOFF PASS and every project check passing in one `make signoff` from a clean checkout.
@@ -97,7 +105,7 @@ Closed:
 - the skew and insertion over both levels, flat timing across the bank ports in both modes with no pin over its slew limit, scan shift, the unknown-output check, SLVT share and outline, all on release-8's outputs, and flat timing of every register and SRAM path of both levels (the checks of commit a1d9ede on the same outputs);
 - `make handoff` on release-8's build, every view read back by `make handoff-readback`, and each reader failing on a faulty copy of that hand-off in `make handoff-readback-faults` (`runs/handoff.rst`); the pin orders of the three edges (`doc/pins/`, equal to release-8's routed top), the bank budgets with their flat reconciliation (`doc/budgets.rst`, release-8) and the test plan (`doc/plan.rst`).
 
-Open in release 1.0: the lost-join fault of its RTL; the mend (commit 1a4f72c) is signed off in layout in release-9 (release 1.1, above).
+Open in release 1.0: the lost-join fault of its RTL; the first mend (commit 1a4f72c) is signed off in layout in release-9, and the second (commit cf1fcbb) is not yet laid out (release 1.1, above).
 
 Weaknesses that stand:
 - the west input lanes have +10.2 ps of setup at SS against their budget, so the chip's tree must clock the filter engine's registers within 10.2 ps after the mean arrival at the top's registers (496.9 ps at SS; `doc/integration.rst`, Clocks);
