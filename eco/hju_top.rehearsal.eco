@@ -1,5 +1,7 @@
 # hju_top rehearsal
 
+# The nets are named as in the final top built from commit b898c2b, and differ in later tops.
+
 # Move REVISION from 0x11 to 0x12
 revision 0 low
 revision 1 high

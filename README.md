@@ -44,7 +44,7 @@ Also done for release 1.1, on release-9's outputs:
 
 Open for release 1.1: the top's metal-only rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks (review cases RV-1, RV-4 and RV-5 in `doc/design_review.rst`), then the release tag; the integration notes and budgets still give release-8's figures.
 The rehearsal patches in `eco/` apply to the final databases of release-9, which `make rehearsals` reads at commit b898c2b with release-9's build: the bank's was run on release-9's bank, and every cell and net that the top's names was found in release-9's final top by a query of the database (the patch has not yet been run as a rehearsal).
-The top's patch names nets of release-9's synthesized netlist, so it may not fit release-10's top.
+The top's patch does not fit release-10's top: it buffers the D net of `SEED` bit 2 by its name in release-9's netlist (`_16910_`), which in release-10's synthesized netlist is `_16930_`, while `_16910_` there drives another register.
 Weaknesses of release-9 and of the testbench on main:
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps;
 - the top's registers spread over 90.8 ps at SS (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
