@@ -16,7 +16,8 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 Release 1.1 is not signed off in layout on main.
 Its sources are complete at commit cf1fcbb: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the two lane mends below with the top's constraint for the first.
 The second mend (commit cf1fcbb) changes the top's RTL after run release-9, so the top is being laid out again from those sources in run release-10 (`runs/release.rst`); the bank's RTL is unchanged, and its stages are release-9's.
-At this commit release-10's top is routed with 0 violations and in its repair stage, whose timing repair on the routed extraction read setup +5.0 ps at SS and hold +6.1 ps at FF before the changed nets were routed; the final stage, the GDS, both levels' `make signoff` with every project check, and the top's `--release` run are still to come.
+At this commit release-10's top is routed with 0 violations and through its repair stage, which ended short of sign-off: on its last extraction it read setup +5.3 ps at SS but hold -1.7 ps at FF, and 4 pins over the slew limit, after routing its own 186 added cells (before that route it had read +5.0 ps and +6.1 ps with no pin over the limit).
+The top therefore needs one more scripted repair on its routed database before its final stage, GDS, both levels' `make signoff` with every project check, and the top's `--release` run.
 The bank's sign-off on commit 8f6564e, with the new resets case, gave SIGNOFF PASS (29 passed, record 18 of 18), and the top's `signoff run --only lock,design,bench,coverage,mutants` passed on the same commit (bench 16 of 16, mutants 30 of 30 and 20 of 20).
 Until release-10 is signed off, the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
 
