@@ -35,13 +35,18 @@ bank-route: bank-grt
 # on the extracted result
 # Arguments: level, thread count, OpenROAD command. The route session exits with 3 when it stops on a pin without
 # an access point, and is run again from the repaired placement, at most six times, since each attempt can stop on
-# one more pin.
-backend_eco = env LEVEL=$(1) THREADS=$(2) ECO_STEP=extract $(3) flow/eco.tcl && \
-  env LEVEL=$(1) THREADS=$(2) ECO_STEP=repair $(3) flow/eco.tcl && \
+# one more pin. A round that leaves a miss in reports/eco_misses.txt is followed by another, up to eco_rounds in
+# all, since the route of the changed nets can move other wires enough to take a pin over a limit.
+eco_rounds := 3
+backend_eco_round = env LEVEL=$(1) THREADS=$(2) ECO_ROUND=$$round ECO_STEP=repair $(3) flow/eco.tcl && \
   for attempt in 1 2 3 4 5 6; do env LEVEL=$(1) THREADS=$(2) ECO_STEP=route $(3) flow/eco.tcl && break; \
   [ $$? -eq 3 ] || exit 1; done && \
   env LEVEL=$(1) THREADS=$(2) ECO_STEP=recheck $(3) flow/eco.tcl && \
-  env LEVEL=$(1) THREADS=$(2) ECO_STEP=swap $(3) flow/eco.tcl
+  env LEVEL=$(1) THREADS=$(2) ECO_ROUND=$$round ECO_STEP=swap $(3) flow/eco.tcl
+backend_eco = env LEVEL=$(1) THREADS=$(2) ECO_STEP=extract $(3) flow/eco.tcl && \
+  round=1 && $(call backend_eco_round,$(1),$(2),$(3)) && \
+  for round in $$(seq 2 $(eco_rounds)); do [ -s build/$(1)/reports/eco_misses.txt ] || break; \
+  $(call backend_eco_round,$(1),$(2),$(3)) || exit 1; done
 
 # hju_bank repair on the routed design
 bank-eco: bank-route

@@ -7,12 +7,21 @@
 #             the changed nets removed
 #   route     routes those nets
 #   recheck   extracts the routed result
-#   swap      swaps cells of the setup paths still short of the margin to SLVT, which needs no routing
+#   swap      swaps cells of the setup paths still short of the margin to SLVT, which needs no routing, and lists
+#             the misses that remain
+# A round after the first (ECO_ROUND) repairs the result of the round before, on that round's extraction, and runs
+# the route, recheck and swap sessions again.
 set step $::env(ECO_STEP)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set start_db [dict get {extract 5_2_route.odb repair 5_2_route.odb route 5_3_eco_placed.odb
   recheck 5_3_eco_routed.odb swap 5_3_eco_routed.odb} $step]
 set spef build/$::env(LEVEL)/[dict get {extract eco.spef repair eco.spef recheck eco_routed.spef
   swap eco_routed.spef route {}} $step]
+if {$step eq "repair" && $round > 1} {
+  set start_db 5_3_eco.odb
+  set spef build/$::env(LEVEL)/eco_routed.spef
+}
+set name_prefix [expr {$round == 1 ? "" : "r${round}_"}]
 if {$step in {repair swap}} {
   set parasitics_first $spef
 }
@@ -61,6 +70,38 @@ proc report_corners {label} {
     }
     puts [format "eco: %s, clock pin slew at most %.1f ps, %d pins over %s ps" $label $worst $over $::eco_clock_slew]
   }
+}
+
+# List the misses that sign-off would read: negative slack at a corner, pins over a limit
+proc misses {} {
+  set found {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+      if {$slack < 0} {
+        lappend found [format "%s at %s %.1f ps" $check $corner $slack]
+      }
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0} {
+    lappend found "[sta::max_slew_violation_count] pins over the slew limit"
+  }
+  if {[sta::max_capacitance_violation_count] > 0} {
+    lappend found "[sta::max_capacitance_violation_count] pins over the capacitance limit"
+  }
+  if {[info exists ::eco_clock_slew]} {
+    set over 0
+    foreach pin [clock_sinks] {
+      if {[get_property $pin slew_max] > $::eco_clock_slew} {
+        incr over
+      }
+    }
+    if {$over > 0} {
+      lappend found "$over clock pins over $::eco_clock_slew ps"
+    }
+  }
+  return $found
 }
 
 # List the pins whose slew comes within the margin of its limit
@@ -297,6 +338,17 @@ if {$step eq "swap"} {
   puts "eco: [swap_hold_paths $eco_final_hold_margin $eco_hold_swap_reserve $eco_swap_rounds] cells swapped to a\
     slower threshold for hold"
   report_corners "after final swaps"
+
+  # Record what remains for another round
+  set found [misses]
+  set file [open $build/reports/eco_misses.txt w]
+  foreach miss $found {
+    puts $file $miss
+    puts "eco: round $round leaves $miss"
+  }
+  close $file
+  puts "eco: round $round ends with [llength $found] misses"
+  report_check_types -max_slew -max_capacitance -violators
   write_db $build/5_3_eco.odb
   exit
 }
@@ -398,8 +450,8 @@ proc split_clock_nets {candidates limit reach cell where} {
       # Build the buffer in the database, since insert_buffer stops in the detailed placer's macro test
       # (signal 8) on this routed top
       set master [$::db findMaster $cell]
-      set buffer [odb::dbInst_create $block $master clock_split_$index]
-      set split [odb::dbNet_create $block clock_split_net_$index]
+      set buffer [odb::dbInst_create $block $master clock_split_$::name_prefix$index]
+      set split [odb::dbNet_create $block clock_split_net_$::name_prefix$index]
       $split setSigType CLOCK
       foreach pin $pins {
         if {$where eq "centre"} {
@@ -414,7 +466,7 @@ proc split_clock_nets {candidates limit reach cell where} {
       $buffer setLocation [expr {round($x * 1000) - [$master getWidth] / 2}] \
         [expr {round($y * 1000) - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
-      puts [format "eco: %d clock pins of %s from clock_split_%d at (%.1f, %.1f)" [llength $pins] $net $index $x $y]
+      puts [format "eco: %d clock pins of %s from %s at (%.1f, %.1f)" [llength $pins] $net [$buffer getName] $x $y]
     }
   }
   return $added
@@ -522,8 +574,8 @@ proc split_loads {drivers footprints min_loads} {
 
     # Build the copy in the database and move the far loads to its net
     incr split
-    set copy [odb::dbInst_create $block $master load_split_$split]
-    set copy_net [odb::dbNet_create $block load_split_net_$split]
+    set copy [odb::dbInst_create $block $master load_split_$::name_prefix$split]
+    set copy_net [odb::dbNet_create $block load_split_net_$::name_prefix$split]
     [$copy findITerm A] connect [$input getNet]
     [$copy findITerm Y] connect $copy_net
     foreach load [lindex $groups $far] {
@@ -533,8 +585,9 @@ proc split_loads {drivers footprints min_loads} {
     }
     $copy setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
-    puts [format "eco: %d of the %d loads of %s (driven by %s, %s) moved to load_split_%d at (%.1f, %.1f)" \
-      [llength [lindex $groups $far]] [llength $loads] [$net getName] [$inst getName] [$master getName] $split \
+    puts [format "eco: %d of the %d loads of %s (driven by %s, %s) moved to %s at (%.1f, %.1f)" \
+      [llength [lindex $groups $far]] [llength $loads] [$net getName] [$inst getName] [$master getName] \
+      [$copy getName] \
       [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
   return $split

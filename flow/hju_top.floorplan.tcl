@@ -63,3 +63,37 @@ set placed [place_pin_file flow/hju_top.west.pins west $lane_pin_layers]
 lappend placed {*}[place_pin_file flow/hju_top.east.pins east $lane_pin_layers]
 lappend placed {*}[place_pin_file flow/hju_top.south.pins south $south_pin_layers]
 check_all_pins_placed $placed
+
+# Give each load of the synthesis tie cells a tie cell of its own
+# Synthesis makes one tie-low cell for the whole top, whose net reaches the constant D inputs of the arbiter's and
+# the return crossbar's diagonal registers on both sides of the spine. Once routed, that net read up to 385 ps of
+# slew at the arbiter's registers against 320 ps. Global placement puts each new cell beside its only load. The
+# revision pairs keep their own cells.
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set tie_count 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] getName] ni $tie_masters || [regexp {u_revision\.g_bit\[\d+\]\.u_(high|low)$} $name]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+    }
+  }
+  set loads [lsort -index 0 $loads]
+  foreach load [lrange $loads 1 end] {
+    incr tie_count
+    set tie [odb::dbInst_create $block [$inst getMaster] tie_split_$tie_count]
+    set tie_net [odb::dbNet_create $block tie_split_net_$tie_count]
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $tie_net
+    [$tie getFirstOutput] connect $tie_net
+  }
+  puts "floorplan: $name drives [llength $loads] loads, each now with a tie cell of its own"
+}
+puts "floorplan: $tie_count tie cells added"
