@@ -8,18 +8,20 @@ The top (`hju_top`) places the bank eight times in two rows around a horizontal 
 
 ![Routed top (left, power mesh drawn) and routed bank (right)](doc/layout.png)
 
-The picture shows the routed top and the routed and filled bank of run release-9 (`make signoff` on a clean checkout of commit 951bdc5, sources of commit cc1f262).
+The picture shows the routed top and the routed and filled bank of run release-11 (both levels laid out from commit 6e98fbb in a clean checkout with an empty build folder, `runs/release.rst`).
 It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
 Release 1.1 is not signed off in layout on main.
 Its sources are complete at commit cf1fcbb: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the two lane mends below with the top's constraint for the first.
-The second mend (commit cf1fcbb) changes the top's RTL after run release-9, so the top is being laid out again from those sources in run release-10 (`runs/release.rst`); the bank's RTL is unchanged, and its stages are release-9's.
-At this commit release-10's top is routed with 0 violations and through its repair stage, which ended short of sign-off: on its last extraction it read setup +5.3 ps at SS but hold -1.7 ps at FF, and 4 pins over the slew limit, after routing its own 186 added cells (before that route it had read +5.0 ps and +6.1 ps with no pin over the limit).
-The top therefore needs one more scripted repair on its routed database before its final stage, GDS, both levels' `make signoff` with every project check, and the top's `--release` run.
+The second mend (commit cf1fcbb) changes the top's RTL after run release-9, and `make signoff` on release-10's top (commit 6e9a0a2) failed the top's slew limit on 4 pins at every corner (worst 385.0 ps at FF against 320 ps) and its hold at FF by 1.7 ps on one scan link.
+The slew pins were D inputs of constant registers on the net of the top's one synthesis tie cell, and the hold miss came from the repair stage's own route of its changed nets.
+Commit 6e98fbb gives each load of that tie cell a tie cell of its own in the top's floorplan stage, and makes the repair stage run further rounds of repair and route while a miss remains on its extraction.
+Run release-11 laid out both levels again from that commit (`runs/release.rst`): the bank's stages ended as release-9's (setup +5.0 ps at SS, hold +6.1 ps at FF), and the top's repair stage ended its first round with no miss on its own extraction (setup +5.2 ps at SS, hold +5.9 ps at FF, no pin over the slew limit, clock pins at most 39.2 ps), so it ran no second round.
+At this commit release-11's `make signoff` on both levels, with every project check, is running and has no verdict yet, so release 1.1 is not signed off and the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
+The top's slew and hold rows left `signoff/pending` ahead of that run, which is to judge them.
 The bank's sign-off on commit 8f6564e, with the new resets case, gave SIGNOFF PASS (29 passed, record 18 of 18), and the top's `signoff run --only lock,design,bench,coverage,mutants` passed on the same commit (bench 16 of 16, mutants 30 of 30 and 20 of 20).
-Until release-10 is signed off, the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
 
 The lane mend closes a fault of release 1.0.
 A core reset in mid-join, where the filter engine sets the join start (`payload[24]`) and the join number on every build-phase item, as the interface allows, made the rest of the lost join open as a join of its own, with results computed from part of its rows and no flag.
@@ -47,8 +49,9 @@ Also done for release 1.1, on release-9's outputs:
 
 Open for release 1.1: the top's metal-only rehearsal and the bank's rehearsal carried through the top with the flat timing and insertion checks (review cases RV-1, RV-4 and RV-5 in `doc/design_review.rst`), then the release tag; the integration notes and budgets still give release-8's figures.
 The rehearsal patches in `eco/` apply to the final databases of release-9, which `make rehearsals` reads at commit b898c2b with release-9's build: the bank's was run on release-9's bank, and every cell and net that the top's names was found in release-9's final top by a query of the database (the patch has not yet been run as a rehearsal).
-The top's patch does not fit release-10's top: it buffers the D net of `SEED` bit 2 by its name in release-9's netlist (`_16910_`), which in release-10's synthesized netlist is `_16930_`, while `_16910_` there drives another register.
+The top's patch does not fit the top of release-10 or release-11, which share one synthesized netlist: it buffers the D net of `SEED` bit 2 by its name in release-9's netlist (`_16910_`), which in that netlist is `_16930_`, while `_16910_` there drives another register.
 Weaknesses of release-9 and of the testbench on main:
+- the repair stage's later rounds have not yet run on a routed design, since release-11's first round left no miss at either level; only the swap step that lists the misses was tried, on the bank's tree database;
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps;
 - the top's registers spread over 90.8 ps at SS (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
 - the top's GDS stage names the bank's abstract by its absolute path, so a checkout at another path streams the top's GDS again (45 s); a comparison of two streams found them equal apart from their dates (`runs/release.rst`);
