@@ -74,3 +74,4 @@ release-9-top,cc1f262,hju_top,"make signoff on clean checkouts, the top to GDS a
 release-9,cc1f262,hju_top,"make signoff on a clean checkout of commit 951bdc5 with release-9's build: both levels SIGNOFF PASS (bank 28, top 29 passed) and every project check; the top's --release 30 passed with the record compared",SS setup / FF hold,5.0,0,5.4,0,0,10177.4,release.rst
 release-10-top,cf1fcbb,hju_top,"make top-gds top-routed-views from a fresh clone of commit cf1fcbb (detailed route 9,281 s at 12 threads, 0 violations; repair stage with 186 cells added; flow figures on its own extraction); hold and slew missed at the end of the repair stage, no sign-off",SS setup / FF hold,5.3,0,-1.7,0,0,,release.rst
 release-11-flow,6e98fbb,both,"both levels from an empty build folder to GDS and views on a new machine (bank detailed route 2,767 s at 6 threads, repair stage one round with 0 misses; top detailed route 3,963 s at 12 threads, 0 violations, repair stage 2,192 s one round with 0 misses, 163 cells added, clock pins at most 39.2 ps; flow figures on the top's own extraction); sign-off running",SS setup / FF hold,5.2,0,5.9,0,0,,release.rst
+release-11,6e98fbb,both,"make signoff on the build of release-11-flow with the lock compared: both levels SIGNOFF PASS (bank 28 passed with release-9's figures; top 29 passed, worst slew 311.5 ps at FF with 0 pins over, hold at FF +5.9 ps in both modes, clock-pin slew 35.1 ps at TT); project checks running",SS setup / FF hold,5.2,0,5.9,0,0,10197.1,release.rst

@@ -34,16 +34,16 @@ hju_bank.rehearsal,wire_length_um,204733
 hju_top,bench_cycles,6249
 hju_top,bench_latency_cycles,11
 hju_top,bench_probe_rows_per_kcycle,3911
-hju_top,cell_area_um2,10177.4
+hju_top,cell_area_um2,10197.1
 hju_top,core_area_um2,196674
 hju_top,die_area_um2,198619
-hju_top,excepted_endpoints,426
+hju_top,excepted_endpoints,438
 hju_top,exceptions,15
-hju_top,hold_slack_ns,0.005419
+hju_top,hold_slack_ns,0.005941
 hju_top,max_delays_ns,9
 hju_top,period_ns,1
-hju_top,power_mw,322.899
-hju_top,setup_slack_ns,0.005049
-hju_top,synth_cells,49622
-hju_top,timed_endpoints,56524
-hju_top,wire_length_um,959121
+hju_top,power_mw,322.616
+hju_top,setup_slack_ns,0.005207
+hju_top,synth_cells,49731
+hju_top,timed_endpoints,56540
+hju_top,wire_length_um,956062

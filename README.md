@@ -19,8 +19,8 @@ The second mend (commit cf1fcbb) changes the top's RTL after run release-9, and 
 The slew pins were D inputs of constant registers on the net of the top's one synthesis tie cell, and the hold miss came from the repair stage's own route of its changed nets.
 Commit 6e98fbb gives each load of that tie cell a tie cell of its own in the top's floorplan stage, and makes the repair stage run further rounds of repair and route while a miss remains on its extraction.
 Run release-11 laid out both levels again from that commit (`runs/release.rst`): the bank's stages ended as release-9's (setup +5.0 ps at SS, hold +6.1 ps at FF), and the top's repair stage ended its first round with no miss on its own extraction (setup +5.2 ps at SS, hold +5.9 ps at FF, no pin over the slew limit, clock pins at most 39.2 ps), so it ran no second round.
-At this commit release-11's `make signoff` on both levels, with every project check, is running and has no verdict yet, so release 1.1 is not signed off and the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
-The top's slew and hold rows left `signoff/pending` ahead of that run, which is to judge them.
+In release-11's `make signoff` (started 18:21 UTC on 2026-12-29 on the build above, the lock compared), both levels give SIGNOFF PASS: the bank 28 passed with release-9's figures, and the top 29 passed with setup +5.2 ps at SS, hold +5.9 ps at FF in both modes, worst slew 311.5 ps at FF against 320 ps (0 pins over at every corner in both modes), clock-pin slew 35.1 ps at TT and IR drop 1.56% and 1.64%.
+At this commit the project checks of that run are still running, and the top's `--release` run, the hand-off and the before-and-after tables are still to come, so release 1.1 is not yet declared and the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
 The bank's sign-off on commit 8f6564e, with the new resets case, gave SIGNOFF PASS (29 passed, record 18 of 18), and the top's `signoff run --only lock,design,bench,coverage,mutants` passed on the same commit (bench 16 of 16, mutants 30 of 30 and 20 of 20).
 
 The lane mend closes a fault of release 1.0.
