@@ -75,3 +75,4 @@ release-9,cc1f262,hju_top,"make signoff on a clean checkout of commit 951bdc5 wi
 release-10-top,cf1fcbb,hju_top,"make top-gds top-routed-views from a fresh clone of commit cf1fcbb (detailed route 9,281 s at 12 threads, 0 violations; repair stage with 186 cells added; flow figures on its own extraction); hold and slew missed at the end of the repair stage, no sign-off",SS setup / FF hold,5.3,0,-1.7,0,0,,release.rst
 release-11-flow,6e98fbb,both,"both levels from an empty build folder to GDS and views on a new machine (bank detailed route 2,767 s at 6 threads, repair stage one round with 0 misses; top detailed route 3,963 s at 12 threads, 0 violations, repair stage 2,192 s one round with 0 misses, 163 cells added, clock pins at most 39.2 ps; flow figures on the top's own extraction); sign-off running",SS setup / FF hold,5.2,0,5.9,0,0,,release.rst
 release-11,6e98fbb,both,"make signoff on the build of release-11-flow with the lock compared: both levels SIGNOFF PASS (bank 28 passed with release-9's figures; top 29 passed, worst slew 311.5 ps at FF with 0 pins over, hold at FF +5.9 ps in both modes, clock-pin slew 35.1 ps at TT); project checks running",SS setup / FF hold,5.2,0,5.9,0,0,10197.1,release.rst
+release-11-checks,6e98fbb,both,"project checks of release-11's make signoff: all pass (skew over both levels 70.3 ps at SS and 74.6 ps at FF; flat timing in both modes at SS and FF, worst flat hold 3.3 ps at FF inside a bank; scan shift 17 chains 58996 flops and 3 chains 5729; xcheck vt-share outline revision-ties); target exit 0 after 2 h 44 min",SS setup / FF hold,5.2,0,5.9,0,0,10197.1,release.rst

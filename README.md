@@ -20,7 +20,8 @@ The slew pins were D inputs of constant registers on the net of the top's one sy
 Commit 6e98fbb gives each load of that tie cell a tie cell of its own in the top's floorplan stage, and makes the repair stage run further rounds of repair and route while a miss remains on its extraction.
 Run release-11 laid out both levels again from that commit (`runs/release.rst`): the bank's stages ended as release-9's (setup +5.0 ps at SS, hold +6.1 ps at FF), and the top's repair stage ended its first round with no miss on its own extraction (setup +5.2 ps at SS, hold +5.9 ps at FF, no pin over the slew limit, clock pins at most 39.2 ps), so it ran no second round.
 In release-11's `make signoff` (started 18:21 UTC on 2026-12-29 on the build above, the lock compared), both levels give SIGNOFF PASS: the bank 28 passed with release-9's figures, and the top 29 passed with setup +5.2 ps at SS, hold +5.9 ps at FF in both modes, worst slew 311.5 ps at FF against 320 ps (0 pins over at every corner in both modes), clock-pin slew 35.1 ps at TT and IR drop 1.56% and 1.64%.
-At this commit the project checks of that run are still running, and the top's `--release` run, the hand-off and the before-and-after tables are still to come, so release 1.1 is not yet declared and the top's figures of release-9 below are of the sources of commit cc1f262, not of main.
+Every project check of that run passed: the skew over both levels 70.3 ps at SS and 74.6 ps at FF (release-9: 90.9 ps), flat timing in both modes at SS and FF with no pin over its slew limit (worst flat hold +3.3 ps at FF, inside a bank), scan shift through all 17 chains of the top (58,996 flops) and the bank's 3 (5,729), the unknown-output check, SLVT share (1.1% and 1.5%), outline and the `REVISION` tie pairs. The target ended with exit status 0.
+The top's `--release` run, the hand-off from this build and the before-and-after tables are still to come, so release 1.1 is not yet declared, and the table below still gives release-8's figures and the list of weaknesses release-9's.
 The bank's sign-off on commit 8f6564e, with the new resets case, gave SIGNOFF PASS (29 passed, record 18 of 18), and the top's `signoff run --only lock,design,bench,coverage,mutants` passed on the same commit (bench 16 of 16, mutants 30 of 30 and 20 of 20).
 
 The lane mend closes a fault of release 1.0.
@@ -53,7 +54,7 @@ The top's patch does not fit the top of release-10 or release-11, which share on
 Weaknesses of release-9 and of the testbench on main:
 - the repair stage's later rounds have not yet run on a routed design, since release-11's first round left no miss at either level; only the swap step that lists the misses was tried, on the bank's tree database;
 - the bank's latest register arrives at 311.7 ps at SS, 11.7 ps beyond the bank's 300 ps share of the insertion budget, and the clock-pin slew of a bank spare flop reads 57.1 ps at TT against 60 ps;
-- the top's registers spread over 90.8 ps at SS (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS with both ends at the top's landing registers, leaves 9.1 ps against the 100 ps limit; the tree stage had needed a 35.6 ps delay buffer ahead of the top's registers where release-8 needed none;
+- in release-9 the top's registers spread over 90.8 ps at SS (release-8: 67.2 ps), so the skew over both levels, 90.9 ps at SS, left 9.1 ps against the 100 ps limit; release-11 reads 70.3 ps, with two delay buffers of 61.4 ps in all ahead of the top's registers;
 - the top's GDS stage names the bank's abstract by its absolute path, so a checkout at another path streams the top's GDS again (45 s); a comparison of two streams found them equal apart from their dates (`runs/release.rst`);
 - no mutant drawn by sign-off at either level fell in the `REVISION` logic or in the lane tracking, so only the testbench's runs with `REVISION` at 0x12 show that the register is checked, and the hand mutants that the lane tracking is;
 - a reset of both together in mid-join clears the lanes' record, so if the senders then carry on with the start fields set on every build-phase item, the rest of that join still opens as a join; the interface therefore asks for a join start on every lane after a reset of both;
