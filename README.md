@@ -13,7 +13,7 @@ It is made by `scripts/readme_picture.sh` from the flow's own layout pictures.
 
 ## Status
 
-Release 1.1 is not signed off in layout on main.
+Release 1.1 is signed off in layout on the sources of commit 6e98fbb by run release-11 (below), and is not yet declared.
 Its sources are complete at commit cf1fcbb: a read-only `REVISION` register (0x11) at ring address 0x1F of every node, spare cell clusters at both levels, a metal-only ECO stage (`doc/spares.rst`, `eco/README.rst`), and the two lane mends below with the top's constraint for the first.
 The second mend (commit cf1fcbb) changes the top's RTL after run release-9, and `make signoff` on release-10's top (commit 6e9a0a2) failed the top's slew limit on 4 pins at every corner (worst 385.0 ps at FF against 320 ps) and its hold at FF by 1.7 ps on one scan link.
 The slew pins were D inputs of constant registers on the net of the top's one synthesis tie cell, and the hold miss came from the repair stage's own route of its changed nets.
