@@ -487,7 +487,7 @@ Test plan
 
 The self-checking testbench ``tb/hju_top_tb.sv`` drives the unit from its ports and checks every result against the reference model's expected results.
 Each of its runs reads a case from ``tests/cases/``, which the reference model's generator writes.
-Sign-off runs the thirteen runs below at both levels, named by their plusargs, on the RTL and, in its gate simulation, on the synthesized and the final netlist of the level, with the other level as RTL, from three random starts and from all ones.
+Sign-off runs the twelve runs below at both levels, named by their plusargs, on the RTL and, in its gate simulation, on the synthesized and the final netlist of the level, with the other level as RTL, from three random starts and from all ones.
 The table maps each test that the specification asks for to the run that carries it, and says plainly where no run covers a requirement.
 
 .. list-table::
